@@ -135,8 +135,9 @@ Fixed-point formats
 -------------------
 
 ``rne(v, s)`` is v / 2^s rounded to the nearest integer, ties to even; for
-s = 0 it is v. ``sat16`` and ``sat8`` clamp to the signed 16-bit and 8-bit
-ranges. A name ending in 8 is a fixed-point value with 8 fraction bits.
+s = 0 it is v. ``sat24``, ``sat16`` and ``sat8`` clamp to the signed 24-bit,
+16-bit and 8-bit ranges. A name ending in 8 is a fixed-point value with 8
+fraction bits.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ ranges. A name ending in 8 is a fixed-point value with 8 fraction bits.
      - rne(2^24, C) as an exact rational rounding (table below)
      - unsigned 18 bits
    * - mean8
-     - rne(S1 x R, 16)
+     - sat24(rne(S1 x R, 16))
      - signed 24 bits
    * - msq8
      - rne(S2 x R, 16)
@@ -174,6 +175,10 @@ ranges. A name ending in 8 is a fixed-point value with 8 fraction bits.
    * - v8
      - var8 + 1 (epsilon is 2^-8)
      - unsigned 40 bits
+
+The mean is clamped because R is rounded up for some counts. A pixel whose x
+are all -32768 then gives rne(S1 x R, 16) up to 80 below -2^23 (16 below at
+C = 96, 64 below at C = 384).
 
 Reciprocal of the channel count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# Veleta-DWLN test case generator
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dwln_model as model
+from dwln_model import COLUMNS, PIXELS, TAPS, Record
+
+CASES_DIR = model.ROOT / "tests" / "cases"
+SIZE_LIMIT = 4 << 20
+CONTROL_ROWS = (3, 4)
+
+
+def nearest_legal(channels, lanes):
+    return min(model.legal_counts(lanes), key=lambda count: (abs(count - channels), count))
+
+
+# Random layers
+
+def random_record(rng):
+    weights = [[rng.randint(-128, 127) for _ in range(TAPS)] for _ in range(TAPS)]
+    return Record(weights, rng.randint(-(1 << 19), 1 << 19), rng.randint(-1024, 1024), rng.randint(-4096, 4096))
+
+
+def random_columns(rng, channels):
+    return [[tuple(rng.randint(-128, 127) for _ in range(TAPS)) for _ in range(COLUMNS)]
+            for _ in range(channels)]
+
+
+def random_case(rng, channels, runs, lanes):
+    records = [random_record(rng) for _ in range(channels)]
+    return records, [random_columns(rng, channels) for _ in range(runs)]
+
+
+# Steered accumulators
+
+def set_control_rows(rng, weights, coarse_low):
+    # Leave the control rows zero but for column 6, so that column j of
+    # those rows reaches pixel j - 6 alone and can set its accumulator.
+    for r in CONTROL_ROWS:
+        weights[r][:6] = [0] * 6
+    weights[3][6] = rng.choice((-1, 1))
+    weights[4][6] = rng.choice((-1, 1)) * rng.randint(coarse_low, 127)
+
+
+def partial_acc(record, columns, pixel):
+    acc = record.bias
+    for i in range(TAPS):
+        for r in range(TAPS):
+            if r not in CONTROL_ROWS:
+                acc += record.weights[r][i] * columns[pixel + i][r]
+    return acc
+
+
+def steer(record, columns, pixel, target):
+    # Set the control rows of column pixel + 6 so that the pixel's
+    # accumulator is exactly target
+    needed = target - partial_acc(record, columns, pixel)
+    coarse_weight = record.weights[4][6]
+    coarse = max(-128, min(127, round(needed / coarse_weight)))
+    fine = (needed - coarse_weight * coarse) * record.weights[3][6]
+    assert -128 <= fine <= 127, f"accumulator target {target} out of reach at pixel {pixel}"
+    column = list(columns[pixel + 6])
+    column[3] = fine
+    column[4] = coarse
+    columns[pixel + 6] = tuple(column)
+
+
+# Corner layer
+
+def corner_record(rng, channel):
+    # Give half the channels large weights whose sign depends on the row
+    # only, so that one activation pattern drives every pixel to one end.
+    large = channel % 4 in (0, 1)
+    weights = [[0] * TAPS for _ in range(TAPS)]
+    signs = [rng.choice((-1, 1)) for _ in range(TAPS)]
+    for r in range(TAPS):
+        if r in CONTROL_ROWS:
+            continue
+        for i in range(TAPS):
+            weights[r][i] = signs[r] * rng.randint(96, 127) if large else rng.randint(-16, 16)
+
+    set_control_rows(rng, weights, 64)
+    gamma = rng.choice((-1, 1)) * rng.randint(24576, 32767) if channel % 4 in (0, 2) else rng.randint(-1024, 1024)
+    if rng.randrange(3):
+        beta = (2 * rng.randint(-16, 15) + 1) * 128
+    else:
+        beta = rng.randint(-4096, 4096)
+    return Record(weights, rng.randint(-2048, 2047), gamma, beta), large, signs
+
+
+def corner_columns(rng, record, large, signs, run_index, constants):
+    columns = [[rng.randint(-128, 127) for _ in range(TAPS)] for _ in range(COLUMNS)]
+
+    # Run 0, drive large channels to one end at every pixel
+    if run_index == 0:
+        if large:
+            direction = rng.choice((-1, 1))
+            for column in columns:
+                for r in range(TAPS):
+                    if r not in CONTROL_ROWS:
+                        column[r] = 127 if direction * signs[r] > 0 else -128
+        return [tuple(column) for column in columns]
+
+    # Runs 2 and 3, keep the free rows small so that the control rows can cancel them
+    if run_index in (2, 3):
+        for column in columns:
+            for r in range(TAPS):
+                if r not in CONTROL_ROWS:
+                    column[r] = 0 if large else rng.randint(-8, 8)
+    columns = [tuple(column) for column in columns]
+
+    for pixel in range(PIXELS):
+        rest = partial_acc(record, columns, pixel)
+
+        # Run 1, place the accumulator on a rounding tie or next to one
+        if run_index == 1:
+            quotient = rest >> 3
+            if (quotient & 1) != rng.randrange(2):
+                quotient += 1
+            offset = rng.choice((4, 4, 4, 3, 5))
+            target = 8 * quotient + offset
+
+        # Run 2, give every channel the pixel's constant
+        elif run_index == 2:
+            value = constants[pixel]
+            spread = 4 if value % 2 == 0 else 3
+            target = 8 * value + rng.randint(-spread, spread)
+
+        # Run 3, give every channel zero
+        else:
+            target = rng.randint(-4, 4)
+        steer(record, columns, pixel, target)
+    return columns
+
+
+def corner_case(rng, channels, runs, lanes):
+    layer = [corner_record(rng, c) for c in range(channels)]
+    records = [entry[0] for entry in layer]
+    constants = [rng.randint(-32, 32) for _ in range(PIXELS)]
+    run_columns = []
+    for run_index in range(runs):
+        run_columns.append([corner_columns(rng, record, large, signs, run_index, constants)
+                            for record, large, signs in layer])
+    return records, run_columns
+
+
+def check_corner(records, results):
+    saturated, ties, constant, zero = results
+    x_high = sum(all(v == 32767 for v in row) for row in saturated.x)
+    x_low = sum(all(v == -32768 for v in row) for row in saturated.x)
+    y_high = sum(v == 127 for row in saturated.y for v in row)
+    y_low = sum(v == -128 for row in saturated.y for v in row)
+    print(f"    run 0: {x_high} channels at x = 32767, {x_low} at -32768, "
+          f"{y_high} outputs at 127, {y_low} at -128")
+    assert min(x_high, x_low) >= 10 and min(y_high, y_low) >= 10, "run 0 does not saturate both ends"
+
+    classes = {}
+    for row in ties.acc:
+        for acc in row:
+            if acc & 7 == 4 and abs(acc) < 8 * 32767:
+                key = ("even" if (acc >> 3) % 2 == 0 else "odd", "positive" if acc > 0 else "negative")
+                classes[key] = classes.get(key, 0) + 1
+    print(f"    run 1: {sum(classes.values())} ties, " +
+          ", ".join(f"{count} {parity} {sign}" for (parity, sign), count in sorted(classes.items())))
+    assert len(classes) == 4, "run 1 misses a class of rounding tie"
+
+    for pixel in range(PIXELS):
+        assert len({row[pixel] for row in constant.x}) == 1, f"run 2 pixel {pixel} is not constant"
+        assert constant.statistics[pixel].difference == 0, f"run 2 pixel {pixel} has nonzero variance"
+    print(f"    run 2: constant pixels {[constant.x[0][p] for p in range(PIXELS)]}, var8 = 0")
+
+    assert all(v == 0 for row in zero.x for v in row), "run 3 is not all zero"
+    down = sum((r.beta // 128) % 4 == 1 for r in records if r.beta % 256 == 128)
+    up = sum((r.beta // 128) % 4 == 3 for r in records if r.beta % 256 == 128)
+    print(f"    run 3: x = 0, beta ties rounding {down} down and {up} up")
+    assert up and down, "run 3 misses a direction of the beta tie"
+
+
+# Constant layer with negative variance
+
+def negative_variance_case(rng, channels, runs, lanes):
+    # Pick a constant whose rounded mean square falls below the squared mean
+    r = model.reciprocal(channels, lanes)
+    value = None
+    for candidate in [-46] + sorted(range(-2000, 2001), key=abs):
+        mean8 = model.sat24(model.rne(channels * candidate * r, 16))
+        difference = model.rne(channels * candidate * candidate * r, 16) - model.rne(mean8 * mean8, 8)
+        if difference < 0:
+            value = candidate
+            break
+    assert value is not None, f"no constant gives a negative variance at C = {channels}"
+
+    # Hold each channel's activations constant along the row and cancel them in the bias
+    records = []
+    columns = []
+    for _ in range(channels):
+        record = random_record(rng)
+        pattern = tuple(rng.randint(-128, 127) for _ in range(TAPS))
+        conv = sum(record.weights[r][i] * pattern[r] for r in range(TAPS) for i in range(TAPS))
+        records.append(record._replace(bias=value - conv))
+        columns.append([pattern] * COLUMNS)
+    return records, [columns] * runs
+
+
+def check_negative_variance(records, results):
+    stats = results[0].statistics
+    negative = sum(s.difference < 0 for s in stats)
+    print(f"    x = {results[0].x[0][0]} everywhere, msq8 - sq8 = {stats[0].difference} "
+          f"at {negative} of {PIXELS} pixels")
+    assert negative > 0, "no pixel has a negative variance before the clamp"
+
+
+# Seed sweep layer
+
+def seed_interval(index):
+    # Spread the 64 seed indices over leading-one positions 8 to 31
+    position = 8 + 2 * (index % 12) + index // 32
+    low = (32 + index % 32) << position >> 5
+    high = ((33 + index % 32) << position >> 5) - 1
+    return low, high
+
+
+def sweep_pixel(rng, channels, lanes, low, high):
+    # Scale a random spread to the target variance, then nudge single
+    # channels until v8 lands in the seed interval
+    mean = rng.randint(-500, 500)
+    shape = [rng.uniform(-1.7, 1.7) for _ in range(channels)]
+    goal = (low + high) / 2
+    scale = (goal / 256) ** 0.5
+    for attempt in range(20000):
+        values = [mean + round(scale * u) for u in shape]
+        s1 = sum(values)
+        s2 = sum(v * v for v in values)
+        v8 = model.statistics(s1, s2, channels, lanes).v8
+        if low <= v8 <= high:
+            return values
+        ratio = goal / v8
+        if attempt < 20 and abs(ratio - 1) > 0.01:
+            scale *= ratio ** 0.5
+            continue
+        channel = rng.randrange(channels)
+        outward = (v8 < low) == (shape[channel] >= 0)
+        shape[channel] += (1 if outward else -1) / scale
+    raise AssertionError(f"no spread reaches v8 in [{low}, {high}]")
+
+
+def seed_sweep_case(rng, channels, runs, lanes):
+    records = []
+    for _ in range(channels):
+        weights = [[rng.randint(-16, 16) for _ in range(TAPS)] for _ in range(TAPS)]
+        set_control_rows(rng, weights, 100)
+        records.append(Record(weights, rng.randint(-2048, 2047), rng.randint(-1024, 1024), rng.randint(-4096, 4096)))
+
+    run_columns = []
+    for run_index in range(runs):
+        targets = [sweep_pixel(rng, channels, lanes, *seed_interval(PIXELS * run_index + p)) for p in range(PIXELS)]
+        columns = []
+        for c, record in enumerate(records):
+            channel_columns = [tuple(rng.randint(-4, 4) for _ in range(TAPS)) for _ in range(COLUMNS)]
+            for pixel in range(PIXELS):
+                steer(record, channel_columns, pixel, targets[pixel][c])
+            columns.append(channel_columns)
+        run_columns.append(columns)
+    return records, run_columns
+
+
+def check_seed_sweep(records, results):
+    reached = [entry.index for result in results for entry in result.statistics]
+    expected = list(range(len(reached)))
+    shifts = sorted({entry.rsh for result in results for entry in result.statistics})
+    print(f"    seed indices {min(reached)} to {max(reached)} in order, rsh {shifts[0]} to {shifts[-1]}")
+    assert reached == expected, "a pixel misses its seed index"
+
+
+# Case list
+
+CASES = [
+    ("c96_random", 96, 5, 6, 96001, random_case, None),
+    ("c384_random", 384, 6, 3, 384001, random_case, None),
+    ("c192_layer", 192, 4, 2, 192001, random_case, None),
+    ("corner", 96, 3, 4, 96003, corner_case, check_corner),
+    ("c120_negvar", 120, 0, 1, 120001, negative_variance_case, check_negative_variance),
+    ("seed_sweep", 96, 0, 4, 96064, seed_sweep_case, check_seed_sweep),
+]
+
+
+def shown(path):
+    return path.relative_to(model.ROOT) if path.is_relative_to(model.ROOT) else path
+
+
+def write_mem(path, title, values, digits):
+    mask = (1 << (4 * digits)) - 1
+    lines = [f"// {title}"] + [f"{value & mask:0{digits}x}" for value in values]
+    path.write_text("\n".join(lines) + "\n")
+    return path.stat().st_size
+
+
+def generate(name, channels, shift, runs, seed, build, check, lanes, output):
+    channels = nearest_legal(channels, lanes)
+    print(f"case {name}: C = {channels}, SHIFT = {shift}, RUNS = {runs}, LANES = {lanes}")
+    rng = random.Random(seed)
+    records, run_columns = build(rng, channels, runs, lanes)
+
+    # Run the model
+    results = []
+    for index, columns in enumerate(run_columns):
+        results.append(model.run(channels, shift, records, columns, lanes))
+        print(f"    run {index} done")
+    if check is not None:
+        check(records, results)
+
+    # Encode the streams
+    activations = []
+    for columns in run_columns:
+        activations += model.encode_activations(columns, lanes, rng)
+    assert len(activations) == runs * 11 * channels // 4
+    words = [word for result in results for word in result.words]
+    stats = [entry for result in results for entry in model.encode_statistics(result.statistics)]
+
+    # Write the memory files
+    folder = output / name
+    folder.mkdir(parents=True, exist_ok=True)
+    title = f"Generated by model/gen_cases.py for case {name} at LANES = {lanes}"
+    size = write_mem(folder / "cfg.mem", title, [channels, shift, runs], 4)
+    size += write_mem(folder / "wgt.mem", title, model.encode_weights(records), 16)
+    size += write_mem(folder / "act.mem", title, activations, 128)
+    size += write_mem(folder / "out.mem", title, words, 32)
+    size += write_mem(folder / "stats.mem", title, stats, 12)
+    indices = {entry.index for result in results for entry in result.statistics}
+    print(f"    wrote {shown(folder)}, {len(activations)} activation beats, "
+          f"{len(words)} output words, {size // 1024} KiB")
+    return size, indices
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Veleta-DWLN test case generator")
+    parser.add_argument("--output", type=Path, default=CASES_DIR, help="folder for the case folders")
+    arguments = parser.parse_args()
+    lanes = model.read_lanes()
+
+    total = 0
+    indices = set()
+    for case in CASES:
+        size, reached = generate(*case, lanes, arguments.output.resolve())
+        total += size
+        indices |= reached
+    print(f"seed indices reached by all cases: {len(indices)} of 64")
+    print(f"wrote {len(CASES)} cases, {total // 1024} KiB in all")
+    if total > SIZE_LIMIT:
+        print(f"FAIL the cases take {total} bytes, more than {SIZE_LIMIT}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
