@@ -140,7 +140,8 @@ Findings of the second review
      - Lanes of a tile advance together, with a shadow weight register each,
        so no stagger is needed. The beat order is fixed, with every beat of
        run n before any of run n + 1, and a trace of that order through
-       two-column buffers shows no stall after the first columns of a layer.
+       column buffers of four shows no stall after the first columns of a
+       layer.
      - ``FIGURE run_interval_c96`` and ``_c384`` of ``test=workload``;
        ``test=layer_change``.
    * - C3

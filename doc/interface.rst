@@ -316,9 +316,9 @@ forwarded unexecuted.
 Tile ports
 ----------
 
-The tile ports all run on ``clk``. Every input but ``stage_rdata`` and the
-scan ports is registered inside the tile near its pin, and every output but
-the scan ports leaves a register near its pin. ``scan_en`` goes to every scan
+The tile ports all run on ``clk``. Every input but ``stage_rdata``,
+``norm_ready`` and the scan ports is registered inside the tile near its pin,
+and every output but the scan ports leaves a register near its pin. ``scan_en`` goes to every scan
 enable and clock-gate test pin through buffers only.
 
 .. list-table::
@@ -406,7 +406,12 @@ and the top answers with exactly seven ``param_valid`` beats, beat 0 first,
 before the tile requests again. The tile sends partial sums in pixel order,
 one pixel at a time, and receives statistics in the same order. It sends
 normalized beats in its channel order n, and for each channel in the order
-q = 0 to 3, for as long as ``norm_ready`` is 1.
+q = 0 to 3. A beat transfers at an edge at which ``norm_valid`` and
+``norm_ready`` are both 1, so ``norm_ready`` reaches the tile's output
+register enable without a register of its own. The top drives the same
+``norm_ready`` to all eight tiles, because tiles held apart by separate
+readies drift out of step and the statistics unit then waits for a pixel
+that a stalled tile cannot send.
 
 The staging bank holds two runs, the halves starting at words 0 and 128.
 Within a half, channel n has its pixels 0 to 7 at word 2n and pixels 8 to 15

@@ -55,15 +55,18 @@ and a channel 112. The lane has three pipeline stages:
 
 All lanes of all tiles advance together: a step is taken only when every lane
 of the tile has the window column that it needs. Each lane has a column
-buffer of two columns ahead of its window, and a shadow weight register that
+buffer of four columns ahead of its window, and a shadow weight register that
 receives the next channel's record while the current channel is computed. At
 the first step of a channel the shadow is copied into the working weight
 register in one cycle. The activation beats arrive in the order of
 `Activation beat order`_, which keeps the column buffers supplied without a
-stall, so a run of C channels takes 16 x 7 x C / G = 14C / L cycles: 448 at
-C = 96 and 1792 at C = 384 with three lanes, against the requirement's bound
-of 15C / L (480 and 1920). The margin of C / L cycles absorbs a pipeline
-refill at a layer start only; channel and run changes cost no cycle.
+stall, so the steps of a run of C channels take 16 x 7 x C / G = 14C / L
+cycles: 448 at C = 96 and 1792 at C = 384 with three lanes, against the
+requirement's bound of 15C / L (480 and 1920). A group change costs no cycle.
+A run change costs a few, because a tile asks for the first record of a run
+only once that run's first beat has arrived, so that a layer change never
+fetches the old layer's records. The margin of C / L cycles covers that and
+the pipeline refill at a layer start.
 
 The INT16 conv output is
 
@@ -113,7 +116,9 @@ A run is 22 x L x K = 2.75C beats. The block attaches the lane of each beat
 itself by counting, so the stream carries pixels only. A trace of this order
 through the lane buffers, at one beat a cycle, shows no stall after the
 first seven columns of a layer, with lanes that advance together and a
-column buffer of two.
+column buffer of four. A buffer of two is enough at two lanes, but at three
+lanes it stalls every group start by four cycles, because the group's first
+seven columns are all needed within seven cycles of its start.
 
 Weight records
 ~~~~~~~~~~~~~~

@@ -1,0 +1,21 @@
+// Parameter SRAM wrapper
+
+module dwln_sram_256x256 (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [255:0] wdata,
+    output wire [255:0] rdata
+);
+
+    fakeram7_256x256 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule

@@ -1,0 +1,503 @@
+// Test sequences
+
+  // Close the run with its verdict
+  task automatic finish_test();
+    if (act_queue.size() != 0 || wgt_queue.size() != 0 || expect_queue.size() != 0)
+      report_error($sformatf("%0d activation beats, %0d weight beats and %0d words left over",
+                             act_queue.size(), wgt_queue.size(), expect_queue.size()));
+    $display("cycle %0d: %0d words checked in %0d runs, %0d dropped by core resets", cycle, words_checked, runs_completed, words_dropped);
+    $display("cycle %0d: %0d pass-through beats, latency %0d to %0d cycles", cycle, pass_beats, pass_latency_min, pass_latency_max);
+    $display("cycle %0d: ring frames %0d forwarded, %0d executed, %0d forwarded unexecuted", cycle, ring_forwarded, ring_executed, ring_unexecuted);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Queue every run of a case
+  task automatic queue_case(input integer id);
+    for (int run = 0; run < case_runs[id]; run++)
+      queue_run(id, run, run == 0);
+  endtask
+
+  // Sustained stream at C = 96 and C = 384
+  task automatic test_workload();
+    integer first;
+    integer second;
+    integer bound;
+    logic [15:0] stats_loop;
+    cycle_limit = 40000;
+    first = load_case("c96_random");
+    second = load_case("c384_random");
+    out_mode = OUT_ALWAYS;
+    pass_valid_percent = 100;
+
+    // First layer, offered from the reset on
+    load_weights(first);
+    queue_case(first);
+    bring_up();
+    expect_register(REG_ID, 16'hd700 | 16'(LANES), "ID");
+    apply_case(first);
+    wait_act_taken(first, case_runs[first] * case_beats[first], 20000);
+
+    // Second layer, applied once the first has sent its last beat
+    apply_case(second);
+    load_weights(second);
+    queue_case(second);
+    wait_traffic_done(30000);
+
+    // Figures
+    read_register(REG_STATS_LOOP, stats_loop);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE run_interval_c96 %0d", interval_max_case[first]);
+    $display("FIGURE run_interval_c384 %0d", interval_max_case[second]);
+    $display("FIGURE stats_loop_cycles %0d", stats_loop);
+    $display("FIGURE passthrough_cycles_min %0d", pass_latency_min);
+    $display("FIGURE passthrough_cycles_max %0d", pass_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+
+    // Check the figures against their bounds
+    for (int i = 0; i < 2; i++) begin
+      integer id;
+      id = (i == 0) ? first : second;
+      bound = 15 * case_channels[id] / LANES;
+      if (interval_count_case[id] != case_runs[id] - 1)
+        report_error($sformatf("%0d run intervals measured for %s, expected %0d", interval_count_case[id], case_name[id], case_runs[id] - 1));
+      if (interval_max_case[id] > bound)
+        report_error($sformatf("run interval of %s is %0d cycles, over the bound 15C/LANES = %0d", case_name[id], interval_max_case[id], bound));
+    end
+    if (stats_loop == 0 || stats_loop > 24)
+      report_error($sformatf("STATS_LOOP reads %0d, expected 1 to 24", stats_loop));
+    if (pass_beats == 0 || pass_latency_min != 2 || pass_latency_max != 2)
+      report_error($sformatf("pass-through latency %0d to %0d cycles over %0d beats, expected exactly 2", pass_latency_min, pass_latency_max, pass_beats));
+  endtask
+
+  // Random gaps and output stalls, with long stalls at C = 384
+  task automatic test_stalls();
+    integer first;
+    integer second;
+    integer long_stall;
+    cycle_limit = 60000;
+    first = load_case("c96_random");
+    second = load_case("c384_random");
+    act_gap_percent = draw_range(RANDOM_TEST, 5, 35);
+    wgt_gap_percent = draw_range(RANDOM_TEST, 10, 50);
+    pass_valid_percent = 50;
+    out_mode = OUT_STALLS;
+    out_ready_percent = draw_range(RANDOM_TEST, 40, 90);
+    stall_min = 20;
+    stall_max = 600;
+    open_min = 50;
+    open_max = 400;
+    $display("activation gaps %0d%%, weight gaps %0d%%, out_ready %0d%% between stalls",
+             act_gap_percent, wgt_gap_percent, out_ready_percent);
+
+    // First layer with short stalls
+    load_weights(first);
+    queue_case(first);
+    bring_up();
+    apply_case(first);
+    wait_act_taken(first, case_runs[first] * case_beats[first], 30000);
+
+    // Second layer with one stall long enough to back up into the tiles
+    apply_case(second);
+    load_weights(second);
+    queue_case(second);
+    while (!(sampled_out_valid && wgt_done_edge_case[second] >= 0))
+      @(clk_test);
+    long_stall = draw_range(RANDOM_TEST, 3200, 4000);
+    out_mode = OUT_HOLD;
+    act_blocked_longest = 0;
+    $display("cycle %0d: output held for %0d cycles while runs of %s arrive", cycle, long_stall, case_name[second]);
+    wait_cycles(long_stall);
+    out_mode = OUT_STALLS;
+    stall_min = 200;
+    stall_max = 1500;
+    open_min = 100;
+    open_max = 600;
+    out_ready_percent = 75;
+    wait_traffic_done(30000);
+    $display("cycle %0d: longest output stall %0d cycles, activation stream held back for up to %0d cycles after the long stall began",
+             cycle, out_stall_longest, act_blocked_longest);
+  endtask
+
+  // Core reset alone in mid-traffic, and while an apply request is raised
+  task automatic test_reset_core();
+    integer first;
+    integer second;
+    integer act_before;
+    integer wgt_before;
+    integer words_before;
+    logic [15:0] value;
+    cycle_limit = 40000;
+    first = load_case("c96_random");
+    second = load_case("c192_layer");
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 50;
+    pass_valid_percent = 70;
+    load_weights(first);
+    queue_case(first);
+    bring_up();
+    apply_case(first);
+
+    // Reach mid-traffic with an apply pending
+    wait_act_taken(first, case_beats[first] + case_beats[first] / 2, 10000);
+    out_mode = OUT_HOLD;
+    apply_case(second);
+    expect_register(REG_STATUS, 16'h0002, "apply pending");
+    expect_register(REG_APPLIED, 16'(case_channels[first]), "apply pending");
+    if (expect_queue.size() == 0)
+      report_error("no run in flight when the core reset starts");
+
+    // Reset the core alone, offering the next layer's beats throughout
+    core_reset_begin();
+    load_weights(second);
+    queue_run(second, 0, 1'b1);
+    queue_run(second, 1, 1'b0);
+    act_before = act_taken;
+    wgt_before = wgt_taken;
+    words_before = words_checked;
+    out_mode = OUT_ALWAYS;
+    wait_cycles(20);
+    core_reset_end();
+
+    // Check the first cycle after the reset and the state reported
+    while (cycle < core_release_edge + 3)
+      @(clk_test);
+    if (!sampled_act_valid || !sampled_wgt_valid)
+      report_error("the bench offered no beats in the first cycle after the core reset");
+    wait_cycles(24);
+    expect_register(REG_STATUS, 16'h0000, "after core reset");
+    expect_register(REG_APPLIED, 16'h0000, "after core reset");
+    expect_register(REG_CHANNELS, 16'(case_channels[second]), "after core reset");
+    expect_register(REG_SHIFT, 16'(case_shift[second]), "after core reset");
+    wait_cycles(64);
+    if (act_taken != act_before || wgt_taken != wgt_before || words_checked != words_before)
+      report_error($sformatf("after the core reset and before any apply, %0d activation beats, %0d weight beats and %0d words were transferred",
+                             act_taken - act_before, wgt_taken - wgt_before, words_checked - words_before));
+    $display("cycle %0d: core unconfigured after reset, offered beats not taken", cycle);
+
+    // Apply again and run the pending layer
+    request_apply(second, "apply after core reset");
+    wait_not_busy("apply after core reset");
+    wait_applied(case_channels[second], "apply after core reset");
+    out_mode = OUT_RANDOM;
+    wait_traffic_done(10000);
+
+    // Reset the core while an apply request is raised
+    core_reset_begin();
+    write_register(REG_CHANNELS, 16'(case_channels[first]), RING_DONE, "apply during core reset");
+    write_register(REG_SHIFT, 16'(case_shift[first]), RING_DONE, "apply during core reset");
+    request_apply(first, "apply during core reset");
+    wait_cycles(30);
+    read_register(REG_STATUS, value);
+    if (value != 16'h0001)
+      report_error($sformatf("STATUS reads %h during the core reset with an apply raised, expected 0001", value));
+    core_reset_end();
+    wait_not_busy("apply raised across core reset");
+    wait_applied(case_channels[first], "apply raised across core reset");
+    load_weights(first);
+    queue_run(first, 0, 1'b1);
+    queue_run(first, 1, 1'b0);
+    wait_traffic_done(10000);
+  endtask
+
+  // Configuration reset alone in mid-traffic, and during an apply
+  task automatic test_reset_cfg();
+    integer first;
+    integer second;
+    logic [15:0] value;
+    integer polls;
+    cycle_limit = 40000;
+    first = load_case("c96_random");
+    second = load_case("c192_layer");
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 70;
+    act_gap_percent = 10;
+    pass_valid_percent = 70;
+    load_weights(first);
+    for (int run = 0; run < 4; run++)
+      queue_run(first, run, run == 0);
+    bring_up();
+    apply_case(first);
+    wait_act_taken(first, case_beats[first], 10000);
+
+    // Move the registers off their defaults
+    write_register(REG_CHANNELS, 16'(case_channels[second]), RING_DONE, "before configuration reset");
+    write_register(REG_SHIFT, 16'(case_shift[second]), RING_DONE, "before configuration reset");
+
+    // Reset the configuration with accesses through it
+    script_clear();
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_ID, READ_MARKER));
+    script_add(1'b0, 1'b1, foreign_frame());
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_CHANNELS, READ_MARKER));
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_CHANNELS, 16'd120));
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_ID, 16'hbeef));
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_APPLY, 16'h0001));
+    script_add(1'b0, 1'b0, foreign_frame());
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_STATUS, READ_MARKER));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_SHIFT, 16'h0007));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_SHIFT, READ_MARKER));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_CHANNELS, READ_MARKER));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_SHIFT, READ_MARKER));
+    run_script();
+    $display("cycle %0d: configuration reset from cfg edge %0d to %0d", cycle, script_first_edge + 1, script_first_edge + 7);
+    expect_script(0, RING_DONE, 16'hd700 | 16'(LANES), "edge F - 1");
+    expect_script(2, RING_DONE, 16'(case_channels[second]), "edge F + 1");
+    expect_script(3, RING_NOT_EXECUTED, 16'd120, "edge F + 2");
+    expect_script(4, RING_NOT_EXECUTED, 16'hbeef, "edge F + 3");
+    expect_script(5, RING_NOT_EXECUTED, 16'h0001, "edge F + 4");
+    expect_script(7, RING_NOT_EXECUTED, READ_MARKER, "edge R");
+    expect_script(8, RING_NOT_EXECUTED, 16'h0007, "edge R + 1");
+    expect_script(9, RING_NOT_EXECUTED, READ_MARKER, "edge R + 2");
+    expect_script(10, RING_DONE, 16'd96, "first access after configuration reset");
+    expect_script(11, RING_DONE, 16'd0, "after configuration reset");
+
+    // Check the defaults and the state the core kept
+    expect_register(REG_APPLY, 16'h0000, "after configuration reset");
+    polls = 0;
+    read_register(REG_STATUS, value);
+    while (value != 16'h0002 && polls < 8) begin
+      polls = polls + 1;
+      read_register(REG_STATUS, value);
+    end
+    if (value != 16'h0002)
+      report_error($sformatf("STATUS reads %h after the configuration reset, expected 0002", value));
+    expect_register(REG_APPLIED, 16'(case_channels[first]), "after configuration reset");
+
+    // Apply during a configuration reset, with runs in flight
+    wait_act_taken(first, 4 * case_beats[first], 10000);
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 40;
+    write_register(REG_CHANNELS, 16'(case_channels[second]), RING_DONE, "before apply");
+    write_register(REG_SHIFT, 16'(case_shift[second]), RING_DONE, "before apply");
+    apply_sent_case[second] = 1'b1;
+    script_clear();
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_APPLY, 16'h0001));
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_SHIFT, 16'h0009));
+    script_add(1'b0, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_STATUS, READ_MARKER));
+    for (int i = 0; i < 4; i++)
+      script_add(1'b0, 1'b1, foreign_frame());
+    script_add(1'b1, 1'b0, foreign_frame());
+    script_add(1'b1, 1'b1, foreign_frame());
+    script_add(1'b1, 1'b1, foreign_frame());
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_ID, READ_MARKER));
+    run_script();
+    expect_script(0, RING_DONE, 16'h0001, "apply");
+    expect_script(1, RING_BUSY, 16'h0009, "write while the apply is raised");
+    if (script_result[2][26:24] != RING_DONE || script_result[2][STATUS_BUSY] != 1'b1)
+      report_error($sformatf("STATUS read while the apply is raised came back as %h", script_result[2]));
+    expect_script(10, RING_DONE, 16'hd700 | 16'(LANES), "first access after configuration reset");
+    wait_not_busy("apply cut by configuration reset");
+    expect_register(REG_CHANNELS, 16'd96, "after configuration reset");
+    expect_register(REG_SHIFT, 16'd0, "after configuration reset");
+
+    // Find which outcome the design chose, and hold it to it
+    wait_traffic_done(10000);
+    wait_cycles(64);
+    read_register(REG_APPLIED, value);
+    if (value == case_channels[second]) begin
+      $display("cycle %0d: the core had captured the apply before the reset and now runs C = %0d", cycle, value);
+      if (!sampled_wgt_ready)
+        report_error("APPLIED shows the new layer, but wgt_ready is 0");
+      expect_register(REG_STATUS, 16'h0002, "apply captured before configuration reset");
+      load_weights(second);
+      queue_run(second, 0, 1'b1);
+      queue_run(second, 1, 1'b0);
+    end else if (value == case_channels[first]) begin
+      $display("cycle %0d: the apply was dropped by the reset, the core keeps C = %0d", cycle, value);
+      if (sampled_wgt_ready || !sampled_act_ready)
+        report_error($sformatf("the core keeps its layer, but wgt_ready is %b and act_ready is %b", sampled_wgt_ready, sampled_act_ready));
+      queue_run(first, 4, 1'b1);
+      queue_run(first, 5, 1'b0);
+    end else begin
+      report_error($sformatf("APPLIED reads %0d after an apply cut by the configuration reset", value));
+    end
+    out_mode = OUT_ALWAYS;
+    wait_traffic_done(10000);
+  endtask
+
+  // Saturation, ties, constant channels, zero pixels and the variance clamp
+  task automatic test_corner();
+    integer corner;
+    integer negative;
+    cycle_limit = 20000;
+    corner = load_case("corner");
+    negative = load_case("c120_negvar");
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 85;
+    act_gap_percent = 10;
+    wgt_gap_percent = 20;
+    load_weights(corner);
+    queue_case(corner);
+    bring_up();
+    apply_case(corner);
+    wait_traffic_done(10000);
+    apply_case(negative);
+    load_weights(negative);
+    queue_case(negative);
+    wait_traffic_done(10000);
+  endtask
+
+  // Register accesses, refusals and the ring hop
+  task automatic test_ring();
+    integer layer;
+    integer illegal [0:5];
+    logic [2:0] status;
+    logic [15:0] value;
+    logic [7:0] unknown [0:4];
+    cycle_limit = 20000;
+    layer = load_case("c96_random");
+    out_mode = OUT_ALWAYS;
+
+    // Offer weights that no refused apply may take
+    load_weights(layer);
+    bring_up();
+
+    // Identity and defaults
+    expect_register(REG_ID, 16'hd700 | 16'(LANES), "ID");
+    expect_register(REG_CHANNELS, 16'd96, "default");
+    expect_register(REG_SHIFT, 16'd0, "default");
+    expect_register(REG_APPLY, 16'd0, "default");
+    expect_register(REG_STATUS, 16'd0, "default");
+    expect_register(REG_STATS_LOOP, 16'd0, "default");
+    expect_register(REG_APPLIED, 16'd0, "default");
+
+    // Unused bits
+    write_register(REG_CHANNELS, 16'hfe00 | 16'd192, RING_DONE, "unused bits");
+    expect_register(REG_CHANNELS, 16'd192, "unused bits");
+    write_register(REG_SHIFT, 16'hfff9, RING_DONE, "unused bits");
+    expect_register(REG_SHIFT, 16'd9, "unused bits");
+    write_register(REG_APPLY, 16'hfffe, RING_DONE, "APPLY without bit 0");
+    expect_register(REG_STATUS, 16'd0, "APPLY without bit 0");
+    expect_register(REG_APPLY, 16'd0, "APPLY reads 0");
+
+    // Read-only registers
+    write_register(REG_ID, 16'hffff, RING_ILLEGAL, "read-only");
+    write_register(REG_STATUS, 16'hffff, RING_ILLEGAL, "read-only");
+    write_register(REG_STATS_LOOP, 16'hffff, RING_ILLEGAL, "read-only");
+    write_register(REG_APPLIED, 16'hffff, RING_ILLEGAL, "read-only");
+    expect_register(REG_ID, 16'hd700 | 16'(LANES), "after write to ID");
+    expect_register(REG_STATUS, 16'd0, "after write to STATUS");
+    expect_register(REG_STATS_LOOP, 16'd0, "after write to STATS_LOOP");
+    expect_register(REG_APPLIED, 16'd0, "after write to APPLIED");
+
+    // Unknown addresses
+    unknown[0] = 8'h07;
+    unknown[1] = 8'h08;
+    unknown[2] = 8'h41;
+    unknown[3] = 8'h81;
+    unknown[4] = 8'hff;
+    for (int i = 0; i < 5; i++) begin
+      ring_access(1'b0, unknown[i], 16'h1200 | 16'(i), status, value);
+      if (status != RING_ILLEGAL || value != (16'h1200 | 16'(i)))
+        report_error($sformatf("read of unknown address %h returned status %0d and DATA %h", unknown[i], status, value));
+      write_register(unknown[i], 16'hffff, RING_ILLEGAL, "unknown address");
+    end
+    expect_register(REG_CHANNELS, 16'd192, "after writes to unknown addresses");
+    expect_register(REG_SHIFT, 16'd9, "after writes to unknown addresses");
+
+    // Illegal channel counts refuse the apply
+    illegal[0] = 0;
+    illegal[1] = 3 * GROUP;
+    illegal[2] = 104;
+    illegal[3] = 384 + GROUP;
+    illegal[4] = 511;
+    illegal[5] = 95;
+    for (int i = 0; i < 6; i++) begin
+      write_register(REG_CHANNELS, 16'(illegal[i]), RING_DONE, "illegal count");
+      write_register(REG_APPLY, 16'h0001, RING_ILLEGAL, $sformatf("apply of C = %0d", illegal[i]));
+      expect_register(REG_STATUS, 16'h0004, $sformatf("apply of C = %0d", illegal[i]));
+    end
+    wait_cycles(32);
+    expect_register(REG_APPLIED, 16'd0, "after illegal applies");
+    if (wgt_taken != 0)
+      report_error($sformatf("%0d weight beats taken without a legal apply", wgt_taken));
+    $display("cycle %0d: illegal channel counts refused", cycle);
+
+    // Writes refused while the apply is raised
+    write_register(REG_CHANNELS, 16'(case_channels[layer]), RING_DONE, "legal apply");
+    write_register(REG_SHIFT, 16'(case_shift[layer]), RING_DONE, "legal apply");
+    apply_sent_case[layer] = 1'b1;
+    script_clear();
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_APPLY, 16'h0001));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_CHANNELS, 16'd192));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_SHIFT, 16'd4));
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_APPLY, 16'h0001));
+    run_script();
+    expect_script(0, RING_DONE, 16'h0001, "legal apply");
+    expect_script(1, RING_BUSY, 16'd192, "write while the apply is raised");
+    expect_script(2, RING_BUSY, 16'd4, "write while the apply is raised");
+    expect_script(3, RING_BUSY, 16'h0001, "apply while the apply is raised");
+    wait_not_busy("legal apply");
+    expect_register(REG_CHANNELS, 16'(case_channels[layer]), "captured values");
+    expect_register(REG_SHIFT, 16'(case_shift[layer]), "captured values");
+    wait_applied(case_channels[layer], "legal apply");
+    $display("cycle %0d: writes refused while the apply was raised", cycle);
+
+    // Two runs on the captured configuration
+    queue_run(layer, 0, 1'b1);
+    queue_run(layer, 1, 1'b0);
+    wait_traffic_done(10000);
+    read_register(REG_STATS_LOOP, value);
+    if (value == 0 || value > 24)
+      report_error($sformatf("STATS_LOOP reads %0d after two runs, expected 1 to 24", value));
+
+    // Every HOP and STATUS on the way through
+    script_clear();
+    for (int hop = 0; hop < 16; hop++) begin
+      script_add(1'b1, 1'b1, {4'(hop), 1'b1, 3'(hop == 0 ? 5 : hop), 8'(hop), 16'(hop * 4097)});
+      script_add(1'b1, hop % 3 != 0, {4'(hop), 1'b0, 3'(hop), 8'(hop + 16), 16'(~hop)});
+      script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_ID, READ_MARKER));
+    end
+    run_script();
+    for (int hop = 0; hop < 16; hop++)
+      expect_script(3 * hop + 2, RING_DONE, 16'hd700 | 16'(LANES), "ID between forwarded frames");
+    $display("cycle %0d: %0d frames forwarded, %0d executed", cycle, ring_forwarded, ring_executed);
+  endtask
+
+  // An apply captured while a run of the first layer is being sent
+  task automatic test_layer_change();
+    integer first;
+    integer second;
+    integer captured;
+    integer last_beat_edge;
+    cycle_limit = 30000;
+    first = load_case("c96_random");
+    second = load_case("c192_layer");
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 80;
+
+    // The second layer's weights wait behind the first's
+    load_weights(first);
+    load_weights(second);
+    queue_run(first, 0, 1'b1);
+    queue_run(first, 1, 1'b0);
+    bring_up();
+    apply_case(first);
+
+    // Apply the second layer early in run 1
+    wait_act_taken(first, case_beats[first] + 24, 10000);
+    apply_case(second);
+    captured = act_taken_case[first];
+    if (captured >= 2 * case_beats[first])
+      report_error($sformatf("the apply was acknowledged only after %0d beats, when run 1 had been sent", captured));
+    $display("cycle %0d: apply acknowledged after beat %0d of run 1", cycle, captured - case_beats[first]);
+    queue_run(second, 0, 1'b1);
+    queue_run(second, 1, 1'b0);
+
+    // Check act_ready from the last beat of run 1 until the new weights are in
+    while (act_taken_case[first] < 2 * case_beats[first])
+      @(clk_test);
+    last_beat_edge = act_last_edge_case[first];
+    while (wgt_done_edge_case[second] < 0 || cycle <= wgt_done_edge_case[second]) begin
+      @(clk_test);
+      if (cycle > last_beat_edge && (wgt_done_edge_case[second] < 0 || cycle <= wgt_done_edge_case[second]) && sampled_act_ready)
+        report_error($sformatf("act_ready is 1 at edge %0d, between the last beat of the old layer and the new weights", cycle));
+    end
+    wait_traffic_done(10000);
+    $display("layer change: last beat of %s at edge %0d, its last word at %0d, weights of %s from %0d to %0d",
+             case_name[first], last_beat_edge, word_last_edge_case[first], case_name[second],
+             wgt_first_edge_case[second], wgt_done_edge_case[second]);
+  endtask
