@@ -17,8 +17,11 @@ Data flow
 ---------
 
 A run is 16 adjacent output pixels of one image row, over all C channels of
-the layer. The build parameter ``LANES`` (L, 3 by default, 2 accepted) is set
-in ``rtl/dwln_params.vh``, which both levels and the testbench include. A
+the layer. The build parameter ``LANES`` (L, 2 or 3) is set in
+``rtl/dwln_params.vh``, which both levels and the testbench include. This
+build has two lanes, because the first synthesis put a three-lane tile at
+about 44,000 cells against the 26,000 planned, and two lanes come nearer
+(runs/synthesis-lanes.rst). A
 channel group is G = 8 x L channels, one per lane of the eight tiles. Channel
 c belongs to group k = c / G and is computed by tile t = (c mod G) / L in lane
 l = c mod L. A run has K = C / G groups. Legal channel counts are the
@@ -307,26 +310,39 @@ working ones. If the shadow has not been filled yet, or if the protection
 rule of `Data flow`_ holds the first step of group K - 1, the controller
 waits.
 
-.. list-table:: Run interval with three lanes
+.. list-table:: Run interval
    :header-rows: 1
 
-   * - C
+   * - L
+     - C
      - K
-     - cycles per run
+     - cycles of steps per run
      - bound 15C / L
      - margin
-   * - 96
+   * - 2
+     - 96
+     - 6
+     - 672
+     - 720
+     - 48
+   * - 2
+     - 384
+     - 24
+     - 2688
+     - 2880
+     - 192
+   * - 3
+     - 96
      - 4
      - 448
      - 480
      - 32
-   * - 384
+   * - 3
+     - 384
      - 16
      - 1792
      - 1920
      - 128
-
-With two lanes the figures are 672 and 2688 against 720 and 2880.
 
 Statistics loop
 ~~~~~~~~~~~~~~~

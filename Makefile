@@ -1,0 +1,50 @@
+# Veleta-DWLN build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+JOBS ?= 8
+SIGNOFF := signoff run
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all help model cases bench mutants coverage function early ci signoff views clean
+
+all: help
+
+help:
+	@echo "make ci        the test command of CI: function checks, tile flow through placement, early checks"
+	@echo "make bench     signoff lock, design and bench at the top"
+	@echo "make signoff   every level from synthesis to GDS, then the sign-off command and the own checks"
+	@echo "make views     the hand-off views of both levels"
+
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+# Reference model self-test
+model:
+	python3 model/dwln_model.py --selftest
+
+# Regenerate the cases and fail if they differ from the committed ones
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Function checks of the sign-off command, each with its own output folder
+bench:
+	$(SIGNOFF) signoff/dwln_top.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/top-bench
+
+mutants:
+	$(SIGNOFF) signoff/dwln_top.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/top-mutants
+
+coverage:
+	$(SIGNOFF) signoff/dwln_top.toml --only coverage -j $(JOBS) --out $(SIGNOFF_OUT)/top-coverage
+
+function: model bench mutants
+
+# Constraint and tap checks before routing
+early: tile-place
+	$(SIGNOFF) signoff/dwln_tile.toml --early build/tile/5_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/tile-early
+
+ci: function tile-ci early
+
+clean:
+	rm -rf build/*
