@@ -95,7 +95,7 @@ def corner_record(rng, channel):
     return Record(weights, rng.randint(-2048, 2047), gamma, beta), large, signs
 
 
-def corner_columns(rng, record, large, signs, run_index, constants):
+def corner_columns(rng, record, large, signs, run_index, levels):
     columns = [[rng.randint(-128, 127) for _ in range(TAPS)] for _ in range(COLUMNS)]
 
     # Run 0, drive large channels to one end at every pixel
@@ -108,8 +108,8 @@ def corner_columns(rng, record, large, signs, run_index, constants):
                         column[r] = 127 if direction * signs[r] > 0 else -128
         return [tuple(column) for column in columns]
 
-    # Runs 2 and 3, keep the free rows small so that the control rows can cancel them
-    if run_index in (2, 3):
+    # Runs 2 to 4, keep the free rows small so that the control rows can cancel them
+    if run_index >= 2:
         for column in columns:
             for r in range(TAPS):
                 if r not in CONTROL_ROWS:
@@ -127,17 +127,28 @@ def corner_columns(rng, record, large, signs, run_index, constants):
             offset = rng.choice((4, 4, 4, 3, 5))
             target = 8 * quotient + offset
 
-        # Run 2, give every channel the pixel's constant
-        elif run_index == 2:
-            value = constants[pixel]
+        # Runs 2 to 4, give the channel its level at the pixel
+        else:
+            value = levels[pixel]
             spread = 4 if value % 2 == 0 else 3
             target = 8 * value + rng.randint(-spread, spread)
-
-        # Run 3, give every channel zero
-        else:
-            target = rng.randint(-4, 4)
         steer(record, columns, pixel, target)
     return columns
+
+
+def odd_mean_levels(rng, channels):
+    # Raise C x odd / 16 channels one step off the pixel's base, so that
+    # mean8 is an odd multiple of 16 and its square has no fraction bits
+    assert channels % 16 == 0, f"C = {channels} cannot give mean8 an odd multiple of 16"
+    levels = [[0] * PIXELS for _ in range(channels)]
+    for pixel in range(PIXELS):
+        base = rng.randint(-20, 20)
+        step = rng.choice((-1, 1))
+        odd = 2 * rng.randrange(8) + 1
+        raised = set(rng.sample(range(channels), channels * odd // 16))
+        for c in range(channels):
+            levels[c][pixel] = base + step if c in raised else base
+    return levels
 
 
 def corner_case(rng, channels, runs, lanes):
@@ -146,13 +157,31 @@ def corner_case(rng, channels, runs, lanes):
     constants = [rng.randint(-32, 32) for _ in range(PIXELS)]
     run_columns = []
     for run_index in range(runs):
-        run_columns.append([corner_columns(rng, record, large, signs, run_index, constants)
-                            for record, large, signs in layer])
+        # Pick each channel's level per pixel for runs 2 to 4
+        if run_index == 2:
+            levels = [constants] * channels
+        elif run_index == 3:
+            levels = [[0] * PIXELS] * channels
+        elif run_index == 4:
+            levels = odd_mean_levels(rng, channels)
+        else:
+            levels = [None] * channels
+        run_columns.append([corner_columns(rng, record, large, signs, run_index, level)
+                            for (record, large, signs), level in zip(layer, levels)])
     return records, run_columns
 
 
+def moved_outputs(records, result, pixel, error):
+    # Count the pixel's outputs that change when sq8 is off by error
+    stats = result.statistics[pixel]
+    v8 = max(stats.msq8 - stats.sq8 - error, 0) + 1
+    rstd, rsh = model.reciprocal_sqrt(v8)
+    return sum(model.normalize(result.x[c][pixel], stats.mean8, rstd, rsh, record.gamma, record.beta)
+               != result.y[c][pixel] for c, record in enumerate(records))
+
+
 def check_corner(records, results):
-    saturated, ties, constant, zero = results
+    saturated, ties, constant, zero, odd_mean = results
     x_high = sum(all(v == 32767 for v in row) for row in saturated.x)
     x_low = sum(all(v == -32768 for v in row) for row in saturated.x)
     y_high = sum(v == 127 for row in saturated.y for v in row)
@@ -182,8 +211,18 @@ def check_corner(records, results):
     print(f"    run 3: x = 0, beta ties rounding {down} down and {up} up")
     assert up and down, "run 3 misses a direction of the beta tie"
 
+    odd = [entry.mean8 // 16 for entry in odd_mean.statistics]
+    assert all(value % 2 == 1 for value in odd), "run 4 has a mean8 that is not an odd multiple of 16"
+    moved = [min(moved_outputs(records, odd_mean, p, error) for error in (-1, 1)) for p in range(PIXELS)]
+    print(f"    run 4: mean8 = 16 x {odd}, sq8 one off moves {min(moved)} to {max(moved)} outputs a pixel")
+    assert min(moved) > 0, "run 4 has a pixel whose outputs ignore an error of one in sq8"
 
-# Constant layer with negative variance
+
+# Constant layer with negative variance, then a saturated one
+
+def row_conv(record, pattern):
+    return sum(record.weights[r][i] * pattern[r] for r in range(TAPS) for i in range(TAPS))
+
 
 def negative_variance_case(rng, channels, runs, lanes):
     # Pick a constant whose rounded mean square falls below the squared mean
@@ -197,24 +236,41 @@ def negative_variance_case(rng, channels, runs, lanes):
             break
     assert value is not None, f"no constant gives a negative variance at C = {channels}"
 
-    # Hold each channel's activations constant along the row and cancel them in the bias
+    # Hold each channel's activations constant along the row and cancel them
+    # in the bias. Draw again until a column against the weight signs takes
+    # the channel below -32768 for the second run.
     records = []
-    columns = []
+    constant_columns = []
+    low_columns = []
     for _ in range(channels):
-        record = random_record(rng)
-        pattern = tuple(rng.randint(-128, 127) for _ in range(TAPS))
-        conv = sum(record.weights[r][i] * pattern[r] for r in range(TAPS) for i in range(TAPS))
-        records.append(record._replace(bias=value - conv))
-        columns.append([pattern] * COLUMNS)
-    return records, [columns] * runs
+        while True:
+            record = random_record(rng)
+            pattern = tuple(rng.randint(-128, 127) for _ in range(TAPS))
+            low = tuple(-128 if sum(record.weights[r]) > 0 else 127 for r in range(TAPS))
+            bias = value - row_conv(record, pattern)
+            if bias + row_conv(record, low) < -32768:
+                break
+        records.append(record._replace(bias=bias))
+        constant_columns.append([pattern] * COLUMNS)
+        low_columns.append([low] * COLUMNS)
+    assert runs == 2, "the case has a constant run and a saturated run"
+    return records, [constant_columns, low_columns]
 
 
 def check_negative_variance(records, results):
     stats = results[0].statistics
     negative = sum(s.difference < 0 for s in stats)
-    print(f"    x = {results[0].x[0][0]} everywhere, msq8 - sq8 = {stats[0].difference} "
+    print(f"    run 0: x = {results[0].x[0][0]} everywhere, msq8 - sq8 = {stats[0].difference} "
           f"at {negative} of {PIXELS} pixels")
     assert negative > 0, "no pixel has a negative variance before the clamp"
+
+    low = results[1]
+    channels = len(records)
+    unclamped = model.rne(low.statistics[0].s1 * model.reciprocal(channels, model.read_lanes()), 16)
+    print(f"    run 1: x = -32768 everywhere, rne(S1 x R, 16) = {unclamped}, mean8 = {low.statistics[0].mean8}")
+    assert all(v == -32768 for row in low.x for v in row), "run 1 is not saturated at every channel"
+    assert all(s.mean8 == -(1 << 23) for s in low.statistics), "run 1 does not clamp mean8"
+    assert unclamped < -(1 << 23), "run 1 mean lies inside the 24-bit range before the clamp"
 
 
 # Seed sweep layer
@@ -285,8 +341,8 @@ CASES = [
     ("c96_random", 96, 5, 6, 96001, random_case, None),
     ("c384_random", 384, 6, 3, 384001, random_case, None),
     ("c192_layer", 192, 4, 2, 192001, random_case, None),
-    ("corner", 96, 3, 4, 96003, corner_case, check_corner),
-    ("c120_negvar", 120, 0, 1, 120001, negative_variance_case, check_negative_variance),
+    ("corner", 96, 3, 5, 96003, corner_case, check_corner),
+    ("c120_negvar", 120, 0, 2, 120001, negative_variance_case, check_negative_variance),
     ("seed_sweep", 96, 0, 4, 96064, seed_sweep_case, check_seed_sweep),
 ]
 

@@ -318,13 +318,15 @@
     wait_traffic_done(10000);
   endtask
 
-  // Saturation, ties, constant channels, zero pixels and the variance clamp
+  // Saturation, ties, constant channels, zero pixels, both clamps and every seed
   task automatic test_corner();
     integer corner;
     integer negative;
+    integer sweep;
     cycle_limit = 20000;
     corner = load_case("corner");
     negative = load_case("c120_negvar");
+    sweep = load_case("seed_sweep");
     out_mode = OUT_RANDOM;
     out_ready_percent = 85;
     act_gap_percent = 10;
@@ -337,6 +339,10 @@
     apply_case(negative);
     load_weights(negative);
     queue_case(negative);
+    wait_traffic_done(10000);
+    apply_case(sweep);
+    load_weights(sweep);
+    queue_case(sweep);
     wait_traffic_done(10000);
   endtask
 
