@@ -42,10 +42,14 @@
       "rtl/dwln_reorder_gather.v",
       "rtl/dwln_reset_sync.v",
       "rtl/dwln_rsqrt.v",
+      "rtl/dwln_rsqrt_newton.v",
       "rtl/dwln_sram_256x128.v",
       "rtl/dwln_sram_256x256.v",
       "rtl/dwln_stats.v",
       "rtl/dwln_stats_column.v",
+      "rtl/dwln_stats_scale.v",
+      "rtl/dwln_stats_square.v",
+      "rtl/dwln_stats_sum.v",
       "rtl/dwln_sync.v",
       "rtl/dwln_top.v",
       "tb/models/fakeram7_256x256.v",

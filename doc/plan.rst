@@ -362,24 +362,28 @@ since its last core reset and reports it in the ``STATS_LOOP`` register.
    * - spine column to centre
      - 1
    * - eight-way sum of x and x squared
-     - 2
-   * - mean and mean square, multiply by R
-     - 2
-   * - variance, square of the mean, clamp and epsilon
      - 3
+   * - mean and mean square, multiply by R
+     - 3
+   * - square of the mean, variance, clamp and epsilon
+     - 4
    * - leading-one position, seed lookup
      - 2
-   * - Newton step (three multiplies)
+   * - Newton step (two multiplies) into the result registers
      - 6
-   * - result registers
-     - 1
    * - centre to spine columns to tile registers
      - 2
    * - total
-     - 20
+     - 22
 
-Partial sums arrive one pixel every seven cycles, so the statistics unit may
-share its multipliers between steps.
+Partial sums arrive one pixel every seven cycles, so the statistics unit
+shares one multiplier between S1 and S2 and another between the two
+multiplies of the Newton step. The rounded square a of each seed is read from
+a second 64-entry table, which the RTL derives from the seed table when it is
+elaborated, so the Newton step needs no multiply for it. A stage holds at most
+one product per operand nibble, a sum of three rows or one carry-propagate
+addition, so that it takes about 600 ps at SS and leaves the rest of the clock
+for the wires of the spine.
 
 Configuration, resets and apply
 -------------------------------

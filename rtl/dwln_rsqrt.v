@@ -13,13 +13,13 @@ module dwln_rsqrt (
   `include "dwln_rsqrt_seed.vh"
 
   // Step flags
-  reg [8:1] step;
+  reg [7:1] step;
 
   always @(posedge clk) begin
     if (!rst_n)
-      step <= 8'd0;
+      step <= 7'd0;
     else
-      step <= {step[7:1], variance_valid};
+      step <= {step[6:1], variance_valid};
   end
 
   // Find the leading bit pair
@@ -52,79 +52,63 @@ module dwln_rsqrt (
     end
   end
 
-  // Look up the seed
+  // Look up y0 or its rounded square a = rne(y0 x y0, 15), once or three
+  // times over. The entries are folded into constants when the design is
+  // elaborated.
+  function [16:0] seed_table;
+    input [5:0] index;
+    input       squared;
+    input [1:0] multiple;
+    integer entry;
+    reg [31:0] value;
+    begin
+      seed_table = 17'd0;
+      for (entry = 0; entry < 64; entry = entry + 1) begin
+        value = rsqrt_seed(entry[5:0]);
+        if (squared) begin
+          value = value * value;
+          value = value[31:15] + (value[14] & ((|value[13:0]) | value[15]));
+        end
+        value = value * multiple;
+        if (index == entry[5:0])
+          seed_table = value[16:0];
+      end
+    end
+  endfunction
+
   wire [5:0]  seed_index;
-  wire [15:0] seed_lookup;
+  wire [15:0] square_lookup;
+  wire [16:0] square_triple_lookup;
   reg  [15:0] seed;
+  reg  [16:0] seed_triple;
 
   assign seed_index = normalized[39] ? {1'b1, normalized[38:34]} : {1'b0, normalized[37:33]};
-  assign seed_lookup = rsqrt_seed(seed_index);
+  assign square_lookup = seed_table(seed_index, 1'b1, 2'd1);
+  assign square_triple_lookup = seed_table(seed_index, 1'b1, 2'd3);
 
   always @(posedge clk) begin
     if (step[1]) begin
-      seed <= seed_lookup;
+      seed <= seed_table(seed_index, 1'b0, 2'd1);
+      seed_triple <= seed_table(seed_index, 1'b0, 2'd3);
       rshift <= exponent + 5'd11;
     end
   end
 
-  // Newton multiplier, shared by y0 x y0, v8 x a and y0 x (3 x 2^15 - q).
-  // Its operands are loaded straight from the seed lookup and from the
-  // rounding of the previous product, so that no select sits in front of it.
-  reg  [39:0] newton_operand;
-  reg  [15:0] newton_factor;
-  reg  [30:0] newton_low;
-  reg  [28:0] newton_middle;
-  reg  [27:0] newton_high;
-  reg  [38:0] newton_offset;
-  wire [15:0] seed_square;
-  wire [16:0] mantissa_product;
+  // Newton step
+  dwln_rsqrt_newton u_newton (
+    .clk            (clk),
+    .first_operands (step[1]),
+    .first_offset   (step[2]),
+    .last_result    (step[7]),
+    .normalized     (normalized),
+    .square         (square_lookup),
+    .square_triple  (square_triple_lookup),
+    .seed           (seed),
+    .seed_triple    (seed_triple),
+    .rstd           (rstd)
+  );
 
-  always @(posedge clk) begin
-    if (step[1]) begin
-      newton_operand <= {24'd0, seed_lookup};
-      newton_factor <= seed_lookup;
-    end else if (step[3]) begin
-      newton_operand <= normalized;
-      newton_factor <= seed_square;
-    end else begin
-      newton_operand <= {23'd0, ~mantissa_product};
-      newton_factor <= seed;
-    end
-  end
-
-  always @(posedge clk) begin
-    newton_low <= newton_operand[13:0] * newton_factor;
-    newton_middle <= newton_operand[26:14] * newton_factor;
-    newton_high <= newton_operand[39:27] * newton_factor;
-  end
-
-  // Add the rounding half of each step. The last product is taken as y0 x ~q, which
-  // is y0 x (3 x 2^15 - q) + 32767 x y0 for a 17-bit q, so that step also
-  // subtracts 32767 x y0 here and needs no subtractor ahead of the multiplier.
-  always @(posedge clk) begin
-    if (step[2])
-      newton_offset <= 39'h4000;
-    else if (step[4])
-      newton_offset <= 39'h20_0000_0000;
-    else
-      newton_offset <= {23'd0, seed} - {8'd0, seed, 15'd0} + 39'h8000;
-  end
-
-  wire [54:0] newton_total;
-
-  assign newton_total = {24'd0, newton_low} + {12'd0, newton_middle, 14'd0} + {newton_high, 27'd0} + {{16{newton_offset[38]}}, newton_offset};
-
-  // Round a, q and y1
-  reg [15:0] refined;
-
-  assign seed_square = {newton_total[30:16], newton_total[15] & (|newton_total[14:0])};
-  assign mantissa_product = {newton_total[54:39], newton_total[38] & (|newton_total[37:0])};
-
-  always @(posedge clk) begin
-    refined <= {newton_total[31:17], newton_total[16] & (|newton_total[15:0])};
-  end
-
-  assign rstd = refined;
-  assign done = step[8];
+  // The result registers of the unit load in the cycle of done
+  assign done = step[7];
 
 endmodule
