@@ -36,3 +36,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched by location after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each sampled by a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_core_control.acknowledge", "u_config.snapshot_request", "u_core_control.snapshot_acknowledge"]
+reason = "four-phase handshakes of the configuration apply and of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.request_channels", "u_config.request_shift", "u_config.request_groups"]
+gated_by = ["u_core_control.u_request_sync"]
+reason = "the request copy is loaded only at an accepted apply and held while the request or its acknowledge is raised"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.snapshot_configured", "u_core_control.snapshot_loop", "u_core_control.snapshot_applied"]
+gated_by = ["u_config.u_snapshot_acknowledge_sync"]
+reason = "the snapshot is loaded before its acknowledge rises and held until the request falls"

@@ -1,0 +1,38 @@
+# Tile final database
+
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+source flow/tile/settings.tcl
+set build build/tile
+set reports $build/reports
+set_thread_count 8
+
+read_kit_corners
+read_db $build/7_route.odb
+kit_settings $max_routing_layer
+set ::clock_tree_built 1
+read_sdc_strict constraints/dwln_tile_func.sdc
+set_propagated_clock [all_clocks]
+
+# Stop on an open supply or an illegal placement
+check_placement -verbose
+check_supplies $supply_nets
+check_macros
+
+# Time the routed tile on extracted parasitics
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+check_constrained
+report_checks -path_delay max -group_path_count 20 -format end -scenes slow > $reports/final_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/final_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format end -scenes fast > $reports/final_hold_fast.rpt
+report_checks -path_delay min -group_path_count 20 -format end -scenes slow > $reports/final_hold_slow.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Write the hand-off database, DEF and netlist
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+puts "finish: wrote $build/final.odb, final.def and final.v"

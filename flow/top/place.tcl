@@ -1,0 +1,140 @@
+# Top placement
+
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/top/settings.tcl
+source flow/top/chains.tcl
+source flow/top/views.tcl
+set build build/top
+set reports $build/reports
+file mkdir $reports
+set_thread_count 8
+
+read_kit_libs SS
+read_top_libs SS
+read_db $build/4_scan.odb
+kit_settings $max_routing_layer
+read_sdc_strict constraints/dwln_top_func.sdc
+set block [ord::get_db_block]
+
+# The density-driven placer diverges here (GPL-0305): the cells start over the tiles and SRAMs, where
+# nothing draws them into the narrow spine gaps. Each cell is therefore started in the gap that the
+# floorplan sized for its unit, in the order that the quadratic placement gives it, and legalized.
+global_placement -skip_nesterov_place
+set regions {}
+foreach region [$block getRegions] {
+    dict set regions [$region getName] [lindex [$region getBoundaries] 0]
+}
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend members [gap_of [$inst getName]] [list $x $y $inst [[$inst getMaster] getArea]]
+}
+
+# Within a gap, rank the cells by x and by y and spread both ranks over the gap
+dict for {gap list} $members {
+    set box [dict get $regions $gap]
+    set total [tcl::mathop::+ {*}[lmap item $list {lindex $item 3}]]
+    foreach axis {0 1} low [list [$box xMin] [$box yMin]] span [list [expr {[$box getDX] - 1400}] [expr {[$box getDY] - 270}]] {
+        set done 0.0
+        foreach item [lsort -integer -index $axis $list] {
+            lassign $item x y inst area
+            set position [expr {int($low + $span * ($done + $area / 2) / $total)}]
+            set location [$inst getLocation]
+            $inst setLocation {*}[lreplace $location $axis $axis $position]
+            set done [expr {$done + $area}]
+        }
+    }
+    puts [format "place: gap %-14s %6d cells" $gap [llength $list]]
+}
+
+# Legalize in the gaps, and shorten the wires by swaps
+detailed_placement
+improve_placement
+puts "place: cells legalized in the spine gaps"
+
+# Stitch the chains by location, ahead of the first tile's chains
+top_scan_stitch 8
+
+# The pass-through nets cross tiles, where no buffer can stand: the floorplan sized their drivers
+set bus_nets 0
+foreach inst [$block getInsts] {
+    if {![string match {u_pass_stage[12]/*} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            incr bus_nets
+        }
+    }
+}
+puts "place: $bus_nets pass-through nets kept as they are"
+
+# Repair slew, capacitance and fanout. A buffer that lands over a tile moves out to the spine,
+# up to half a tile row away, further than the legalizer's default reach.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {1000 170}
+puts "place: design repaired"
+
+# Setup is repaired after the clock tree, once the port budgets follow it: at this stage the worst
+# paths are ones that sizing cannot mend, and repair_timing ran for over 45 minutes without result
+optimize_mirroring
+check_placement -verbose
+puts "place: placement legal"
+
+# Report timing at SS
+report_checks -path_delay max -group_path_count 2000 -slack_max 0 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold_paths.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Stop on a gap in the constraints. The reset ports are asynchronous and carry a bound of their own
+# in place of an input delay, which check_setup does not count: they may lack an input delay, and
+# the first stages of their synchronizers may show as unconstrained if a bound reaches them.
+utl::teeStringBegin
+check_setup -verbose
+set log [split [string trim [utl::teeStringEnd]] "\n"]
+set gaps {}
+set heading ""
+foreach line $log {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> heading]} {
+        continue
+    }
+    set item [string trim $line]
+    if {$heading eq "input ports missing set_input_delay" && $item in {rst_n cfg_rst_n}} {
+        continue
+    }
+    if {[string match "unconstrained endpoint*" $heading]} {
+        utl::redirectStringBegin
+        report_checks -to [get_pins $item] -path_delay max -format end
+        if {[string match "*max_delay/setup group path delay*" [utl::redirectStringEnd]]} {
+            continue
+        }
+    }
+    lappend gaps "$heading: $item"
+}
+if {[llength $gaps] > 0} {
+    foreach gap [lrange $gaps 0 9] {
+        puts "check: $gap"
+    }
+    utl::error FLW 41 "check_setup is not clean: [llength $gaps] items"
+}
+puts "check: every endpoint is constrained"
+
+# Stop on an illegal macro or an open supply
+check_macros
+check_supplies $supply_nets
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+puts "place: wrote $build/5_place.odb"

@@ -1,0 +1,62 @@
+# Top flow settings
+
+# Views of the hardened tile
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
+
+# Floorplan
+set top_utilization 0.52
+set stage_channel 4.0
+set plain_channel 2.0
+set spine_margin 1.0
+set strip_minimum 3.0
+set gap_minimum 3.0
+set side_halo 0.216
+
+# Rows stay 1.08 um from a tile's pin edge, where the M5 straps stop short of the tile's pins
+set tile_halo 1.08
+set max_routing_layer M7
+
+# Spine gaps, west to east, and the units that each holds, by instance name prefix. Every column
+# gap takes the statistics column and reorder gather of its two tiles. The reorder macros sit between
+# the two centre gaps, with the reorder, feeder, weight-load and core control logic west of them and
+# the statistics unit east; cells that match no prefix stay in centre_west.
+set gap_units {
+    configuration {u_config/}
+    distributor_0 {u_param_store/u_distributor_0/}
+    column_0 {u_stats/g_column[0]. u_stats/g_column[4]. u_reorder/g_tile[0]. u_reorder/g_tile[4].}
+    distributor_1 {u_param_store/u_distributor_1/}
+    centre_west {u_stats/g_column[1]. u_stats/g_column[5]. u_reorder/g_tile[1]. u_reorder/g_tile[5]. u_feeder/ u_core_control/ u_reorder/ u_param_store/}
+    centre_east {u_stats/}
+    distributor_2 {u_param_store/u_distributor_2/}
+    column_2 {u_stats/g_column[2]. u_stats/g_column[6]. u_reorder/g_tile[2]. u_reorder/g_tile[6].}
+    distributor_3 {u_param_store/u_distributor_3/}
+    column_3 {u_stats/g_column[3]. u_stats/g_column[7]. u_reorder/g_tile[3]. u_reorder/g_tile[7].}
+}
+set gap_default centre_west
+
+# The gap that an instance belongs to: the longest prefix that matches its name
+proc gap_of {name} {
+    global gap_units gap_default
+    set name [string map {\\ {}} $name]
+    set best $gap_default
+    set length 0
+    dict for {gap prefixes} $gap_units {
+        foreach prefix $prefixes {
+            if {[string length $prefix] > $length && [string equal -length [string length $prefix] $prefix $name]} {
+                set best $gap
+                set length [string length $prefix]
+            }
+        }
+    }
+    return $best
+}
+
+# Pins: streams three M7 tracks apart, the ring four M6 tracks apart
+set stream_pitch 0.192
+set ring_pitch 0.256
+
+# Power grid
+set supply_nets {VDD VSS}
+
+# Placement
+set place_density 0.70
