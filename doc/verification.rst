@@ -42,10 +42,12 @@ fractions. ``model/gen_cases.py`` writes the cases below with fixed seeds, so
      - the second layer of the layer-change tests
    * - ``corner``
      - 96
-     - 5
+     - 7
      - INT16 and INT8 saturation at both ends, rounding ties of both signs
-       and parities, constant channels, all-zero pixels, and a mean that is
-       an odd multiple of 2^-4 at every pixel
+       and parities, constant channels, all-zero pixels, a mean that is an
+       odd multiple of 2^-4 at every pixel, means beyond 4096 of both signs,
+       and var8 of exactly 57549 or 73888, where y1 lies just above a
+       rounding step
    * - ``c120_negvar``
      - 112 at two lanes, 120 at three
      - 2

@@ -15,6 +15,8 @@ from dwln_model import COLUMNS, PIXELS, TAPS, Record
 CASES_DIR = model.ROOT / "tests" / "cases"
 SIZE_LIMIT = 4 << 20
 CONTROL_ROWS = (3, 4)
+WIDE_STEP = 28
+TIGHT_VARIANCES = (57549, 73888)
 
 
 def nearest_legal(channels, lanes):
@@ -108,7 +110,23 @@ def corner_columns(rng, record, large, signs, run_index, levels):
                         column[r] = 127 if direction * signs[r] > 0 else -128
         return [tuple(column) for column in columns]
 
-    # Runs 2 to 4, keep the free rows small so that the control rows can cancel them
+    # Run 5, raise the free rows of large channels to a step that is positive
+    # on the first eleven columns and negative on the rest
+    if run_index == 5:
+        for j, column in enumerate(columns):
+            side = 1 if j < COLUMNS // 2 else -1
+            for r in range(TAPS):
+                if r not in CONTROL_ROWS:
+                    column[r] = side * WIDE_STEP * signs[r] if large else rng.randint(-8, 8)
+        columns = [tuple(column) for column in columns]
+        for pixel in range(PIXELS):
+            rest = partial_acc(record, columns, pixel)
+            side = 1 if pixel < PIXELS // 2 else -1
+            spread = rng.randint(-4000, 4000) if large else side * rng.randint(2000, 6000)
+            steer(record, columns, pixel, rest + spread)
+        return columns
+
+    # Runs 2 to 4 and 6, keep the free rows small so that the control rows can cancel them
     if run_index >= 2:
         for column in columns:
             for r in range(TAPS):
@@ -127,7 +145,7 @@ def corner_columns(rng, record, large, signs, run_index, levels):
             offset = rng.choice((4, 4, 4, 3, 5))
             target = 8 * quotient + offset
 
-        # Runs 2 to 4, give the channel its level at the pixel
+        # Runs 2 to 4 and 6, give the channel its level at the pixel
         else:
             value = levels[pixel]
             spread = 4 if value % 2 == 0 else 3
@@ -151,6 +169,43 @@ def odd_mean_levels(rng, channels):
     return levels
 
 
+def newton_rstd(v8, error):
+    # Repeat the model's Newton step with its product lowered by error
+    exponent = model.leading_one(v8) // 2
+    y0 = model.SEEDS[model.seed_index(v8)]
+    a = model.rne(y0 * y0, 15)
+    q = model.rne(v8 * a, 2 * exponent)
+    return model.rne(y0 * (3 * (1 << 15) - q) - error, 16)
+
+
+def rstd_moves(records, x, mean8, stats):
+    # Count the outputs that change when rstd is one lower
+    return sum(model.normalize(value, mean8, stats.rstd - 1, stats.rsh, record.gamma, record.beta)
+               != model.normalize(value, mean8, stats.rstd, stats.rsh, record.gamma, record.beta)
+               for value, record in zip(x, records))
+
+
+def tight_variance_pixel(rng, records, lanes, target):
+    # Draw a spread of the right size, then walk single channels by one until
+    # var8 is exactly target and some output follows a one lower rstd
+    channels = len(records)
+    scale = (target / 256) ** 0.5
+    for attempt in range(200):
+        base = rng.randint(-20, 20)
+        values = [base + round(max(-3.0, min(3.0, rng.gauss(0, 1))) * scale) for _ in range(channels)]
+        for step in range(4000):
+            s1 = sum(values)
+            stats = model.statistics(s1, sum(v * v for v in values), channels, lanes)
+            if stats.var8 == target:
+                break
+            channel = rng.randrange(channels)
+            outward = (stats.var8 < target) == (256 * values[channel] >= stats.mean8)
+            values[channel] += 1 if outward else -1
+        if stats.var8 == target and rstd_moves(records, values, stats.mean8, stats):
+            return values
+    raise AssertionError(f"no spread reaches var8 = {target} with an output that follows rstd")
+
+
 def corner_case(rng, channels, runs, lanes):
     layer = [corner_record(rng, c) for c in range(channels)]
     records = [entry[0] for entry in layer]
@@ -164,6 +219,9 @@ def corner_case(rng, channels, runs, lanes):
             levels = [[0] * PIXELS] * channels
         elif run_index == 4:
             levels = odd_mean_levels(rng, channels)
+        elif run_index == 6:
+            pixels = [tight_variance_pixel(rng, records, lanes, TIGHT_VARIANCES[p % 2]) for p in range(PIXELS)]
+            levels = [[pixels[p][c] for p in range(PIXELS)] for c in range(channels)]
         else:
             levels = [None] * channels
         run_columns.append([corner_columns(rng, record, large, signs, run_index, level)
@@ -181,7 +239,7 @@ def moved_outputs(records, result, pixel, error):
 
 
 def check_corner(records, results):
-    saturated, ties, constant, zero, odd_mean = results
+    saturated, ties, constant, zero, odd_mean, wide, tight = results
     x_high = sum(all(v == 32767 for v in row) for row in saturated.x)
     x_low = sum(all(v == -32768 for v in row) for row in saturated.x)
     y_high = sum(v == 127 for row in saturated.y for v in row)
@@ -216,6 +274,28 @@ def check_corner(records, results):
     moved = [min(moved_outputs(records, odd_mean, p, error) for error in (-1, 1)) for p in range(PIXELS)]
     print(f"    run 4: mean8 = 16 x {odd}, sq8 one off moves {min(moved)} to {max(moved)} outputs a pixel")
     assert min(moved) > 0, "run 4 has a pixel whose outputs ignore an error of one in sq8"
+
+    # An error in the product of the top nibbles of |mean8| shifts sq8 by 2^35 or more
+    far = [p for p, entry in enumerate(wide.statistics) if abs(entry.mean8) >= 1 << 20]
+    signs = {wide.statistics[p].mean8 > 0 for p in far}
+    moved = [moved_outputs(records, wide, p, 1 << 35) for p in far]
+    means = [round(entry.mean8 / 256) for entry in wide.statistics]
+    print(f"    run 5: mean {means}, {len(far)} pixels at |mean| >= 4096, "
+          f"sq8 2^35 high moves {min(moved)} to {max(moved)} outputs a pixel")
+    assert len(far) >= 8 and len(signs) == 2, "run 5 has too few pixels at |mean| >= 4096 of both signs"
+    assert all(wide.statistics[p].var8 > 0 for p in far), "run 5 has a far pixel with zero variance"
+    assert min(moved) > 0, "run 5 has a far pixel whose outputs ignore sq8"
+
+    # Every pixel sits within 16 / 65536 above a rounding step of y1
+    moved = []
+    for p, entry in enumerate(tight.statistics):
+        assert entry.var8 == TIGHT_VARIANCES[p % 2], f"run 6 pixel {p} has var8 = {entry.var8}"
+        assert newton_rstd(entry.v8, 0) == entry.rstd, f"run 6 pixel {p} does not repeat the model's rstd"
+        assert newton_rstd(entry.v8, 16) == entry.rstd - 1, f"run 6 pixel {p} keeps rstd with the Newton sum 16 low"
+        moved.append(rstd_moves(records, [row[p] for row in tight.x], entry.mean8, entry))
+    print(f"    run 6: var8 = {TIGHT_VARIANCES[0]} and {TIGHT_VARIANCES[1]} in turn, "
+          f"rstd one low moves {min(moved)} to {max(moved)} outputs a pixel")
+    assert min(moved) > 0, "run 6 has a pixel whose outputs ignore an rstd one low"
 
 
 # Constant layer with negative variance, then a saturated one
@@ -341,7 +421,7 @@ CASES = [
     ("c96_random", 96, 5, 6, 96001, random_case, None),
     ("c384_random", 384, 6, 3, 384001, random_case, None),
     ("c192_layer", 192, 4, 2, 192001, random_case, None),
-    ("corner", 96, 3, 5, 96003, corner_case, check_corner),
+    ("corner", 96, 3, 7, 96003, corner_case, check_corner),
     ("c120_negvar", 120, 0, 2, 120001, negative_variance_case, check_negative_variance),
     ("seed_sweep", 96, 0, 4, 96064, seed_sweep_case, check_seed_sweep),
 ]
