@@ -94,12 +94,14 @@ given in the README with the commit that made them.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutation check catches 26 of 30 mutants drawn over all
-modules and 18 of 20 in control logic (it needs 26 and 14), and the runs cover
-every line and branch of the RTL. Both figures come from signoff runs of
-``--only mutants`` and ``--only coverage`` at commit 7871f7a. These surviving
-mutants change nothing at the ports, so no test written from the
-specification can catch them:
+The sign-off command's mutation check catches 27 of 30 mutants drawn over all
+modules and 18 of 20 in control logic (it needs 26 and 14), and the runs
+cover every line of the RTL and 510 of its 511 branches. These figures come
+from signoff runs of ``--only mutants`` and ``--only coverage`` on the RTL of
+commit 4d2b65c. The branch that no run reaches is the positive clamp of the
+mean: R never exceeds 2^24 / C by enough to lift 256 x 32767 past 2^23 - 1,
+so only the negative clamp can act. These surviving mutants change nothing
+at the ports, so no test written from the specification can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +116,8 @@ specification can catch them:
        turns, and with one request outstanding per tile neither can starve;
        the runs are identical cycle for cycle
    * - bit 3 of the ``STATS_LOOP`` snapshot stuck at 0
-     - the loop is a fixed pipeline, so the register only reads 0 or the
-       pipeline's figure, whose bit 3 is 0
-   * - bit 2 of the loop meter's counter inverted
-     - the mutated counter still advances by 8 every 8 cycles, so the gaps it
-       measures are unchanged
+     - the loop is a fixed pipeline of 22 cycles, so the register only reads
+       0 or 22, whose bit 3 is 0
    * - ``beat_valid`` of a tile's feed port stuck at 0 (control draw)
      - adds a cycle of latency in one tile's feed, within the throughput
        margin; not simulated
