@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF := signoff run
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all help model cases bench mutants coverage function early ci signoff views clean
+.PHONY: all help model cases bench mutants coverage function xcheck scan-shift early ci signoff signoff-tile signoff-top views clean
 
 all: help
 
@@ -17,7 +17,7 @@ help:
 	@echo "make views     the hand-off views of both levels"
 
 include flow/tile/tile.mk
--include flow/top/top.mk
+include flow/top/top.mk
 
 # Reference model self-test
 model:
@@ -38,13 +38,31 @@ mutants:
 coverage:
 	$(SIGNOFF) signoff/dwln_top.toml --only coverage -j $(JOBS) --out $(SIGNOFF_OUT)/top-coverage
 
-function: model bench mutants
+function: model bench mutants coverage
+
+# Own checks: four-state reset simulation and scan shift through every chain
+xcheck:
+	python3 scripts/reset_xcheck.py --out build/own/xcheck
+
+scan-shift: tile-final
+	python3 scripts/scan_shift.py --top dwln_tile --out build/own/scan_tile build/tile/final.v
 
 # Constraint and tap checks before routing
 early: tile-place
 	$(SIGNOFF) signoff/dwln_tile.toml --early build/tile/5_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/tile-early
 
-ci: function tile-ci early
+ci: function xcheck tile-ci early
+
+# Whole sign-off runs, tile first because the top reads its run
+signoff-tile: tile-views
+	$(SIGNOFF) signoff/dwln_tile.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_tile
+
+signoff-top: signoff-tile top-final
+	$(SIGNOFF) signoff/dwln_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_top
+
+signoff: function xcheck scan-shift signoff-tile signoff-top
+
+views: tile-views top-views
 
 clean:
 	rm -rf build/*

@@ -8,3 +8,4 @@ tile-route-congestion,global route (incremental placement),,,,69788,,5815
 tile-route-congestion,place (full placement around slices),0.0,0.0,10.7,,,5505
 tile-route-congestion,cts (full placement around slices),0.0,0.0,9.0,,,5905
 tile-route-congestion,global route (full placement around slices),,,,236,,5905
+tile-signoff-first,signoff (first routed tile),-8.7,-83.2,-36.8,,13783,5897

@@ -268,7 +268,8 @@
     if (act_blocked_length > act_blocked_longest)
       act_blocked_longest = act_blocked_length;
 
-    if (out_fire)
+    // Judge the output from the first reset on, because a netlist starts from a random state
+    if (out_fire && reset_acted)
       check_output(sample_edge);
     if (wgt_fire)
       take_wgt(sample_edge);
