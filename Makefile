@@ -17,6 +17,7 @@ help:
 	@echo "make views     the hand-off views of both levels"
 
 include flow/tile/tile.mk
+include flow/tile/eco.mk
 include flow/top/top.mk
 
 # Reference model self-test

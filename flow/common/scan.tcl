@@ -115,20 +115,28 @@ proc scan_stitch {chains in_port out_port} {
         set tie [$out getNet]
         $out disconnect
         $out connect $net
-        remove_dead_tie $tie
+        release_tie $tie "${out_port}_${chain}_tie"
         puts "scan: chain $chain has [llength $order] flops on [dict size $nets] clock nets"
     }
 }
 
-# Remove a tie cell whose net no longer has a load
-proc remove_dead_tie {net} {
+# Remove a tie cell whose net no longer has a load. A net that keeps loads is renamed,
+# because it still carries the port's name and a netlist written later would join the two.
+proc release_tie {net name} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} return
-        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
     }
-    if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+    if {$loads > 0} {
+        $net rename $name
+        puts "scan: tie net kept $loads loads, renamed $name"
+    } elseif {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
     }

@@ -30,7 +30,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_hold 10 30
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

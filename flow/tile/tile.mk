@@ -132,6 +132,8 @@ $(TILE_VIEWS)/dwln_tile_ss.lib: $(TILE_BUILD)/views.sha
 	VIEW_CORNER=FF $(TILE_OPENROAD) flow/tile/views.tcl > $(TILE_BUILD)/views_ff.log 2>&1 || { tail -n 20 $(TILE_BUILD)/views_ff.log; exit 1; }
 	@grep -h '^views:' $(TILE_BUILD)/views_ss.log $(TILE_BUILD)/views_ff.log
 
+$(TILE_VIEWS)/dwln_tile.lef $(TILE_VIEWS)/dwln_tile_ff.lib $(TILE_VIEWS)/dwln_tile.v $(TILE_VIEWS)/dwln_tile.spef: $(TILE_VIEWS)/dwln_tile_ss.lib ;
+
 tile-views: $(TILE_VIEWS)/dwln_tile_ss.lib $(TILE_BUILD)/final.gds
 
 # Floorplan, slice and flavor checks on the placed tile

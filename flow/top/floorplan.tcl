@@ -511,30 +511,6 @@ for {set bit 0} {$bit <= 512} {incr bit} {
 }
 puts "floorplan: $placed pass-through cells placed in their channels"
 
-# A fence keeps every other cell out of the stage channels, which are the bus's alone. The taps in
-# them belong to the fence too; a hard blockage would take the channels' rows from their own cells.
-set fence [odb::dbRegion_create $block pass_channels]
-$fence setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $fence pass_stages]
-set boxes {}
-foreach left {0 2} {
-    set x0 [dbu [expr {[lindex $column_x $left] + $tile_w}]]
-    set x1 [dbu [lindex $column_x [expr {$left + 1}]]]
-    foreach span [list [list 0 [dbu $spine_y0]] [list [dbu $spine_y1] [dbu $die_h]]] {
-        odb::dbBox_create $fence $x0 [lindex $span 0] $x1 [lindex $span 1]
-        lappend boxes [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
-    }
-}
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            $group addInst $inst
-        }
-    }
-}
-
 # Record the cell area of the utilization rule for the floorplan check
 odb::dbDoubleProperty_create $block top_cell_area $cell_area
 

@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/chains.tcl
+source flow/top/fence.tcl
 source flow/top/views.tcl
 set build build/top
 set reports $build/reports
@@ -53,6 +54,7 @@ dict for {gap list} $members {
 }
 
 # Legalize in the gaps, and shorten the wires by swaps
+fence_pass_stages
 detailed_placement
 improve_placement
 puts "place: cells legalized in the spine gaps"
@@ -84,8 +86,9 @@ detailed_placement -max_displacement {1000 170}
 puts "place: design repaired"
 
 # Setup is repaired after the clock tree, once the port budgets follow it: at this stage the worst
-# paths are ones that sizing cannot mend, and repair_timing ran for over 45 minutes without result
-optimize_mirroring
+# paths are ones that sizing cannot mend, and repair_timing ran for over 45 minutes without result.
+# optimize_mirroring is left out, since it stops on the stage fence with a range error.
+drop_pass_fence
 check_placement -verbose
 puts "place: placement legal"
 

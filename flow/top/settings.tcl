@@ -17,20 +17,21 @@ set tile_halo 1.08
 set max_routing_layer M7
 
 # Spine gaps, west to east, and the units that each holds, by instance name prefix. Every column
-# gap takes the statistics column and reorder gather of its two tiles. The reorder macros sit between
-# the two centre gaps, with the reorder, feeder, weight-load and core control logic west of them and
-# the statistics unit east; cells that match no prefix stay in centre_west.
+# gap takes the statistics column of its two tiles. The reorder macros sit between the two centre
+# gaps, with the reorder unit and its gathers, the feeder, the weight load and the core control west
+# of them and the statistics unit east. The gathers stay with the reorder unit, whose ready logic
+# reads all eight in one cycle. Cells that match no prefix stay in centre_west.
 set gap_units {
     configuration {u_config/}
     distributor_0 {u_param_store/u_distributor_0/}
-    column_0 {u_stats/g_column[0]. u_stats/g_column[4]. u_reorder/g_tile[0]. u_reorder/g_tile[4].}
+    column_0 {u_stats/g_column[0]. u_stats/g_column[4].}
     distributor_1 {u_param_store/u_distributor_1/}
-    centre_west {u_stats/g_column[1]. u_stats/g_column[5]. u_reorder/g_tile[1]. u_reorder/g_tile[5]. u_feeder/ u_core_control/ u_reorder/ u_param_store/}
+    centre_west {u_stats/g_column[1]. u_stats/g_column[5]. u_feeder/ u_core_control/ u_reorder/ u_param_store/}
     centre_east {u_stats/}
     distributor_2 {u_param_store/u_distributor_2/}
-    column_2 {u_stats/g_column[2]. u_stats/g_column[6]. u_reorder/g_tile[2]. u_reorder/g_tile[6].}
+    column_2 {u_stats/g_column[2]. u_stats/g_column[6].}
     distributor_3 {u_param_store/u_distributor_3/}
-    column_3 {u_stats/g_column[3]. u_stats/g_column[7]. u_reorder/g_tile[3]. u_reorder/g_tile[7].}
+    column_3 {u_stats/g_column[3]. u_stats/g_column[7].}
 }
 set gap_default centre_west
 
