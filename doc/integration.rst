@@ -13,7 +13,8 @@ Views
 ``make views`` builds the hand-off views of both levels from a clean
 checkout. The top's views are the ones you integrate. The tile's views are
 included because the top's timing model was built from them and because a
-flat timing run needs them.
+flat timing run needs them. At present only the tile's views are built,
+because the top is placed but not yet routed.
 
 .. list-table::
    :header-rows: 1

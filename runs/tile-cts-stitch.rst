@@ -38,7 +38,14 @@ strip's flops on it are used up. A strip holds 52 to 73 clock nets.
      - 454
      - 976
      - 0.13
+   * - the same, after the full placement around the slices
+     - 7,408
+     - 794
+     - 1,252
+     - 0.17
 
-The two runs are on different netlists, because the RTL went from three lanes
-to two between them, so only the rate per flop compares. Both repairs used a
-10 ps hold margin at both corners.
+The first two runs are on different netlists, because the RTL went from three
+lanes to two between them, so only the rate per flop compares. The third is
+the two-lane tile once its logic was placed from scratch around the slices
+(``tile-route-congestion.rst``). Every repair used a 10 ps hold margin at both
+corners.

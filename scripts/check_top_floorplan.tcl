@@ -173,7 +173,7 @@ foreach param $params {
     set cbox [[lindex $tiles $index] getBBox]
     set box [$param getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$centre < [$cbox xMin] - $column_reach * $dbu || $centre > [$cbox xMax] + $column_reach * $dbu || [$param getOrient] ne "MY"} {
+    if {$centre < [$cbox xMin] - $column_reach * $dbu || $centre > [$cbox xMax] + $column_reach * $dbu || [$param getOrient] ni {R0 MY}} {
         lappend misplaced "[$param getName] [$param getOrient] outside column $index"
     }
 }
@@ -188,7 +188,7 @@ foreach item $misplaced {
     puts "check_top_floorplan:   $item"
 }
 result "SRAM places" [expr {[llength $misplaced] == 0}] \
-    "staging banks MX/MY with read data at their tile, parameter macros MY, reorder macros central"
+    "staging banks MX/MY with read data at their tile, parameter macros upright, all in their columns, reorder macros central"
 
 # Keep-outs: the pin-access strip in front of every SRAM, the plain channel, and the stage channels
 set intruders {}

@@ -105,24 +105,20 @@ set cell_area [expr {$pass_area + [tcl::mathop::+ {*}[dict values $gap_area]]}]
 puts [format "floorplan: %d top cells, %.1f um2 after scan replacement, %.1f um2 of it in the pass-through stages" \
     $cells $cell_area $pass_area]
 
-# Spine order, west to east: the configuration block, then for each column its parameter macro
-# (pins east), distributor, staging banks m (pins west) and m + 4 (pins east) back to back and the
-# column registers; the reorder macros sit back to back in the centre, between columns 1 and 2
-set spine {}
-foreach name [dict keys $gap_units] {
-    switch -glob $name {
-        distributor_* {
-            lappend spine [list macro [lindex $params [string index $name end]] MY]
-        }
-        column_* - centre_west {
-            set column [expr {$name eq "centre_west" ? 1 : [string index $name end]}]
-            lappend spine [list macro [lindex $banks $column] MX] [list macro [lindex $banks [expr {$column + 4}]] MY]
-        }
-        centre_east {
-            lappend spine [list macro [lindex $reorders 0] R0] [list macro [lindex $reorders 1] MY]
-        }
-    }
-    lappend spine [list gap $name]
+# Spine order, west to east: the configuration block; for columns 0 and 1 the parameter macro (pins
+# east), its distributor, staging banks m (pins west) and m + 4 (pins east) back to back and the
+# column registers; the reorder macros back to back in the centre; and columns 2 and 3 mirrored,
+# staging banks first, so that every column's staging banks stay under their tiles
+set spine [list [list gap configuration]]
+foreach column {0 1} {
+    lappend spine [list macro [lindex $params $column] MY] [list gap distributor_$column]
+    lappend spine [list macro [lindex $banks $column] MX] [list macro [lindex $banks [expr {$column + 4}]] MY]
+    lappend spine [list gap [expr {$column == 0 ? "column_0" : "centre_west"}]]
+}
+lappend spine [list macro [lindex $reorders 0] R0] [list macro [lindex $reorders 1] MY] [list gap centre_east]
+foreach column {2 3} {
+    lappend spine [list macro [lindex $banks $column] MX] [list macro [lindex $banks [expr {$column + 4}]] MY]
+    lappend spine [list gap distributor_$column] [list macro [lindex $params $column] R0] [list gap column_$column]
 }
 set macro_widths 0.0
 foreach item $spine {
