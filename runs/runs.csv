@@ -9,3 +9,5 @@ tile-route-congestion,place (full placement around slices),0.0,0.0,10.7,,,5505
 tile-route-congestion,cts (full placement around slices),0.0,0.0,9.0,,,5905
 tile-route-congestion,global route (full placement around slices),,,,236,,5905
 tile-signoff-first,signoff (first routed tile),-8.7,-83.2,-36.8,,13783,5897
+top-place,place (provisional three-lane tile outline),-254.3,-17557.1,-6.3,,,
+top-place,place (two-lane tile abstract),-87.3,-559.2,-3.9,,,
