@@ -60,7 +60,10 @@ Pins and pass-through
 ---------------------
 
 The activation and weight streams and ``clk`` enter at the north centre on
-M7, and the output stream and scan ports leave at the south centre on M7.
+M7, and the output stream, ``scan_en`` and ``scan_in`` sit at the south
+centre on M7. The scan outputs sit on M7 straight below tile 7's scan
+outputs, because tile 7 ends every chain and drives them without a
+register, and the functional mode still gives them only half the period.
 ``cfg_clk``, ``cfg_rst_n`` and the ring enter at the west end of the spine
 on M6 and the ring leaves at the east end. The pass-through bus enters on
 the west edge on M6, bits 256 to 511 and the valid over the north row and

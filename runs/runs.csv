@@ -11,3 +11,4 @@ tile-route-congestion,global route (full placement around slices),,,,236,,5905
 tile-signoff-first,signoff (first routed tile),-8.7,-83.2,-36.8,,13783,5897
 top-place,place (provisional three-lane tile outline),-254.3,-17557.1,-6.3,,,
 top-place,place (two-lane tile abstract),-87.3,-559.2,-3.9,,,
+top-place-units,place (scan outputs below tile 7),34.7,0,-2.9,,,

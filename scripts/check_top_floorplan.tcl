@@ -260,7 +260,7 @@ result "channel supply" [expr {$fed == 4}] "$fed of 4 stage channels with a VDD 
 # Pins: each interface on its edge and layer, the streams and the core clock at the centre
 set sides {
     act_* {north M7 centre} wgt_* {north M7 centre} clk {north M7 centre} rst_n {north M7 centre}
-    out_* {south M7 centre} scan_* {south M7 centre}
+    out_* {south M7 centre} scan_en {south M7 centre} scan_in* {south M7 centre} scan_out* {south M7 any}
     pt_in_* {west M6 any} pt_out_* {east M6 any}
     ring_in_* {west M6 any} cfg_clk {west M6 any} cfg_rst_n {west M6 any} ring_out_* {east M6 any}
 }

@@ -366,10 +366,25 @@ place_row $west_group M7 north [expr {$centre - [llength $west_group] * $stream_
 place_row {clk rst_n} M7 north $centre $stream_pitch
 place_row [concat [bus act_data 511 256] wgt_valid wgt_ready [bus wgt_data 63]] M7 north [expr {$centre + 2 * $stream_pitch}] $stream_pitch
 
-# Output stream and scan at the south centre on M7
+# Output stream, scan enable and scan inputs at the south centre on M7
 set out_group [concat out_valid out_ready out_last [bus out_data 127]]
 place_row $out_group M7 south [expr {$centre - [llength $out_group] / 2 * $stream_pitch}] $stream_pitch
-place_row [concat scan_en [bus scan_in 7] [bus scan_out 7]] M7 south [expr {$centre - ([llength $out_group] / 2 + 24) * $stream_pitch}] $stream_pitch
+place_row [concat scan_en [bus scan_in 7]] M7 south [expr {$centre - ([llength $out_group] / 2 + 16) * $stream_pitch}] $stream_pitch
+
+# Scan outputs on M7 straight below the last tile's scan outputs, since the tile drives them
+# unbuffered and half the core period is all they have in the functional mode
+set last_tile ""
+foreach iterm [[[$block findBTerm "scan_out\[0\]"] getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq [$db findMaster dwln_tile]} {
+        set last_tile [$iterm getInst]
+    }
+}
+if {$last_tile eq ""} {
+    utl::error FLW 37 "scan_out\[0\] is driven by no tile"
+}
+set pin [[$last_tile findITerm "scan_out\[0\]"] getBBox]
+set scan_x [expr {floor([microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] / 0.064) * 0.064 + 0.016}]
+place_row [bus scan_out 7] M7 south [expr {min($scan_x, $die_w - 9 * $stream_pitch)}] $stream_pitch
 
 # Configuration clock, reset and ring at the middle of the spine on M6, in from the west and out to the east
 set middle [expr {floor(($spine_y0 + $spine_y1) / 2 / 0.064) * 0.064 + 0.016}]

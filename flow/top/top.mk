@@ -93,11 +93,11 @@ top-sources: $(TOP_BUILD)/power_sources.toml
 # an illegal macro or an open supply, then the floorplan check
 top-ci: top-place top-check
 
-# Picture of the placed top
+# Picture of the placed top: tiles, SRAMs, the top's cells and the pass-through stages
 TOP_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
-TOP_LEFS := $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef,$(TOP_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(TOP_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(TOP_LEF_DIR)/fakeram7_256x256.lef,$(TOP_LEF_DIR)/fakeram_256x128.lef,$(TILE_VIEWS)/dwln_tile.lef
+TOP_LEFS := $(TOP_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(TOP_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(TOP_LEF_DIR)/fakeram7_256x256.lef,$(TOP_LEF_DIR)/fakeram_256x128.lef,$(TILE_VIEWS)/dwln_tile.lef
 
-$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/common/layout_png.py
-	klayout -zz -rd def_file=$(TOP_BUILD)/5_place.def -rd lefs=$(TOP_LEFS) -rd out=$@ -r flow/common/layout_png.py
+$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/top/picture.py
+	klayout -zz -rd def_file=$(TOP_BUILD)/5_place.def -rd lefs=$(TOP_LEFS) -rd out=$@ -r flow/top/picture.py
 
 top-picture: $(TOP_BUILD)/top_placed.png

@@ -33,7 +33,7 @@ runs that each row names.
 | coverage, lines and branches | 90% | 100%, 99.8% | signoff `--only coverage` |
 | tile cells after synthesis | 52,000 planned x 1.5 | 35,012 | runs/synthesis-lanes.rst |
 | tile WNS at SS, placed / routed | within 5% (-47 ps) | 0 ps / -8.7 ps | runs/tile-signoff-first.rst |
-| top placed WNS at SS | within 5% (-47 ps) | -87 ps, on the eight scan outputs only | runs/top-place.rst |
+| top placed WNS at SS | within 5% (-47 ps) | +34.7 ps (hold -2.9 ps before the clock tree) | runs/top-place-units.rst |
 | tile utilization | 60% | 61% placed, 65.5% routed | `place:` log, signoff |
 | top utilization of the free area | 52% | 52.5% of 11,482 um2 | `floorplan:` log of the top |
 | SLVT share | at most 35% of cells | 18.6% after synthesis | runs/synthesis-lanes.rst |
@@ -59,10 +59,10 @@ Open, each with its figure in `signoff/pending`:
 - The tile's ECO stage (`flow/tile/eco.tcl`) stops at RSZ-0074 in
   `repair_design` on the routed database.
 - The top is placed on its floorplan (die 480.3 x 242.7 um, tiles of
-  117.6 x 78.8 um) with a placed setup slack of -87 ps, outside the 5%
-  target, on the eight scan outputs alone (runs/top-place.rst). It has no clock tree, routing, GDS or sign-off run yet, so the
-  hand-off views of the top, the flat timing script and the scan shift
-  through the top's chains are not done.
+  117.6 x 78.8 um) and meets setup at placement with 34.7 ps to spare
+  (runs/top-place-units.rst). It has no clock tree, routing, GDS or
+  sign-off run yet, so the hand-off views of the top, the flat timing script
+  and the scan shift through the top's chains are not done.
 - CI runs the sign-off command's early checks on the placed tile only; the
   top's early check needs the tile's views, which CI does not build.
 - RTL is not frozen, so the outline is not fixed yet.
