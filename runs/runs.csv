@@ -9,6 +9,6 @@ tile-route-congestion,place (full placement around slices),0.0,0.0,10.7,,,5505
 tile-route-congestion,cts (full placement around slices),0.0,0.0,9.0,,,5905
 tile-route-congestion,global route (full placement around slices),,,,236,,5905
 tile-signoff-first,signoff (first routed tile),-8.7,-83.2,-36.8,,13783,5897
-top-place,place (provisional three-lane tile outline),-254.3,-17557.1,-6.3,,,
-top-place,place (two-lane tile abstract),-87.3,-559.2,-3.9,,,
-top-place-units,place (scan outputs below tile 7),34.7,0,-2.9,,,
+top-place-gaps,global placement (density-driven: GPL-0305),,,,,,
+top-place-gaps,place (gaps in quadratic x order),-657.4,-77597.4,,,,
+top-place-units,place (gathers in column gaps; provisional tile),-350.9,-26760.5,-7.3,,,6991

@@ -47,6 +47,5 @@ grid stage keeps only the M9 shapes as supply pins.
      - all shapes connected on VDD and VSS
      - 240 shapes on M9
 
-pdngen still removes 48 vias at each crossing of a south tile's M5 strap end
-with the lowest M8 strap (PDN-0195); every tile strap keeps its other
-crossings. The static drop has not been analysed yet.
+On the tile's own abstract pdngen warns of nothing. The static drop has not
+been analysed yet.
