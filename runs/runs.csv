@@ -12,3 +12,6 @@ tile-signoff-first,signoff (first routed tile),-8.7,-83.2,-36.8,,13783,5897
 top-place-gaps,global placement (density-driven: GPL-0305),,,,,,
 top-place-gaps,place (gaps in quadratic x order),-657.4,-77597.4,,,,
 top-place-units,place (gathers in column gaps; provisional tile),-350.9,-26760.5,-7.3,,,6991
+top-place-units,place (gathers with the reorder unit; provisional tile),-254.3,-17557.1,-6.3,,,6765
+top-place-units,place (tile abstract; re-pipelined statistics),-87.3,-559.2,-2.9,,,6922
+top-place-units,place (scan outputs below tile 7),34.7,0.0,-2.9,,,6922
