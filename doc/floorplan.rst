@@ -1,12 +1,21 @@
-Top floorplan
-=============
+Veleta-DWLN top floorplan
+=========================
 
-The top is a rectangle about twice as wide as tall. Tiles 0 to 3 form the
-north row as drawn, and tiles 4 to 7 the south row, mirrored about the x axis
-(MX), so that every tile's pin edge faces the horizontal spine between the
-rows. The die has no margin beyond the tiles and the spine. The figures below
-are those of the floorplan stage (``flow/top/floorplan.tcl``) on the
-two-lane tile, which prints them on lines starting with ``floorplan:``.
+The top ``dwln_top`` holds the eight tiles in two rows of four, with a
+horizontal spine between the rows that carries all 14 SRAM macros and nearly
+all of the top's logic. Tiles 0 to 3 form the north row as drawn, tiles 4 to 7
+the south row mirrored about the x axis, so that every tile's pin edge faces
+the spine. The die has no margin: the tiles touch its north, south, west and
+east edges, and the spine runs from the west edge to the east edge.
+
+The figures below are those of the run on the tile's abstract
+(``build/tile/views``) and the two-lane RTL. The floorplan stage recomputes
+them from the synthesized netlist and the abstracts at every run and prints
+them (``floorplan: ...`` in ``build/top/floorplan.log``), so you read the
+current outline there. At RTL freeze they fix the outline.
+
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
@@ -16,69 +25,374 @@ two-lane tile, which prints them on lines starting with ``floorplan:``.
      - derivation
    * - tile
      - 117.558 x 78.840 um
-     - the tile's abstract (``doc/tile.rst``)
-   * - spine
-     - 85.050 um tall
-     - the SRAMs' 84 um plus 1 um, rounded to rows
-   * - die
-     - 480.330 x 242.730 um (116,591 um2)
-     - four tiles and three channels wide, two tiles and the spine tall
-   * - tiles, SRAMs and halos
-     - 99,363 um2 and 5,746 um2
-     - eight tiles, 14 macros, pin-access strips of 3.726 um
-   * - free area
-     - 11,482 um2
-     - die less tiles, macros and halos
-   * - top cells after scan replacement
-     - 6,032 um2 (40,536 cells)
-     - synthesized area, flops counted as scan flops
-   * - utilization of the free area
-     - 52.5%
-     - the specification's 52%
-   * - channels between tiles
-     - at most 10 um
-     - wider where the pass-through stages sit
+     - the tile's abstract
+   * - channels in a row
+     - 4.026, 2.010, 4.026 um
+     - 4 um between tiles 0/1 and 2/3, 2 um between 1/2, each tile on the
+       0.048 um M5 track pitch
+   * - die width
+     - 480.330 um
+     - four tiles and three channels, rounded up to whole sites (0.054 um)
+   * - spine height
+     - 85.050 um
+     - SRAM height (84 um) and 1 um, rounded so that the die is whole rows
+       (0.27 um)
+   * - die height
+     - 242.730 um
+     - two tiles and the spine, 1.98 times narrower than wide
 
-The width is set by the four tile columns. The spine's free width is then
-shared out between its gaps by the cell area of the units placed in each, and
-the pin-access strips take what remains, so that the top's cells fill 52% of
-the free area.
+The four tiles and their channels set the width, since the spine's SRAMs and
+pin-access strips need only 338 um of it. The height follows from the tile
+and the spine.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The top's cells fill 52% of the area that tiles, SRAMs and halos leave free.
+The free area is measured as the rows that remain after the cuts, and the cell
+area counts every flop as the SDFHx1 scan flop that replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - um2
+   * - die
+     - 116,590.5
+   * - tiles and SRAMs
+     - 99,363.0
+   * - halos (pin-access strips, macro sides, plain channels, tile pin edges)
+     - 5,745.6
+   * - free rows
+     - 11,481.9
+   * - top cells after scan replacement
+     - 6,031.7
+   * - of which pass-through stages
+     - 418.9
+   * - utilization of the free rows
+     - 52.5%
+
+Each spine gap is sized for the units that it holds (below): the free rows
+that 52% asks for, less the rows of the stage channels, are shared out among
+the gaps by their units' cell area, and a gap never drops below 3 um. The
+pin-access strips take the rest of the spine's width:
+
+.. code-block:: text
+
+   strip = (die width - SRAM widths - gap widths) / 14 = 3.726 um
+
+Halos beside a gap shorten its rows, so the stage measures the rows it has
+cut and sizes the gaps again if the result is more than 0.3% off. If the
+strip comes out under 3 um, the top has more cells than the outline holds at
+52%, and the stage stops: you then widen the plain channel. Repair grows the
+placed cells to 58.0% of the free rows.
+
+Tiles and channels
+------------------
+
+The halos that cut the rows beside the tiles are 0.216 um in a stage channel
+and 1 um into the plain channel, so the 2 um channel between tiles 1 and 2
+(and 5 and 6) holds no cells and needs no supply of its own. Along a tile's
+pin edge the rows stay 1.08 um clear of the tile, which leaves the tile's M5
+pins room for their vias. The 4 um channels hold the pass-through stages
+and nothing else.
 
 Spine
 -----
 
-From west to east the spine holds the configuration block and the ring hop;
-for columns 0 and 1 the parameter macro, its distributor, staging banks m
-and m + 4 back to back and the column registers; the reorder macros back to
-back in the centre with the feeder, the statistics unit and the output logic
-in the two centre gaps; and columns 2 and 3 mirrored, staging banks first.
-Every staging bank stays under its own tile column. All macros have their
-pins on their west edge, which R0 and MX keep west and MY turns east, so each
-macro's pin edge faces the gap of the logic that drives it.
+The spine holds, from west to east:
 
-Pins and pass-through
----------------------
+.. list-table::
+   :header-rows: 1
 
-The activation and weight streams and ``clk`` enter at the north centre on
-M7, and the output stream, ``scan_en`` and ``scan_in`` sit at the south
-centre on M7. The scan outputs sit on M7 straight below tile 7's scan
-outputs, because tile 7 ends every chain and drives them without a
-register, and the functional mode still gives them only half the period.
-``cfg_clk``, ``cfg_rst_n`` and the ring enter at the west end of the spine
-on M6 and the ring leaves at the east end. The pass-through bus enters on
-the west edge on M6, bits 256 to 511 and the valid over the north row and
-bits 0 to 255 over the south row, so that every bit runs straight to the
-east edge. Stage 1 is placed in the channels between tiles 0 and 1 and
-between tiles 4 and 5, and stage 2 between tiles 2 and 3 and between tiles 6
-and 7, each bit in the row of its pins.
+   * - gap
+     - width
+     - units
+     - cells (um2)
+   * - configuration
+     - 3.00 um
+     - configuration registers, ring hop, configuration reset synchronizer
+     - 59.5
+   * - distributor_0 to _3
+     - 3.00 um each
+     - the parameter distributor of the column
+     - 105.5 each
+   * - column_0, _2, _3
+     - 3.00 um each
+     - the statistics column registers of the column's two tiles
+     - 50.2 each
+   * - centre_west
+     - 46.66 um
+     - column 1's statistics registers, feeder, reorder unit and its eight
+       gathers, output skid buffer, weight-load assembly, core control, and
+       the top's own cells (statistics broadcast registers, core reset
+       synchronizer)
+     - 2,236.7
+   * - centre_east
+     - 57.24 um
+     - statistics unit: eight-way sum, scale, square, reciprocal square root
+       and loop meter
+     - 2,744.2
+
+The SRAMs stand between the gaps. Columns 0 and 1 each have parameter macro
+m, its distributor gap, staging banks m and m + 4 back to back, and the
+column gap. The two reorder macros stand back to back between the two centre
+gaps. Columns 2 and 3 mirror this, staging banks first, then the distributor
+gap, the parameter macro and the column gap. The mirror keeps every column's
+staging banks under their own tiles. The centre logic needs 104 um of spine,
+more than columns 1 and 2 leave between their SRAMs, so parameter macros 1
+and 2 stand up to 18 um beyond their tiles' edges, on the neighbouring tile's
+side.
+
+Every fakeram has all its signal pins on one edge, at x = 0 on M4: read data
+in the lowest 37 um, write data above it, and address, enables and clock at
+the top. A 3.726 um pin-access strip in front of that edge is cut from the
+rows. The orientations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pin edge
+     - reason
+   * - staging bank of a north tile (0 to 3)
+     - MX
+     - west, read data at the top
+     - read data next to its tile
+   * - staging bank of a south tile (4 to 7)
+     - MY
+     - east, read data at the bottom
+     - read data next to its tile, back to back with its partner
+   * - parameter macro of columns 0 and 1
+     - MY
+     - east
+     - pins towards the distributor gap
+   * - parameter macro of columns 2 and 3
+     - R0
+     - west
+     - pins towards the distributor gap
+   * - reorder macros
+     - R0 and MY
+     - west and east
+     - back to back, pins towards the two centre gaps
+
+The macros stand upright, since the spine is one macro tall and their M4
+supply rails then run across the spine, where M5 straps cross them. The pin
+edge is therefore vertical and cannot face a tile. What the flip can do is put
+the read data, whose path (218 ps of access and the wire into a tile register)
+is the tightest macro path, at the end of the pin edge next to the bank's own
+tile. Measured from the tile edge, the mean read-data pin lies 19 um away,
+against 66 um the other way up.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - place
+   * - ``act_*``, ``wgt_*``, ``clk``, ``rst_n``
+     - north
+     - M7
+     - centre, 0.192 um apart (3 tracks): ``act_data[255:0]``, ``act_valid``,
+       ``act_ready``, then ``clk`` and ``rst_n`` at the die's centre line,
+       then ``act_data[511:256]``, ``wgt_*``
+   * - ``out_*``
+     - south
+     - M7
+     - centre, 0.192 um apart
+   * - ``scan_en``, ``scan_in[7:0]``
+     - south
+     - M7
+     - just west of the output stream
+   * - ``scan_out[7:0]``
+     - south
+     - M7
+     - below tile 7's scan outputs, which drive them without a buffer
+   * - ``pt_in_*``
+     - west
+     - M6
+     - one bit a channel row: bits 0 to 255 over the south row, 256 to 511 and
+       valid over the north row
+   * - ``pt_out_*``
+     - east
+     - M6
+     - each bit at the height of its ``pt_in`` pin
+   * - ``cfg_clk``, ``cfg_rst_n``, ``ring_in_*``
+     - west
+     - M6
+     - middle of the spine, 0.256 um apart (4 tracks)
+   * - ``ring_out_*``
+     - east
+     - M6
+     - middle of the spine, 0.256 um apart
+
+Pass-through bus
+----------------
+
+Stage 1 stands in the channels between tiles 0/1 and 4/5, stage 2 between
+2/3 and 6/7. The floorplan finds each bit's flops by following the net from
+``pt_in`` into ``u_pass_stage1`` and back from ``pt_out`` into
+``u_pass_stage2``, and places them in the channel row of the bit's pins: the
+flop at the west end of the row, the stage's output driver at the east end,
+sized to x4 because its net crosses a whole tile with no room for a repeater.
+Every bit runs straight from west to east on M6, 118 um from its pin to stage
+1, 245 um to stage 2, and 118 um on to its pin. Placement keeps the bus nets
+as they are and fences the channels for the stage cells during legalization.
+At SS after placement the worst slacks are 386 ps into stage 1, 479 ps into
+stage 2 and 233 ps out of stage 2.
+
+Clocks
+------
+
+``clk`` enters at the north centre on M7 and ``cfg_clk`` at the middle of the
+spine's west end on M6, where the configuration block sits. The clock tree is
+not built yet. It has to follow these rules:
+
+- The top's tree is balanced against the tile's insertion delay from the tile's
+  Liberty, which the tile's ``clk`` pin carries.
+- The SRAM clock pins come off the tree before clock tree synthesis and are
+  hung on the register tree after it. Parameter and reorder macros are tapped
+  ahead of the top registers that drive them.
+- Each staging bank is tapped 60 to 150 ps ahead of its tile's registers at
+  SS: more lead fails the read hold at SS, less fails the write hold at FF.
+- The functional SDC is read again after the tree, so that the port delays
+  count from the registers' mean clock arrival.
 
 Power grid
 ----------
 
-The top's rows have M1 and M2 rails, the spine has M5 and M6 straps, every
-channel that holds cells has a VDD and VSS pair of M5 straps, and an M8 and
-M9 mesh covers the die, joined to the tiles' M5 pins and the macros' M4 pins.
-The static drop is shared as 0.3% inside the tile and 1.7% at the top. The
-feed points for the top's IR analysis are the pads along the spine at about
-25 um pitch and about 50 um elsewhere, across each pad's width
-(``scripts/top_power_sources.tcl`` writes them).
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - where
+   * - M1, M2
+     - 0.018 um rails on every row
+     - spine gaps and stage channels
+   * - M5
+     - VDD and VSS straps, 0.12 um, 0.072 um apart, pair pitch 2.16 um
+     - spine and channels, and over the SRAMs
+   * - M6
+     - straps, 0.288 um, 0.096 um apart, pair pitch 5.4 um
+     - spine only
+   * - M8, M9
+     - straps, 1.6 um, 0.4 um apart, pair pitch 4.0 um
+     - the whole die
+
+The rails join M5 through stacked vias at every crossing, and M5 joins M6.
+Since M6 and M8 both run east to west, M5 joins the mesh directly, through
+stacked vias across M6 and M7. The tiles' M5 supply straps join M8 the same
+way, and the SRAMs' M4 rails join the M5 straps that cross them. The vias from
+M5 up to M8 are cut at a 0.078 um pitch and those between M8 and M9 at
+0.114 um, since pdngen's default arrays break the deck's via spacing there.
+Any 4 um channel is wider than one M5 pair pitch and its pair, so every
+channel that holds cells carries a VDD and a VSS strap. The block's supply
+pins are the M9 straps at the die edge.
+
+IR drop
+~~~~~~~
+
+Static drop may be 2% per rail: 0.3% inside the tile and 1.7% from the pads
+to the tile and SRAM pins. The SRAMs count 8 mW per 256 x 256 and 5 mW per
+256 x 128 macro, 82 mW in the spine. The supply enters at 16 um pads on the
+M9 mesh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad rows
+     - pitch per rail
+     - pads per rail
+   * - two along the spine, VDD 12 um above and VSS 12 um below its middle
+     - 25 um
+     - 19
+   * - two over each tile row, at 30% and 70% of its height
+     - 50 um
+     - 20 (10 a row)
+
+The VSS rows are offset by half a pitch from the VDD rows. Each pad feeds the
+mesh at every M9 strap of its rail under it, at three heights across the pad,
+456 feed points per rail. ``make top-sources`` writes them as the ``[power]``
+table's ``sources.VDD`` and ``sources.VSS`` (``build/top/power_sources.toml``)
+for the sign-off configuration. The drop has not been analysed yet: it needs
+the routed top and its workload's power.
+
+Placement
+---------
+
+The free rows are 8% of the die, in ten gaps and four channels, and the
+density-driven global placer does not converge there (``runs/top-place-gaps.rst``).
+The placement stage therefore starts every cell in the gap of its unit, in the
+order that a quadratic placement gives it, then legalizes, repairs slew and
+capacitance and legalizes again. The scan chains are stitched there: top chain
+i runs from ``scan_in[i]`` through a strip of the top's flops, configuration
+domain first and each synchronizer's two stages together, into chain i of
+tile 0, with a lockup latch wherever the clock changes and ahead of the tile.
+Setup repair waits for the clock tree.
+
+.. list-table:: Placed top at SS, ideal clocks, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top cells after synthesis
+     - 40,536 (8,308 flops, 15.1% SLVT)
+   * - cells after placement and repair
+     - 43,242 and 8,935 taps, after 2,697 repair buffers
+   * - worst setup slack
+     - +34.7 ps (``u_reorder/held_words[6]``, from tile 3)
+   * - setup TNS
+     - 0
+   * - worst hold slack
+     - -2.9 ps (ring inputs to the ring hop, for the tree's hold repair)
+
+Checks
+------
+
+``make top-ci`` runs the flow through placement and then
+``scripts/check_top_floorplan.tcl``. Each stage stops on a constraint that
+matches nothing, an unconstrained endpoint, an illegal macro or an open
+supply. The check reads the placed top and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - settings
+     - routing up to the limits' top layer (M7), utilization target 52%
+   * - outline
+     - 1.7 to 2.3 times as wide as tall, core equal to die
+   * - tile rows
+     - tiles 0 to 3 R0 on the north edge, 4 to 7 MX on the south edge, in
+       columns
+   * - spine height
+     - SRAM height and 1 um, to within one row
+   * - channels
+     - at most 10 um
+   * - SRAM places
+     - all 14 in the spine; each column's SRAMs within 20 um of their tile;
+       staging banks MX (north) or MY (south) with the read data nearer their
+       tile; parameter macros upright; reorder macros within 15% of the die
+       width of its centre
+   * - keep-outs
+     - no cell within 3 um of an SRAM's pin edge, none in the plain channels,
+       and only stage cells and taps in the stage channels
+   * - pass-through stages
+     - 513 flops of each stage in its channels
+   * - channel supply
+     - a VDD and a VSS strap on M5 down each of the four stage channels
+   * - pins
+     - every signal pin on its planned edge and layer, the streams and clock
+       within 20% of the die width of the centre
+   * - supply pins
+     - on M9 only
+   * - utilization
+     - 52% +/- 3 of the free rows, with the cell area that the floorplan
+       recorded; placed cells at most 70%
