@@ -62,10 +62,6 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 468.75 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Scan data moves only while scan_en is high, where the shift mode times it at 10 ns, so the tiles'
-# scan inputs, fed by the top's chains and by the tile before, carry no functional path.
-set_false_path -to [get_pins {*/scan_in[*]}]
-
 # Both resets are asynchronous and sampled by two-flop synchronizers, so only a bound under one core period is kept.
 set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -243,8 +243,8 @@ sized to x4 because its net crosses a whole tile with no room for a repeater.
 Every bit runs straight from west to east on M6, 118 um from its pin to stage
 1, 245 um to stage 2, and 118 um on to its pin. Placement keeps the bus nets
 as they are and fences the channels for the stage cells during legalization.
-At SS after placement the worst slacks are 386 ps into stage 1, 479 ps into
-stage 2 and 233 ps out of stage 2.
+At SS after placement the worst slacks are 386 ps into stage 1, 483 ps into
+stage 2 and 257 ps out of stage 2.
 
 Clocks
 ------
@@ -327,14 +327,17 @@ Placement
 ---------
 
 The free rows are 8% of the die, in ten gaps and four channels, and the
-density-driven global placer does not converge there (``runs/top-place-gaps.rst``).
+density-driven global placer does not converge there (run record "Top
+placement: cells started in their spine gaps").
 The placement stage therefore starts every cell in the gap of its unit, in the
 order that a quadratic placement gives it, then legalizes, repairs slew and
 capacitance and legalizes again. The scan chains are stitched there: top chain
 i runs from ``scan_in[i]`` through a strip of the top's flops, configuration
 domain first and each synchronizer's two stages together, into chain i of
-tile 0, with a lockup latch wherever the clock changes and ahead of the tile.
-Setup repair waits for the clock tree.
+tile 0. A lockup latch follows the last flop of a clock domain, and the last
+latch of a chain stands at tile 0's scan input, so that the long wire to the
+tile lies ahead of it and repair can buffer it. Setup repair waits for the
+clock tree.
 
 .. list-table:: Placed top at SS, ideal clocks, placement parasitics
    :header-rows: 1
@@ -344,7 +347,7 @@ Setup repair waits for the clock tree.
    * - top cells after synthesis
      - 40,536 (8,308 flops, 15.1% SLVT)
    * - cells after placement and repair
-     - 43,242 and 8,935 taps, after 2,697 repair buffers
+     - 43,250 and 8,935 taps, after 2,705 repair buffers
    * - worst setup slack
      - +34.7 ps (``u_reorder/held_words[6]``, from tile 3)
    * - setup TNS

@@ -62,6 +62,16 @@ mirror columns 0 and 1, staging banks first.
      - -2.9
      - 0
 
+Tile 0's scan inputs then missed by 8.9 ps in the functional mode, at the
+end of a 350 um wire from the east end of chain 7. A false path to them would
+have needed a proof, so the last lockup latch of each chain moved to tile 0's
+scan input, where the long wire lies ahead of it. That first left
+``pt_out_valid`` at 29.9 ps. The chain's last flop was stage 2's valid flop,
+and the latch after it carried that flop's name, so the placement held the
+flop's output as a bus net, unbuffered, with a 350 um scan wire and a 710 ps
+slew. The latches now carry names of their own, and only the bus's data and
+driver nets are held, which brought ``pt_out_valid`` back to 257 ps.
+
 The last run's worst setup path ends on ``u_reorder/held_words[6]``, from tile
 3's ``norm_valid``. The worst hold paths (-2.9 ps) run from the ring inputs to
 the ring hop at zero input delay, before any clock tree, and are for the

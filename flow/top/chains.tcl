@@ -110,7 +110,7 @@ proc top_scan_stitch {chains} {
         foreach flop $order {
             lassign $flop domain row x inst clock
             if {$previous ne "" && [lindex $previous 0] != $domain} {
-                set net [insert_lockup $latch $net [lindex $previous 3] [lindex $previous 4]]
+                set net [insert_lockup $latch scan_lockup_${chain}_clock $net [lindex $previous 3] [lindex $previous 4]]
                 incr latches
             }
             [$inst findITerm SI] connect $net
@@ -122,7 +122,10 @@ proc top_scan_stitch {chains} {
             }
             set previous $flop
         }
-        set net [insert_lockup $latch $net [lindex $previous 3] [lindex $previous 4]]
+        # The last latch stands at the tile's scan input, so that the long wire lies ahead of it
+        set pin [$target getBBox]
+        set net [insert_lockup $latch scan_lockup_${chain}_tile $net [lindex $previous 3] [lindex $previous 4] \
+            [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
         incr latches
         $target connect $net
         puts "scan: chain $chain has [llength $order] top flops before [$first_tile getName]"
@@ -130,16 +133,15 @@ proc top_scan_stitch {chains} {
     puts "scan: $latches lockup latches"
 }
 
-# A lockup latch on the clock of the flop before it, placed on that flop
-proc insert_lockup {master net flop clock} {
+# A lockup latch on the clock of the flop before it, placed on that flop or at a given point
+proc insert_lockup {master name net flop clock {at ""}} {
     set block [ord::get_db_block]
-    set name "[$flop getName]_lockup"
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm D] connect $net
     [$inst findITerm CLK] connect [$clock getNet]
     set out [odb::dbNet_create $block $name]
     [$inst findITerm Q] connect $out
-    $inst setLocation {*}[$flop getLocation]
+    $inst setLocation {*}[expr {$at eq "" ? [$flop getLocation] : $at}]
     $inst setPlacementStatus PLACED
     return $out
 }

@@ -156,7 +156,7 @@ proc place_spine {widths strip} {
     }
 }
 
-# Build rows, tiles and spine for a strip width, and return the free row area
+# Build rows, tiles and spine for given gap widths and strip width, and return the stage channels' free rows
 proc build {widths strip} {
     global die_w die_h tiles column_x tile_h spine_y0 spine_y1 channels side_halo tile_halo kit_dir block strips
     foreach inst [$block getInsts] {
@@ -297,7 +297,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 kit_settings $max_routing_layer
 
-# One region per spine gap, which the placement stage fills with the cells nearest to it
+# One region per spine gap, which the placement stage fills with the cells of its units
 foreach gap $gaps {
     lassign $gap name x width
     set rows 0.0

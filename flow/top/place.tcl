@@ -2,7 +2,6 @@
 
 source flow/common/asap7.tcl
 source flow/common/checks.tcl
-source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/chains.tcl
 source flow/top/fence.tcl
@@ -62,15 +61,21 @@ puts "place: cells legalized in the spine gaps"
 # Stitch the chains by location, ahead of the first tile's chains
 top_scan_stitch 8
 
-# The pass-through nets cross tiles, where no buffer can stand: the floorplan sized their drivers
+# The pass-through nets cross tiles, where no buffer can stand: the floorplan sized their drivers.
+# The flops' own outputs stay free, so that repair may buffer the scan chain that leaves them.
 set bus_nets 0
 foreach inst [$block getInsts] {
     if {![string match {u_pass_stage[12]/*} [$inst getName]]} {
         continue
     }
+    set flop [[$inst getMaster] isSequential]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK" && ![$net isDoNotTouch]} {
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        if {($flop && $pin eq "D") || (!$flop && [$iterm isOutputSignal])} {
             $net setDoNotTouch 1
             incr bus_nets
         }

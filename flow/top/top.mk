@@ -70,7 +70,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.sha
 top-scan: $(TOP_BUILD)/4_scan.odb
 
 # Placement, chains and placed timing at SS
-$(TOP_BUILD)/place.sha: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl constraints/dwln_top_func.sdc \
+$(TOP_BUILD)/place.sha: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/fence.tcl constraints/dwln_top_func.sdc \
         $(TOP_COMMON) top-force
 	$(top_hash)
 
