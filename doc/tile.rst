@@ -310,7 +310,7 @@ Settings by stage
      - M2 to M5 for signals and M3 to M5 for clocks, 25% on every layer
    * - routing
      - hold repair on global routes
-     - 15 ps margin, 35 ps more at port registers
+     - SS and FF together, 10 ps margin
    * - routing
      - fill
      - decaps and fillers of both flavors, placed before detailed routing
@@ -318,16 +318,6 @@ Settings by stage
 The hierarchical netlist keeps each unit's name on its cells, which the slice
 script needs to share the core height by area. It is also the setting that
 signoff's closing notes found faster on arrays of 8 x 8 multiply-accumulates.
-
-The port registers, those that an input reaches through buffers alone, get
-more hold margin than the rest because their inputs are timed from the mean
-clock arrival of all registers. Once the tree is routed and extracted, its
-arrivals fall by about 40% against the placement estimate, and a port
-register moved by up to 30 ps against that mean. The extra margin is a clock
-uncertainty on those registers' clock pins for the length of the repair only,
-so the constraints stay as written. Registers behind logic are left out,
-because a hold buffer on a shared port net also delays the setup paths
-through it.
 
 The views are written from the functional constraints without their input
 drivers, because the timing model would count the driver into every arc, and

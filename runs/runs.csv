@@ -15,3 +15,6 @@ top-place-units,place (gathers in column gaps; provisional tile),-350.9,-26760.5
 top-place-units,place (gathers with the reorder unit; provisional tile),-254.3,-17557.1,-6.3,,,6765
 top-place-units,place (tile abstract; re-pipelined statistics),-87.3,-559.2,-2.9,,,6922
 top-place-units,place (scan outputs below tile 7),34.7,0.0,-2.9,,,6922
+tile-hold,global route (hold margin 10 ps),-15.2,,-7.1,0,,
+tile-hold,final (hold margin 10 ps; extracted),0.0,0.0,-22.5,0,0,5931
+tile-hold,cts (30 ps more on all input fanout registers),-75.4,-4093.7,9.0,,,6057

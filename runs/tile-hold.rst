@@ -20,7 +20,7 @@ the extracted routes. The capture register of ``cfg_shift[0]`` ended 15 ps
 after the mean at FF, where the repair had seen it ahead of the mean with
 26 ps of slack.
 
-Three changes were tried:
+Four changes were tried, and none is in the flow:
 
 .. list-table::
    :header-rows: 1
@@ -32,18 +32,29 @@ Three changes were tried:
        detailed route)
      - the incremental global route rerouted every net, and the detailed
        router stopped with a segmentation fault after 3,496 connectivity
-       breaks, so it was dropped
+       breaks
    * - 30 ps more hold margin at the clock tree on every register in an
        input's fanout (455 registers)
      - 1,476 hold endpoints and 3,332 buffers, and setup fell to -75.4 ps on
        ``norm_ready`` to ``norm_data``, because two hold buffers landed on the
-       port net that also carries the setup path, so it was dropped
-   * - 35 ps more hold margin at the global-route repair on the 316 registers
-       that an input reaches through buffers alone, and 15 ps elsewhere
-     - kept, figures below
+       port net that also carries the setup path
+   * - 35 ps more margin at the global-route repair on the 316 registers that
+       an input reaches through buffers alone, and 15 ps elsewhere
+     - 3,749 hold buffers, legalization then moved cells by up to 17 um (HPWL
+       +19%), and the incremental global route had not ended after 40 minutes
+   * - the same with 10 ps elsewhere
+     - 2,179 hold buffers, HPWL +15%, and again no end to the incremental
+       global route within 35 minutes
 
-The extra margin is a hold uncertainty on those registers' clock pins for the
-length of ``repair_timing -hold`` only (``repair_hold`` in
-``flow/common/asap7.tcl``). The global-route repair then inserted 3,749 hold
-buffers for 2,309 endpoints, against 356 for 379 endpoints with the 10 ps
-margin.
+The extra margin was a hold uncertainty on the registers' clock pins for the
+length of the repair only. The flow stays with a 10 ps margin at both repairs,
+and the routed tile in ``build/tile`` is the first one: it routes with no
+violation and no overflow, and misses hold at the ports by up to 22.5 ps.
+
+This stands open. Next attempts, in order: repair hold on the extracted
+parasitics inside the routing session, where the global route's state is still
+loaded, before the fill and the detailed route of the first pass; or model the
+routed clock wires at the tree stage closely enough that the mean arrival
+does not move. ``norm_ready`` also reaches the normalizer's output register
+through logic, although the interface specification registers every tile
+input but ``stage_rdata`` and the scan ports near its pin.

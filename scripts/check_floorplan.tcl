@@ -38,9 +38,10 @@ result "settings: utilization" [expr {abs($tile_utilization * 100 - $utilization
     "tile_utilization $tile_utilization, target [expr {$utilization_target / 100}]"
 result "settings: chains" [expr {$scan_chains == $chains_target}] "scan_chains $scan_chains, target $chains_target"
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, without fill and decap
 set area 0
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set area [expr {$area + [[$inst getMaster] getArea]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -128,8 +129,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $layer_top} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_top} {
                 incr high
             }
         }

@@ -46,37 +46,3 @@ proc kit_settings {max_layer} {
     set_routing_layers -signal M2-$max_layer -clock M3-$max_layer
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*}
 }
-
-# Repair hold with more margin at the registers that an input port reaches through buffers
-# alone. Their budgets count from the mean clock arrival, the routed tree moves a register
-# by up to 30 ps against that mean, and such a path has no logic to spare. Registers behind
-# logic are left out, so that no hold buffer lands on a port net that also carries setup paths.
-proc repair_hold {margin port_margin} {
-    set clock_pins {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_name $port] eq "scan_en"} continue
-        set nets [list [[ord::get_db_block] findNet [get_name $port]]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|HB)} $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend nets [$output getNet]
-                        }
-                    }
-                } elseif {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] in {D SI}} {
-                    lappend clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-                }
-            }
-        }
-    }
-    set clock_pins [lsort -unique $clock_pins]
-    set_clock_uncertainty -hold [expr {8 + $port_margin}] $clock_pins
-    repair_timing -hold -hold_margin $margin
-    unset_clock_uncertainty -hold $clock_pins
-    puts "repair_hold: [llength $clock_pins] port registers held to $port_margin ps more"
-}

@@ -27,7 +27,7 @@ puts "route: global route done"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_hold 15 35
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
