@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source flow/common/asap7.tcl
+source flow/common/routed.tcl
 source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set build build/tile
@@ -31,6 +32,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
+repair_shift_hold constraints/dwln_tile_shift.sdc constraints/dwln_tile_func.sdc 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Tile final database
 
 source flow/common/asap7.tcl
+source flow/common/routed.tcl
 source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set build build/tile
@@ -19,8 +20,15 @@ check_placement -verbose
 check_supplies $supply_nets
 check_macros
 
-# Time the routed tile on extracted parasitics
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Write the hand-off database, DEF and netlist before extraction, which drops the
+# router's patches from the database
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+puts "finish: wrote $build/final.odb, final.def and final.v"
+
+# Time the routed tile on extracted parasitics, with the vias' resistance
+extract_routed
 check_constrained
 report_checks -path_delay max -group_path_count 20 -format end -scenes slow > $reports/final_setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/final_setup_paths.rpt
@@ -31,8 +39,9 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-# Write the hand-off database, DEF and netlist
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-puts "finish: wrote $build/final.odb, final.def and final.v"
+# Shift mode, whose inputs may change from 0 ps after the clock
+read_sdc_strict constraints/dwln_tile_shift.sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay min -group_path_count 20 -format end -scenes slow > $reports/final_hold_shift_slow.rpt
+report_checks -path_delay min -group_path_count 20 -format end -scenes fast > $reports/final_hold_shift_fast.rpt
+puts "finish: shift hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -1,6 +1,7 @@
 # Tile routing
 
 source flow/common/asap7.tcl
+source flow/common/routed.tcl
 source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set build build/tile
@@ -25,9 +26,10 @@ puts "route: global route done"
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 10
+repair_shift_hold constraints/dwln_tile_shift.sdc constraints/dwln_tile_func.sdc 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -83,7 +83,8 @@ $(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/place.sha
 tile-place: $(TILE_BUILD)/5_place.odb
 
 # Clock tree
-$(TILE_BUILD)/cts.sha: $(TILE_BUILD)/5_place.odb flow/tile/cts.tcl constraints/dwln_tile_func.sdc $(TILE_COMMON) tile-force
+$(TILE_BUILD)/cts.sha: $(TILE_BUILD)/5_place.odb flow/tile/cts.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+        flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 
 $(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/cts.sha
@@ -92,7 +93,8 @@ $(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/cts.sha
 tile-cts: $(TILE_BUILD)/6_cts.odb
 
 # Routing
-$(TILE_BUILD)/route.sha: $(TILE_BUILD)/6_cts.odb flow/tile/route.tcl constraints/dwln_tile_func.sdc $(TILE_COMMON) tile-force
+$(TILE_BUILD)/route.sha: $(TILE_BUILD)/6_cts.odb flow/tile/route.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+        flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 
 $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/route.sha
@@ -101,7 +103,8 @@ $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/route.sha
 tile-route: $(TILE_BUILD)/7_route.odb
 
 # Final database, timed on extracted parasitics
-$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl constraints/dwln_tile_func.sdc $(TILE_COMMON) tile-force
+$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+        flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/finish.sha
@@ -123,7 +126,7 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sha
 tile-final: $(TILE_BUILD)/final.gds
 
 # Abstract, timing models, netlist and parasitics, each corner in a session of its own
-$(TILE_BUILD)/views.sha: $(TILE_BUILD)/final.odb flow/tile/views.tcl constraints/dwln_tile_func.sdc flow/common/asap7.tcl tile-force
+$(TILE_BUILD)/views.sha: $(TILE_BUILD)/final.odb flow/tile/views.tcl constraints/dwln_tile_func.sdc flow/common/asap7.tcl flow/common/routed.tcl tile-force
 	$(tile_hash)
 
 $(TILE_VIEWS)/dwln_tile_ss.lib: $(TILE_BUILD)/views.sha

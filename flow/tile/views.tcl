@@ -1,6 +1,7 @@
 # Tile abstract views
 
 source flow/common/asap7.tcl
+source flow/common/routed.tcl
 set build build/tile
 set views_dir $build/views
 set corner $::env(VIEW_CORNER)
@@ -25,7 +26,7 @@ close $views
 read_sdc $build/views.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_routed
 
 set name [string tolower $corner]
 write_timing_model -library_name dwln_tile_$name $views_dir/dwln_tile_$name.lib
