@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF := signoff run
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all help model cases bench mutants coverage function xcheck scan-shift early ci signoff signoff-tile signoff-top views clean
+.PHONY: all help model cases bench mutants coverage function xcheck scan-shift early early-tile early-top ci signoff signoff-tile signoff-top views clean
 
 all: help
 
@@ -48,9 +48,17 @@ xcheck:
 scan-shift: tile-final
 	python3 scripts/scan_shift.py --top dwln_tile --out build/own/scan_tile build/tile/final.v
 
-# Constraint and tap checks before routing
-early: tile-place
+# Constraint and tap checks before routing. The top is checked on its synthesized netlist,
+# read against views of the placed tile.
+early: early-tile early-top
+
+early-tile: tile-place
 	$(SIGNOFF) signoff/dwln_tile.toml --early build/tile/5_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/tile-early
+
+early-top: tile-placed-views
+	flow/common/synth.sh flow/top/config.mk build/top-early dwln_top TILE_VIEWS=build/tile/placed_views > build/top-early.log 2>&1 || { tail -n 30 build/top-early.log; exit 1; }
+	@grep '^synth:' build/top-early.log
+	$(SIGNOFF) signoff/dwln_top.toml --early build/top-early/synth.v -D tile_views=build/tile/placed_views -j $(JOBS) --out $(SIGNOFF_OUT)/top-early
 
 ci: function xcheck tile-ci early
 

@@ -3,6 +3,10 @@ include = "signoff/dwln_top.limits.toml"
 design = "designs/dwln_top.json"
 patience = 4
 
+# The tile's views; CI's early check points them at the placed tile's
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/final.odb"
@@ -26,9 +30,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "dwln_tile"
-lef = "build/tile/views/dwln_tile.lef"
+lef = "$tile_views/dwln_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/views/dwln_tile_ss.lib", fast = "build/tile/views/dwln_tile_ff.lib" }
+lib = { slow = "$tile_views/dwln_tile_ss.lib", fast = "$tile_views/dwln_tile_ff.lib", typical = "$tile_views/dwln_tile_tt.lib" }
 
 # Scan is stitched in the layout
 [[inserted]]

@@ -32,7 +32,7 @@ define tile_stage
 endef
 
 .PHONY: tile-force tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views
-.PHONY: tile-check tile-ci tile-picture
+.PHONY: tile-check tile-ci tile-picture tile-placed-views
 tile-force:
 
 # Synthesis
@@ -137,7 +137,25 @@ $(TILE_VIEWS)/dwln_tile_ss.lib: $(TILE_BUILD)/views.sha
 
 $(TILE_VIEWS)/dwln_tile.lef $(TILE_VIEWS)/dwln_tile_ff.lib $(TILE_VIEWS)/dwln_tile.v $(TILE_VIEWS)/dwln_tile.spef: $(TILE_VIEWS)/dwln_tile_ss.lib ;
 
-tile-views: $(TILE_VIEWS)/dwln_tile_ss.lib $(TILE_BUILD)/final.gds
+# The typical view serves the top's power analysis
+$(TILE_VIEWS)/dwln_tile_tt.lib: $(TILE_BUILD)/views.sha
+	VIEW_CORNER=TT $(TILE_OPENROAD) flow/tile/views.tcl > $(TILE_BUILD)/views_tt.log 2>&1 || { tail -n 20 $(TILE_BUILD)/views_tt.log; exit 1; }
+	@grep -h '^views:' $(TILE_BUILD)/views_tt.log
+
+tile-views: $(TILE_VIEWS)/dwln_tile_ss.lib $(TILE_VIEWS)/dwln_tile_tt.lib $(TILE_BUILD)/final.gds
+
+# Views of the placed tile, so that CI can check the top's constraints before the tile is routed
+TILE_PLACED_VIEWS := $(TILE_BUILD)/placed_views
+
+$(TILE_PLACED_VIEWS)/dwln_tile_ss.lib: $(TILE_BUILD)/5_place.odb flow/tile/views.tcl constraints/dwln_tile_func.sdc
+	@echo "tile: views of the placed tile"
+	@for corner in SS FF TT; do \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_BUILD)/5_place.odb VIEW_DIR=$(TILE_PLACED_VIEWS) $(TILE_OPENROAD) flow/tile/views.tcl \
+	        > $(TILE_PLACED_VIEWS).$$corner.log 2>&1 || { tail -n 20 $(TILE_PLACED_VIEWS).$$corner.log; exit 1; }; \
+	    grep -h '^views:' $(TILE_PLACED_VIEWS).$$corner.log; \
+	done
+
+tile-placed-views: $(TILE_PLACED_VIEWS)/dwln_tile_ss.lib
 
 # Floorplan, slice and flavor checks on the placed tile
 tile-check: $(TILE_BUILD)/5_place.odb
