@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF := signoff run
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all help model cases bench mutants coverage function xcheck scan-shift early early-tile early-top ci signoff signoff-tile signoff-top views clean
+.PHONY: all help model cases bench mutants coverage function xcheck scan-shift early early-tile early-top ci own-tile own-top signoff signoff-tile signoff-top views clean
 
 all: help
 
@@ -61,6 +61,20 @@ early-top: tile-placed-views
 	$(SIGNOFF) signoff/dwln_top.toml --early build/top-early/synth.v -D tile_views=build/tile/placed_views -j $(JOBS) --out $(SIGNOFF_OUT)/top-early
 
 ci: function xcheck tile-ci early
+
+# Own checks on the routed levels: bit slices, SLVT share, clock insertion delay and skew
+OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+
+own-tile: tile-views
+	TILE_DB=build/tile/final.odb $(OWN_OPENROAD) scripts/slice_report.tcl
+	TILE_DB=build/tile/final.odb $(OWN_OPENROAD) scripts/slvt_share.tcl
+	CLOCK_LEVEL=tile CLOCK_CORNER=SS $(OWN_OPENROAD) scripts/clock_report.tcl
+	CLOCK_LEVEL=tile CLOCK_CORNER=FF $(OWN_OPENROAD) scripts/clock_report.tcl
+
+own-top: top-final
+	TILE_DB=build/top/final.odb $(OWN_OPENROAD) scripts/slvt_share.tcl
+	CLOCK_LEVEL=top CLOCK_CORNER=SS $(OWN_OPENROAD) scripts/clock_report.tcl
+	CLOCK_LEVEL=top CLOCK_CORNER=FF $(OWN_OPENROAD) scripts/clock_report.tcl
 
 # Whole sign-off runs, tile first because the top reads its run
 signoff-tile: tile-views

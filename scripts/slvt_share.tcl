@@ -1,4 +1,4 @@
-# SLVT share of the tile's cells
+# SLVT share of the cells
 
 set db_file [expr {[info exists ::env(TILE_DB)] ? $::env(TILE_DB) : "build/tile/5_place.odb"}]
 set limit 35.0
@@ -6,10 +6,11 @@ set limit 35.0
 puts "slvt_share: $db_file"
 read_db $db_file
 
-# Count logic cells by flavor, leaving out taps, fill and decap
+# Count logic cells by flavor, leaving out macros, taps, fill and decap
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     incr cells
