@@ -83,6 +83,7 @@
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_cfg",
+      "+test=reset_pulse",
       "+test=corner",
       "+test=ring",
       "+test=layer_change"

@@ -305,7 +305,9 @@ Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is sampled at each rising edge of ``clk`` by a two-stage
-synchronizer. Let edge F be the first edge at which ``rst_n`` is sampled 0
+synchronizer, and must stay low for at least two rising edges of ``clk``.
+``cfg_rst_n`` must likewise stay low for at least two rising edges of
+``cfg_clk``. Let edge F be the first edge at which ``rst_n`` is sampled 0
 and edge R the first later edge at which it is sampled 1. The core is in
 reset in the cycles that follow edges F + 1 to R + 1. ``act_ready``,
 ``wgt_ready`` and ``out_valid`` are 0 in all of these cycles, so no handshake

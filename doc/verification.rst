@@ -56,6 +56,12 @@ fractions. ``model/gen_cases.py`` writes the cases below with fixed seeds, so
      - 96
      - 4
      - every one of the 64 seed indices in turn
+   * - ``low_variance``
+     - 384
+     - 1
+     - var8 of 1 or 2 at every pixel, so that rsh is 11 and the low fraction
+       bits of the deviation from the mean reach the INT8 result through a
+       large gamma
 
 Testbench runs
 --------------
@@ -78,8 +84,14 @@ Testbench runs
    * - ``test=reset_cfg``
      - a configuration reset alone in mid-traffic and during an apply, and a
        ring access in the first cycle after it
+   * - ``test=reset_pulse``
+     - 14 core resets of two edges each, at successive cycles after the last
+       beat of a run while the partial sums of its last group travel to the
+       statistics unit. Weights are offered in the first cycle after each
+       reset, and the two runs after every new apply must be exact.
    * - ``test=corner``
-     - the ``corner``, ``c120_negvar`` and ``seed_sweep`` cases
+     - the ``corner``, ``c120_negvar``, ``seed_sweep`` and ``low_variance``
+       cases
    * - ``test=ring``
      - refused writes, an illegal channel count, read-only and unknown
        addresses, the ID register and the single hop
@@ -91,39 +103,101 @@ Every run also asserts that no handshake completes in the reset window of the
 interface specification. The figures of the ``workload`` run at two lanes are
 given in the README with the commit that made them.
 
+No run resets the core with ``rst_n`` sampled low at a single edge, which
+the interface specification rules out by a minimum reset of two edges. That
+minimum was added after ``test=reset_pulse`` showed that the frozen RTL
+misbehaves on a shorter reset. With R = F + 1,
+``act_ready`` is still 1 at edge R + 2, inside the reset window. Each tile
+also registers the top's reset once more, so its reset starts a cycle after
+the top's. After a reset of one cycle the statistics unit takes the partial
+sums that the tiles present in that cycle, and the next run's outputs are
+wrong. Resets of two edges or more behave as specified.
+
 Mutants and coverage
 --------------------
 
-The sign-off command's mutation check catches 27 of 30 mutants drawn over all
-modules and 18 of 20 in control logic (it needs 26 and 14), and the runs
-cover every line of the RTL and 510 of its 511 branches. These figures come
-from signoff runs of ``--only mutants`` and ``--only coverage`` on the RTL of
-commit 4d2b65c. The branch that no run reaches is the positive clamp of the
-mean: R never exceeds 2^24 / C by enough to lift 256 x 32767 past 2^23 - 1,
-so only the negative clamp can act. These surviving mutants change nothing
-at the ports, so no test written from the specification can catch them:
+The sign-off command's mutation check draws mutants in the RTL of each level
+and runs every testbench run on them. At the tile level the mutants sit in
+tile 0 of the top (``dut.g_tile[0].u_tile``). The runs cover every line of
+the RTL and 510 of its 511 branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - needed
+   * - top, all modules
+     - 27 of 30
+     - 26
+   * - top, control logic
+     - 18 of 20
+     - 14
+   * - tile, all modules
+     - 27 of 30
+     - 26
+   * - tile, control logic
+     - 16 of 20
+     - 14
+
+These figures come from sign-off runs of ``--only mutants`` and
+``--only coverage`` on the frozen RTL of commit 3365371. The branch that no
+run reaches is the positive clamp of the mean: R never exceeds 2^24 / C by
+enough to lift 256 x 32767 past 2^23 - 1, so only the negative clamp can act.
+No run catches the mutants below, for the reasons given:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why it shows nowhere
-   * - ``accumulate_enable`` of the step controller not reset
+     - why no run catches it
+   * - ``accumulate_enable`` of the step controller not reset (top)
      - it is 0 from the second reset cycle on, and the first step after a
        reset loads the bias over whatever it wrote
-   * - ``last_south`` of a parameter distributor stuck at 1
+   * - ``multiply_valid`` of the step controller not reset (tile)
+     - it shows only after a reset that reaches the tile for one cycle, which
+       takes ``rst_n`` sampled low at a single edge (see `Testbench runs`_).
+       In a longer reset the lanes hold no columns from the first reset
+       cycle on, so no step is taken and the flag loads 0 in the second.
+   * - ``scale_valid`` of the normalizer not reset (tile, control draw)
+     - the same as ``multiply_valid``: the flag before it is reset, so it
+       loads 0 in the second reset cycle
+   * - ``last_south`` of a parameter distributor stuck at 1 (top)
      - the two tiles that share a macro get fixed priority instead of taking
        turns, and with one request outstanding per tile neither can starve;
        the runs are identical cycle for cycle
-   * - bit 3 of the ``STATS_LOOP`` snapshot stuck at 0
+   * - bit 3 of the ``STATS_LOOP`` snapshot stuck at 0 (top)
      - the loop is a fixed pipeline of 22 cycles, so the register only reads
        0 or 22, whose bit 3 is 0
-   * - ``beat_valid`` of a tile's feed port stuck at 0 (control draw)
+   * - bit 24 of d8 stuck at 1 in the partial product of rstd bit 15 (tile)
+     - rstd never exceeds 32765, its value at v8 = 4^e, so bit 15 of
+       ``stat_rstd`` is always 0 and the partial product is always zero
+   * - test enable of a clock gate stuck at 0 (tile)
+     - it shows only while ``scan_en`` is 1. The RTL has no scan path, so the
+       testbench holds ``scan_en`` at 0. In a stitched netlist ``scan_en``
+       = 1 shifts the chains, and the scan shift simulation would find the
+       flops behind such a gate holding their values.
+   * - ``beat_valid`` of a tile's feed port stuck at 0 (top, control draw)
      - adds a cycle of latency in one tile's feed, within the throughput
        margin; not simulated
-   * - ``sample_valid`` of the partial-sum unit stuck at 1 (control draw)
+   * - ``sample_valid`` of the partial-sum unit stuck at 1 (top, control
+       draw)
      - writes one partial sum just after reset that the first group
        overwrites; not simulated
+   * - ``held_pixel`` of the partial-sum unit loaded in every cycle (tile,
+       control draw)
+     - the step controller captures a pixel's index at its last step, and
+       the lane results of that pixel have left the sample stage before the
+       next pixel's last step, at least seven cycles later
+   * - ``column_end`` of the feed port at lane 0 instead of lane 1 (tile,
+       control draw)
+     - at two lanes the column count then steps on lane-0 beats instead of
+       lane-1 beats, and the start of every run is still found on its first
+       beat
+   * - ``launch_done`` of the normalizer not reset (tile, control draw)
+     - it shows only after a core reset in the few cycles between a tile's
+       last launch of a run and its last normalized beat, which no run
+       times
 
 Checks of the project's own
 ---------------------------

@@ -415,6 +415,81 @@ def check_seed_sweep(records, results):
     assert reached == expected, "a pixel misses its seed index"
 
 
+# Low-variance layer
+
+def z8_quarter_low(d8, rstd, rsh):
+    # z8 with the product d8 x rstd a quarter of a z8 step low
+    return model.sat16(model.rne(d8 * rstd - (1 << (rsh - 2)), rsh))
+
+
+def normalize_quarter_low(x, mean8, rstd, rsh, gamma, beta):
+    z8 = z8_quarter_low(256 * x - mean8, rstd, rsh)
+    return model.sat8(model.rne(z8 * gamma + 256 * beta, 16))
+
+
+def low_variance_pixel(rng, channels, lanes):
+    # Move a few channels one step off a common value, and keep the draw when
+    # rsh is 11 and the common value's product d8 x rstd lies less than a
+    # quarter step above a rounding step of z8
+    for attempt in range(100000):
+        base = rng.randint(-100, 100)
+        count = rng.randint(1, 4)
+        step = rng.choice((-1, 1))
+        s1 = channels * base + count * step
+        s2 = (channels - count) * base * base + count * (base + step) ** 2
+        stats = model.statistics(s1, s2, channels, lanes)
+        d8 = 256 * base - stats.mean8
+        z8 = model.sat16(model.rne(d8 * stats.rstd, stats.rsh))
+        if stats.rsh == 11 and stats.difference > 0 and z8_quarter_low(d8, stats.rstd, stats.rsh) != z8:
+            values = [base] * channels
+            for channel in rng.sample(range(channels), count):
+                values[channel] = base + step
+            return values
+    raise AssertionError("no draw of a few channels off a common value reaches rsh = 11 next to a z8 step")
+
+
+def low_variance_case(rng, channels, runs, lanes):
+    # Give every channel a large gamma, so that one step of z8 reaches the INT8 result
+    records = []
+    for _ in range(channels):
+        weights = [[rng.randint(-16, 16) for _ in range(TAPS)] for _ in range(TAPS)]
+        set_control_rows(rng, weights, 100)
+        gamma = rng.choice((-1, 1)) * rng.randint(16384, 32767)
+        records.append(Record(weights, rng.randint(-2048, 2047), gamma, rng.randint(-4096, 4096)))
+
+    run_columns = []
+    for run_index in range(runs):
+        targets = [low_variance_pixel(rng, channels, lanes) for _ in range(PIXELS)]
+        columns = []
+        for c, record in enumerate(records):
+            channel_columns = [tuple(rng.randint(-4, 4) for _ in range(TAPS)) for _ in range(COLUMNS)]
+            for pixel in range(PIXELS):
+                steer(record, channel_columns, pixel, targets[pixel][c])
+            columns.append(channel_columns)
+        run_columns.append(columns)
+    return records, run_columns
+
+
+def check_low_variance(records, results):
+    variances = set()
+    deviations = set()
+    moved = []
+    for result in results:
+        for pixel, stats in enumerate(result.statistics):
+            values = [row[pixel] for row in result.x]
+            common = max(set(values), key=values.count)
+            assert stats.rsh == 11 and stats.difference > 0, \
+                f"pixel {pixel} has rsh = {stats.rsh}, msq8 - sq8 = {stats.difference}"
+            variances.add(stats.var8)
+            deviations.add(256 * common - stats.mean8)
+            lowered = [normalize_quarter_low(value, stats.mean8, stats.rstd, stats.rsh, record.gamma, record.beta)
+                       for value, record in zip(values, records)]
+            moved.append(sum(low != row[pixel] for low, row in zip(lowered, result.y)))
+    print(f"    var8 in {sorted(variances)}, common d8 in {sorted(deviations)}, "
+          f"a product a quarter z8 step low moves {min(moved)} to {max(moved)} outputs a pixel")
+    assert min(moved) > 0, "a pixel's outputs ignore a product a quarter z8 step low"
+
+
 # Case list
 
 CASES = [
@@ -424,6 +499,7 @@ CASES = [
     ("corner", 96, 3, 7, 96003, corner_case, check_corner),
     ("c120_negvar", 120, 0, 2, 120001, negative_variance_case, check_negative_variance),
     ("seed_sweep", 96, 0, 4, 96064, seed_sweep_case, check_seed_sweep),
+    ("low_variance", 384, 0, 1, 384011, low_variance_case, check_low_variance),
 ]
 
 

@@ -8,10 +8,13 @@ module dwln_tb;
 
   // Case storage
   localparam integer ACT_DEPTH = 8192;
-  localparam integer WGT_DEPTH = 4096;
+  localparam integer WGT_DEPTH = 8192;
   localparam integer OUT_DEPTH = 2048;
   localparam integer CASE_LIMIT = 4;
   localparam [31:0] FILL_MARKER = 32'ha5c3_96e1;
+
+  // Short core resets, at this many successive cycles (two pixel times)
+  localparam integer PULSE_OFFSETS = 14;
 
   // Register addresses
   localparam [7:0] REG_ID = 8'h00;
@@ -320,6 +323,7 @@ module dwln_tb;
       "stalls": test_stalls();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "reset_pulse": test_reset_pulse();
       "corner": test_corner();
       "ring": test_ring();
       "layer_change": test_layer_change();

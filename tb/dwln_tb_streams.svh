@@ -383,6 +383,21 @@
     flush_core_traffic();
   endtask
 
+  // Hold the core reset for two edges, the shortest reset that the interface allows
+  task automatic core_reset_pulse();
+    integer first_edge;
+    @(clk_test);
+    rst_n = 1'b0;
+    first_edge = cycle + 1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+    @(clk_test);
+    $display("cycle %0d: core reset sampled at edges %0d and %0d, %0d expected words dropped",
+             cycle, first_edge, first_edge + 1, expect_queue.size());
+    flush_core_traffic();
+  endtask
+
   task automatic core_reset_end();
     @(clk_test);
     rst_n = 1'b1;

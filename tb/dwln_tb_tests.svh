@@ -203,6 +203,64 @@
     wait_traffic_done(10000);
   endtask
 
+  // Short core resets at successive cycles after the last beat of a run,
+  // while the partial sums of its last group travel to the statistics unit.
+  // The two runs after each reset must be exact.
+  task automatic test_reset_pulse();
+    integer layer;
+    integer goal;
+    integer wgt_before;
+    integer polls;
+    logic [15:0] value;
+    cycle_limit = 40000;
+    layer = load_case("c96_random");
+    out_mode = OUT_ALWAYS;
+    pass_valid_percent = 70;
+    load_weights(layer);
+    goal = 2 * case_beats[layer];
+    queue_run(layer, 0, 1'b1);
+    queue_run(layer, 1, 1'b0);
+    bring_up();
+    apply_case(layer);
+
+    for (int offset = 0; offset < PULSE_OFFSETS; offset++) begin
+      // Reset a fixed number of cycles after the last beat of run 1
+      wait_act_taken(layer, goal, 10000);
+      wait_cycles(offset);
+      if (expect_queue.size() != case_channels[layer])
+        report_error($sformatf("%0d words of run 0 are still in flight when the core reset of offset %0d starts",
+                               expect_queue.size() - case_channels[layer], offset));
+      core_reset_pulse();
+
+      // Offer the weights at once, which the core must leave until the apply
+      wgt_before = wgt_taken;
+      load_weights(layer);
+      polls = 0;
+      read_register(REG_STATUS, value);
+      while (value != 16'h0000 && polls < 8) begin
+        polls = polls + 1;
+        read_register(REG_STATUS, value);
+      end
+      if (value != 16'h0000)
+        report_error($sformatf("STATUS reads %h after a short core reset, expected 0000", value));
+      if (wgt_taken != wgt_before)
+        report_error($sformatf("%0d weight beats taken after a short core reset and before any apply", wgt_taken - wgt_before));
+
+      // Apply again and send both runs
+      request_apply(layer, "apply after a short core reset");
+      wait_not_busy("apply after a short core reset");
+      wait_applied(case_channels[layer], "apply after a short core reset");
+      goal = act_taken_case[layer] + 2 * case_beats[layer];
+      queue_run(layer, 0, 1'b1);
+      queue_run(layer, 1, 1'b0);
+    end
+    wait_traffic_done(10000);
+    read_register(REG_STATS_LOOP, value);
+    if (value == 0 || value > 24)
+      report_error($sformatf("STATS_LOOP reads %0d after the last short core reset and two runs, expected 1 to 24", value));
+    $display("cycle %0d: %0d short core resets, each followed by two runs", cycle, PULSE_OFFSETS);
+  endtask
+
   // Configuration reset alone in mid-traffic, and during an apply
   task automatic test_reset_cfg();
     integer first;
@@ -318,15 +376,17 @@
     wait_traffic_done(10000);
   endtask
 
-  // Saturation, ties, constant channels, zero pixels, both clamps and every seed
+  // Saturation, ties, constant channels, zero pixels, both clamps, every seed and low variance
   task automatic test_corner();
     integer corner;
     integer negative;
     integer sweep;
-    cycle_limit = 20000;
+    integer low_variance;
+    cycle_limit = 30000;
     corner = load_case("corner");
     negative = load_case("c120_negvar");
     sweep = load_case("seed_sweep");
+    low_variance = load_case("low_variance");
     out_mode = OUT_RANDOM;
     out_ready_percent = 85;
     act_gap_percent = 10;
@@ -343,6 +403,10 @@
     apply_case(sweep);
     load_weights(sweep);
     queue_case(sweep);
+    wait_traffic_done(10000);
+    apply_case(low_variance);
+    load_weights(low_variance);
+    queue_case(low_variance);
     wait_traffic_done(10000);
   endtask
 
