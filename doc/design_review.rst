@@ -30,8 +30,12 @@ Findings on the first plan
      - A ready that is a bare register accepts a beat in the first cycle of
        a reset.
      - serious
-     - Each ready is its register ANDed with the synchronized reset.
-     - Assertion in every bench run; ``test=reset_core``.
+     - Each ready is its register ANDed with the synchronized reset. Each
+       reset must stay low for at least two edges of its clock, because a
+       core reset sampled at one edge leaves ``act_ready`` at 1 one cycle
+       into the reset window.
+     - Assertion in every bench run; ``test=reset_core``,
+       ``test=reset_pulse``.
    * - R3
      - A core reset of 10 cycles loses 14 pass-through beats, and a
        configuration reset loses ring frames for blocks further east.
