@@ -27,11 +27,11 @@ endef
 # Run one OpenROAD stage with its log, and show its progress lines
 define tile_stage
 	@echo "tile: $(1)"
-	@( $(TILE_OPENROAD) flow/tile/$(1).tcl; echo $$? > $(TILE_BUILD)/$(1).rc ) 2>&1 | tee $(TILE_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|slices|place|check|cts|route|finish):|ERROR'
+	@( $(TILE_OPENROAD) flow/tile/$(1).tcl; echo $$? > $(TILE_BUILD)/$(1).rc ) 2>&1 | tee $(TILE_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|slices|place|check|cts|route|eco|finish):|ERROR'
 	@exit `cat $(TILE_BUILD)/$(1).rc`
 endef
 
-.PHONY: tile-force tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-views
+.PHONY: tile-force tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-eco tile-final tile-views
 .PHONY: tile-check tile-ci tile-picture tile-placed-views
 tile-force:
 
@@ -101,6 +101,17 @@ $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/route.sha
 	$(call tile_stage,route)
 
 tile-route: $(TILE_BUILD)/7_route.odb
+
+# Hold ECO on the routed database, not yet part of the hand-off: its detailed route stops
+# with a segmentation fault
+$(TILE_BUILD)/eco.sha: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+        flow/common/routed.tcl $(TILE_COMMON) tile-force
+	$(tile_hash)
+
+$(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/eco.sha
+	$(call tile_stage,eco)
+
+tile-eco: $(TILE_BUILD)/8_eco.odb
 
 # Final database, timed on extracted parasitics
 $(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
