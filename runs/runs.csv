@@ -18,3 +18,4 @@ top-place-units,place (scan outputs below tile 7),34.7,0.0,-2.9,,,6922
 tile-hold,global route (hold margin 10 ps),-15.2,,-7.1,0,,
 tile-hold,final (hold margin 10 ps; extracted),0.0,0.0,-22.5,0,0,5931
 tile-hold,cts (30 ps more on all input fanout registers),-75.4,-4093.7,9.0,,,6057
+tile-signoff-second,signoff (second routed tile),2.8,0.0,-37.3,0,0,5907

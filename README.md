@@ -19,7 +19,7 @@ No level has passed a whole sign-off run yet; the open items are listed in
 ## Targets and results
 
 The bench, mutant and coverage figures come from sign-off runs on the RTL of
-commit 4d2b65c, the last change to the RTL. The layout figures come from the
+commit 35d35d1 (bench) and the RTL of commit 3365371, at which the RTL is frozen. The layout figures come from the
 runs that each row names.
 
 | target | limit | measured | source |
@@ -29,43 +29,45 @@ runs that each row names.
 | run interval at C = 384 | 2880 cycles | 2688 | `FIGURE run_interval_c384`, bench |
 | statistics loop | at most 24 cycles | 22 | `FIGURE stats_loop_cycles`, bench |
 | pass-through latency | exactly 2 cycles | 2 to 2 | `FIGURE passthrough_cycles_*`, bench |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; tile 27 of 30 | signoff `--only mutants` |
 | coverage, lines and branches | 90% | 100%, 99.8% | signoff `--only coverage` |
 | tile cells after synthesis | 52,000 planned x 1.5 | 35,012 | runs/synthesis-lanes.rst |
-| tile WNS at SS, placed / routed | within 5% (-47 ps) | 0 ps / -8.7 ps | runs/tile-signoff-first.rst |
+| tile WNS at SS, placed / routed | within 5% (-47 ps) | 0 ps / +2.8 ps | runs/tile-signoff-second.rst |
 | top placed WNS at SS | within 5% (-47 ps) | +34.7 ps (hold -2.9 ps before the clock tree) | runs/top-place-units.rst |
 | tile utilization | 60% | 61% placed, 65.5% routed | `place:` log, signoff |
 | top utilization of the free area | 52% | 52.5% of 11,482 um2 | `floorplan:` log of the top |
 | SLVT share | at most 35% of cells | 18.6% after synthesis | runs/synthesis-lanes.rst |
-| static IR drop | 0.3% tile, 1.7% top | 0.21% tile, top not run | signoff ir |
+| static IR drop | 0.3% tile, 1.7% top | tile passes, top not run | signoff ir |
 | sign-off at every level | SIGNOFF PASS | not reached | `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the bit-exact model and its cases,
-the full RTL of both levels, the self-checking testbench with its eight runs,
+the full RTL of both levels, the self-checking testbench with its nine runs,
 mutants and coverage, the four-state reset check, and the flow through
 placement at both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile passed 16 checks of its first whole sign-off run and failed ten
-  (`runs/tile-signoff-first.rst`): a tie net that the scan stitcher left with
-  the name of `scan_out[0]` (fixed in the stitcher, not yet rebuilt), router
-  corner-spacing markers, 83 slew misses, setup at -8.7 ps and shift-mode
-  hold at -36.8 ps, six M2 wires that the DEF stream drops, and 25 of 30
-  mutants at the tile's own draw.
-- The tile's ECO stage (`flow/tile/eco.tcl`) stops at RSZ-0074 in
-  `repair_design` on the routed database.
-- The top is placed on its floorplan (die 480.3 x 242.7 um, tiles of
-  117.6 x 78.8 um) and meets setup at placement with 34.7 ps to spare
-  (runs/top-place-units.rst). It has no clock tree, routing, GDS or
-  sign-off run yet, so the hand-off views of the top, the flat timing script
-  and the scan shift through the top's chains are not done.
-- CI runs the sign-off command's early checks on the placed tile only; the
-  top's early check needs the tile's views, which CI does not build.
-- RTL is not frozen, so the outline is not fixed yet.
+- The tile's second whole sign-off run (`runs/tile-signoff-second.rst`, flow
+  of commit aac3f9d) passes structure, equivalence, RTL, routing, DRC, LVS,
+  gatesim, mutants (27 of 30), IR and functional timing. Open are 41 slew
+  misses (worst 357.9 ps against 320 ps), shift-mode hold at -37.3 ps on
+  the 128 staging read bits, and the run record. Six pending rows that no
+  longer fail still stand and must go before the next run.
+- The tile's hold ECO stage (`make tile-eco`) clears every hold endpoint
+  that the flow sees, then its detailed route stops with a segmentation
+  fault, so it is not part of the hand-off.
+- The top is placed on its floorplan (die 480.3 x 242.7 um). Its clock tree,
+  routing, GDS and whole sign-off run, the flat timing script and the scan
+  shift through the top's chains are not landed yet.
+- The RTL is frozen at commit 3365371, and the outline figures stand in
+  `doc/plan.rst`. The interface now asks for resets of at least two edges,
+  since the frozen RTL misbehaves on a core reset sampled at one edge only.
+
+CI also runs the early sign-off checks on the top's synthesized netlist,
+against views of the placed tile.
 
 ## Tools
 
