@@ -54,8 +54,8 @@ Open, each with its figure in `signoff/pending`:
   of commit aac3f9d) passes structure, equivalence, RTL, routing, DRC, LVS,
   gatesim, mutants (27 of 30), IR and functional timing. Open are 41 slew
   misses (worst 357.9 ps against 320 ps), shift-mode hold at -37.3 ps on
-  the 128 staging read bits, and the run record. Six pending rows that no
-  longer fail still stand and must go before the next run.
+  the 128 staging read bits, and the run record.' The rows of the checks that
+  now pass are removed from `signoff/pending`.
 - The tile's hold ECO stage (`make tile-eco`) clears every hold endpoint
   that the flow sees, then its detailed route stops with a segmentation
   fault, so it is not part of the hand-off.
