@@ -17,7 +17,6 @@ help:
 	@echo "make views     the hand-off views of both levels"
 
 include flow/tile/tile.mk
-include flow/tile/eco.mk
 include flow/top/top.mk
 
 # Reference model self-test
