@@ -31,6 +31,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+free_delay_cells
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_tile_shift.sdc constraints/dwln_tile_func.sdc 10
 detailed_placement

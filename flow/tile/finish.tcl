@@ -40,8 +40,7 @@ report_worst_slack -min -digits 1
 report_design_area
 
 # Shift mode, whose inputs may change from 0 ps after the clock
-read_sdc_strict constraints/dwln_tile_shift.sdc
-set_propagated_clock [all_clocks]
+read_shift_sdc constraints/dwln_tile_shift.sdc
 report_checks -path_delay min -group_path_count 20 -format end -scenes slow > $reports/final_hold_shift_slow.rpt
 report_checks -path_delay min -group_path_count 20 -format end -scenes fast > $reports/final_hold_shift_fast.rpt
 puts "finish: shift hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -24,14 +24,18 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 puts "route: global route done"
 
-# Repair on the global routes, then route the changed nets again
-global_route -start_incremental
-repair_design -slew_margin 15
+# Repair on the global routes, then route globally once more. The incremental global route
+# that used to follow the repair stopped with GRT-0232 once the repair had added over 400 hold
+# buffers, although the first route had no overflow; a full route takes about two minutes.
+# Slew gets a 30% margin: at 15%, which aims under 272 ps on the global routes, sign-off's
+# extracted slews reached 357.9 ps against the limit of 320.
+repair_design -slew_margin 30
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+free_delay_cells
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_tile_shift.sdc constraints/dwln_tile_func.sdc 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "route: repaired on global routes"
 
