@@ -7,6 +7,7 @@ set corner $::env(VIEW_CORNER)
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "$build/final.odb"}]
 set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 set placed [string match *5_place.odb $source]
+set tree_only [string match *6_cts.odb $source]
 file mkdir $views_dir
 
 # Load one corner only: with two, the fast view takes the slow clock-to-output
@@ -28,10 +29,17 @@ close $views
 read_sdc $views_dir/views.sdc
 set_clock_latency -source 0 [all_clocks]
 
-# Extract the routed tile; a placed tile, whose views serve only CI's early check of the
-# top, has ideal clocks and estimated wires
+# Extract the routed tile. A placed tile, whose views serve only CI's early check of the
+# top, has ideal clocks and estimated wires; its clock pin then carries every register's clock
+# pin, so the top cannot build a tree against it. A tile after its clock tree has its tree
+# propagated on estimated wires, which lets the top's back end be tried before the tile is routed.
 if {$placed} {
     source $kit_dir/setRC.tcl
+    estimate_parasitics -placement
+} elseif {$tree_only} {
+    source $kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
@@ -46,7 +54,7 @@ puts "views: wrote $views_dir/dwln_tile_$name.lib"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/dwln_tile.lef
     puts "views: wrote $views_dir/dwln_tile.lef"
-    if {!$placed} {
+    if {!$placed && !$tree_only} {
         write_verilog $views_dir/dwln_tile.v
         write_spef $views_dir/dwln_tile.spef
         puts "views: wrote $views_dir/dwln_tile.v and dwln_tile.spef"
