@@ -47,6 +47,21 @@ xcheck:
 scan-shift: tile-final
 	python3 scripts/scan_shift.py --top dwln_tile --out build/own/scan_tile build/tile/final.v
 
+.PHONY: scan-shift-top flat-timing
+
+scan-shift-top: tile-final top-final
+	python3 scripts/scan_shift.py --top dwln_top --block dwln_tile --clock clk --clock cfg_clk \
+	    --model tb/models/fakeram7_256x256.v --model tb/models/fakeram_256x128.v --simulator verilator --threads 4 \
+	    --out build/own/scan_top build/top/final.v build/tile/final.v
+
+# Flat timing of the top with its eight tiles, one corner a session
+flat-timing: tile-views top-final
+	@mkdir -p build/own/flat-timing
+	set -o pipefail; status=0; for corner in SS FF; do \
+	    FLAT_CORNER=$$corner sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl 2>&1 \
+	        | tee build/own/flat-timing/$$corner.log || status=1; \
+	done; exit $$status
+
 # Constraint and tap checks before routing. The top is checked on its synthesized netlist,
 # read against views of the placed tile.
 early: early-tile early-top
@@ -75,14 +90,28 @@ own-top: top-final
 	CLOCK_LEVEL=top CLOCK_CORNER=SS $(OWN_OPENROAD) scripts/clock_report.tcl
 	CLOCK_LEVEL=top CLOCK_CORNER=FF $(OWN_OPENROAD) scripts/clock_report.tcl
 
-# Whole sign-off runs, tile first because the top reads its run
+# Whole sign-off runs. The top's run reads the tile's, so the tile goes first.
 signoff-tile: tile-views
 	$(SIGNOFF) signoff/dwln_tile.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_tile
 
-signoff-top: signoff-tile top-final
+signoff-top: top-final
 	$(SIGNOFF) signoff/dwln_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_top
 
-signoff: function xcheck scan-shift signoff-tile signoff-top
+# Both levels in order; the top runs whatever the tile's verdict, and a failure of either fails
+signoff-levels: tile-views top-final
+	status=0; \
+	$(SIGNOFF) signoff/dwln_tile.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_tile || status=1; \
+	$(SIGNOFF) signoff/dwln_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/dwln_top || status=1; \
+	exit $$status
+
+# Every level from synthesis to GDS, the sign-off command at both levels, then the own checks
+# on the routed levels. A failing step does not stop the rest (make -k), and make still fails.
+signoff:
+	$(MAKE) -k signoff-all
+
+.PHONY: signoff-all signoff-levels own-checks
+own-checks: xcheck scan-shift scan-shift-top flat-timing own-tile own-top
+signoff-all: function signoff-levels own-checks
 
 views: tile-views top-views
 

@@ -202,8 +202,166 @@ No run catches the mutants below, for the reasons given:
 Checks of the project's own
 ---------------------------
 
-The sign-off command does not trace scan chains or look for unknown values,
-so the project has two short simulations of its own. ``scripts/reset_xcheck``
-runs a four-state Icarus simulation of the whole top in which no control
-output may be unknown after reset. ``scripts/scan_shift`` shifts a pattern
-through every chain of a stitched netlist and checks it at every scan output.
+The sign-off command does not trace scan chains, look for unknown values or
+time the two levels together, so the project has short scripts of its own for
+these. ``scripts/reset_xcheck`` runs a four-state Icarus simulation of the
+whole top in which no control output may be unknown after reset. The scan
+shift and flat timing scripts are described below.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` flushes every chain of a stitched netlist. It
+flattens the netlist with Yosys and traces each chain from ``scan_in[i]``
+through buffers, inverters and lockup latches to ``scan_out[i]``. Every
+``SDFH`` must sit on exactly one chain, every SE pin and clock-gate test pin
+must follow ``scan_en`` through buffers, and every clock pin must be fed from
+a clock port that the testbench pulses. The script then shifts a walking 1,
+followed by a 0011 pattern longer than the longest chain, into all chains at
+once at 100 MHz, with ``scan_en`` at 1 and every other input at 0. Each
+``scan_out[i]`` is compared from the cycle that equals its chain's length on.
+Because ``SDFH`` has only QN, a chain of an odd number of flops returns the
+pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlists
+     - simulator
+     - run time
+   * - ``make scan-shift``
+     - ``build/tile/final.v``
+     - Icarus
+     - about 1 minute
+   * - ``make scan-shift-top``
+     - ``build/top/final.v`` and ``build/tile/final.v``
+     - Verilator (4 build jobs, model on one thread)
+     - about 5 minutes, most of it in Verilator's build
+
+For the top, ``--block dwln_tile`` names the hardened tile. The script then
+also checks that top chain i runs through the top's own flops and then
+through chain i of tiles 0 to 7 in order, entering and leaving each tile at
+the tile's own ``scan_in[i]`` and ``scan_out[i]``. It notes every crossing
+from one tile to the next that has no lockup latch. The SRAMs are simulated
+by the models in ``tb/models``. Under Verilator the flops, latches and clock
+gates are modelled from the kit's Liberty, because the kit's clock-gate model
+takes its clock from a timing-check net that Verilator leaves undriven.
+
+A failing run stops at the first broken rule and names the chain and the
+cells, or it prints the first mismatching cycles of each chain. The output
+folders are ``build/own/scan_tile`` and ``build/own/scan_top``, where
+``result.txt`` holds the scan outputs cycle by cycle.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops in a chain
+     - lockup latches
+     - inverting chains
+   * - tile
+     - 8
+     - 926
+     - none
+     - none
+   * - top
+     - 8
+     - 1,038 or 1,039 of the top, then 926 in each of the 8 tiles
+       (8,446 or 8,447)
+     - one ahead of tile 0, and one more in chain 0 where it leaves the
+       ``cfg_clk`` flops
+     - 1, 3, 5 and 7
+
+These lengths were measured on the top after its clock tree and on the routed
+tile, in the runs of ``runs/scan-shift.rst``.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times the whole block flat in OpenSTA. It links
+the top's routed netlist with the tile's netlist below all eight tile
+instances, reads the top's parasitics once and the tile's parasitics once for
+each instance (``read_spef -path``), and reads the kit's Liberty of one
+corner (L and SL cells) with the SRAMs' typical views. The functional
+constraints are read with ``::clock_tree_built`` set and every clock
+propagated, so the port budgets count from the mean clock arrival over the
+registers of both levels. Each corner runs in a session of its own, because a
+session with several corners mixes their clock latencies. ``make
+flat-timing`` runs SS and then FF, each in about four minutes on four threads,
+with the log in ``build/own/flat-timing/SS.log`` and ``FF.log``.
+
+A run fails when:
+
+- an input file is missing,
+- a cell other than a filler, decap or tap cell has no Liberty, or linking
+  reports anything else,
+- a SPEF gives a warning or an error, or a driver that has loads is not fully
+  annotated,
+- the constraints give a warning, or ``check_setup`` reports an
+  unconstrained endpoint or any other finding,
+- setup or hold slack is negative anywhere.
+
+Drivers without loads, such as the tile's dummy clock loads and unused input
+bits, have no wire and are only counted.
+
+The staging paths of every tile are reported on their own, as design review
+finding R7 asks. A read runs from the bank's clock through ``stage_rdata``
+into the tile's registers, and a write from the tile's ``stage_*`` registers
+into the bank. For each tile the script gives the worst setup and hold slack
+of both, the clock arrival at the bank, and the bank's lead over the tile
+register of the worst read and write hold paths. A clock arrival is taken
+midway between the early and the late arrival at the clock pin. The
+specification plans a lead of 60 to 150 ps at SS. The script notes a lead
+outside that window, but only the slacks decide the run.
+
+.. list-table:: Reports in ``build/own/flat-timing/ss`` and ``ff``
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``staging.txt``
+     - staging slacks, bank clock arrival and leads of every tile (ps)
+   * - ``clock.txt``
+     - insertion delay of ``clk`` at the top's registers, at each tile's
+       registers and at the SRAMs (least, mean, largest and spread), then
+       OpenSTA's clock skew on timed paths
+   * - ``setup_paths.txt``, ``hold_paths.txt``
+     - the five worst paths of each path group, with the clock paths expanded
+   * - ``setup_endpoints.txt``, ``hold_endpoints.txt``
+     - the 50 worst endpoints of each path group
+   * - ``annotation.txt``
+     - OpenSTA's parasitic annotation report
+   * - ``check_setup.txt``
+     - OpenSTA's ``check_setup -verbose`` report
+
+You choose the inputs with these environment variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``FLAT_CORNER``
+     - ``SS`` (or ``FF``)
+   * - ``FLAT_OUT``
+     - ``build/own/flat-timing/ss`` or ``ff``
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
+     - ``build/top/final.v``, ``build/top/final.spef``
+   * - ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF``
+     - ``build/tile/final.v``, ``build/tile/views/dwln_tile.spef``
+   * - ``FLAT_ESTIMATE``
+     - unset
+
+``FLAT_ESTIMATE`` is for development before the top is routed. Set it to a
+placed database of the top (``build/top/5_place.odb``), and
+``scripts/flat_estimate.tcl`` writes its netlist and the placement estimate
+of its wires into ``estimate/`` under the output folder, in place of the
+top's routed netlist and parasitics. Such a run says DEVELOPMENT RUN at its
+start and in its verdict, and none of its figures counts. Without the variable a
+missing top SPEF fails the run.
+
+.. code-block:: text
+
+   FLAT_CORNER=SS sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl

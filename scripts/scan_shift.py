@@ -80,8 +80,8 @@ def liberty_expression(text):
     return expression
 
 
-def read_storage_cells(library):
-    """Flops and latches of the kit's sequential Liberty, as Verilog models with a delayed output."""
+def read_storage_cells(library, delay, gates):
+    """Flops and latches of the kit's sequential Liberty as Verilog models, with clock gates if asked."""
     models = {}
     for flavor, threshold in (("L", "LVT"), ("SL", "SLVT")):
         paths = sorted(glob.glob(os.path.join(library, f"asap7sc7p5t_SEQ_{threshold}_TT_nldm_*.lib")))
@@ -91,6 +91,13 @@ def read_storage_cells(library):
             text = handle.read()
         for match in re.finditer(r"\n  cell \((\w+)\) \{(.*?)(?=\n  cell \(|\Z)", text, re.S):
             name, body = match.groups()
+            # The kit's clock gate model clocks its latch from a timing-check net, which Verilator leaves
+            # undriven, so the gate is written here from its Liberty type instead.
+            if gates and "clock_gating_integrated_cell : latch_posedge_precontrol" in body:
+                models[name] = [f"module {name} (GCLK, ENA, SE, CLK);", "    output GCLK;", "    input ENA, SE, CLK;",
+                                "    reg enable;", "    always @* if (!CLK) enable = ENA | SE;",
+                                "    assign GCLK = CLK & enable;", "endmodule", ""]
+                continue
             storage = re.search(r"\n    (ff|latch) \((\w+), *(\w+)\) \{(.*?)\n    \}", body, re.S)
             if storage is None or "clock_gating_integrated_cell" in body:
                 continue
@@ -117,7 +124,7 @@ def read_storage_cells(library):
             else:
                 lines.append(f"    always @* if ({liberty_expression(attributes['enable'])}) "
                              f"{state} = {liberty_expression(attributes['data_in'])};")
-            lines += [f"    assign #{OUTPUT_DELAY_NS} {pin} = {function};" for pin, function in outputs]
+            lines += [f"    assign {'#' + str(delay) + ' ' if delay else ''}{pin} = {function};" for pin, function in outputs]
             models[name] = lines + ["endmodule", ""]
     return models
 
@@ -160,6 +167,7 @@ class Netlist:
         if top not in modules:
             fail(f"top module {top} is not in the netlist")
         module = modules[top]
+        self.module = module
         self.ports = module["ports"]
         self.cells = module["cells"]
         self.net_names = {}
@@ -256,10 +264,11 @@ class Netlist:
 
 
 def trace_chain(netlist, scan_in, scan_out, index):
-    """Flops in shift order, lockup latches and total inversion from scan_in[index] to its scan_out."""
+    """Flops in shift order, lockup latches, total inversion and every element in order from scan_in[index] to its scan_out."""
     bit = netlist.ports[scan_in]["bits"][index]
     flops = []
     latches = []
+    order = []
     parity = 0
     on_chain = set()
     last = f"{scan_in}[{index}]"
@@ -279,10 +288,11 @@ def trace_chain(netlist, scan_in, scan_out, index):
                 fail(f"chain {index} from {scan_in}[{index}] arrives at {scan_out}[{pin}]")
             if not flops:
                 fail(f"chain {index} has no flops")
-            return flops, latches, parity
+            return flops, latches, parity, order
         if name in on_chain:
             fail(f"chain {index} loops back to {name}")
         on_chain.add(name)
+        order.append(name)
         if kind == "flop":
             flops.append(name)
             parity ^= 1
@@ -291,6 +301,52 @@ def trace_chain(netlist, scan_in, scan_out, index):
             latches.append(name)
             bit = netlist.pin_bit(name, "Q")
         last = name
+
+
+def block_instances(paths, block):
+    """Instance names of a hardened block in the netlist files, in natural order."""
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            for match in re.finditer(rf"^\s*{block}\s+\\?(\S+)\s*\(", handle.read(), re.M):
+                names.add(match.group(1))
+    return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
+def check_blocks(netlist, index, flops, order, blocks, args):
+    """Split a top chain into the top's own flops and one stretch for each block, in instance order. Each
+    stretch must enter and leave through its block's own scan ports of the chain's index."""
+    def level(name):
+        return next((block for block in blocks if name.startswith(block + ".")), "top")
+
+    segments = []
+    for name in flops:
+        if segments and segments[-1][0] == level(name):
+            segments[-1][1].append(name)
+        else:
+            segments.append((level(name), [name]))
+    levels = [segment[0] for segment in segments]
+    expected = (["top"] if levels[0] == "top" else []) + blocks
+    if levels != expected:
+        fail(f"chain {index} passes through {', '.join(levels)}, not {', '.join(expected)}")
+    names = netlist.module["netnames"]
+    for block, members in segments:
+        if block == "top":
+            continue
+        entry = netlist.next_stops(names[f"{block}.{args.scan_in}"]["bits"][index], args.scan_out)
+        if [stop[1] for stop in entry] != [members[0]]:
+            fail(f"chain {index} does not enter {block} at its {args.scan_in}[{index}]")
+        origin, _ = netlist.source(names[f"{block}.{args.scan_out}"]["bits"][index])
+        if origin != f"{members[-1]}/QN":
+            fail(f"chain {index} does not leave {block} at its {args.scan_out}[{index}]")
+
+    # Note each crossing between blocks that has no lockup latch
+    crossings = []
+    on_flops = set(flops)
+    for before, after in zip(order, order[1:]):
+        if before in on_flops and after in on_flops and level(before) != level(after) and level(before) != "top":
+            crossings.append(f"{level(before)} to {level(after)}")
+    return [(block, len(members)) for block, members in segments], crossings
 
 
 def write_bench(netlist, args, cycles, out):
@@ -352,13 +408,16 @@ def main():
     parser.add_argument("--clock", action="append", help="clock port, pulsed at the shift period (repeatable; default clk)")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro (repeatable)")
     parser.add_argument("--period", type=float, default=10.0, help="shift period in ns")
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus", help="simulator")
+    parser.add_argument("--threads", type=int, default=1, help="Verilator's build jobs")
+    parser.add_argument("--block", help="module of the hardened blocks whose chains the top chains pass through")
     parser.add_argument("--out", default="build/own/scan_shift", help="output folder")
     parser.add_argument("--timeout", type=int, default=7200, help="time limit of each tool in seconds")
     args = parser.parse_args()
     args.clock = args.clock or ["clk"]
 
     # Find the tools and the kit's cell models
-    for tool in ("yosys", "iverilog", "vvp"):
+    for tool in ("yosys",) + (("verilator",) if args.simulator == "verilator" else ("iverilog", "vvp")):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -371,16 +430,20 @@ def main():
 
     # Write the cell interfaces and models
     cells = read_kit_cells(kit)
-    storage = read_storage_cells(os.path.join(flow_home, "platforms/asap7/lib/NLDM"))
+    verilator = args.simulator == "verilator"
+    storage = read_storage_cells(os.path.join(flow_home, "platforms/asap7/lib/NLDM"), None if verilator else OUTPUT_DELAY_NS,
+                                 verilator)
     interface_path, wrapper_path = write_cell_views(cells, storage, out)
-    say(f"{len(cells)} kit cell models and {len(storage)} flop and latch functions read, models in {wrapper_path}")
+    say(f"{len(cells)} kit cell models and {len(storage)} flop, latch and clock gate functions read, "
+        f"models in {wrapper_path}")
 
     # Flatten the netlist
     json_path = os.path.join(out, "netlist.json")
     script = [f"read_verilog -lib {interface_path}"]
     script += [f"read_verilog -lib {path}" for path in args.model]
     script += [f"read_verilog {path}" for path in args.netlist]
-    script += [f"hierarchy -check -top {args.top}", "setattr -mod -unset keep_hierarchy", "flatten", f"write_json {json_path}"]
+    script += [f"hierarchy -check -top {args.top}", "delete t:FILLER* t:DECAP* t:TAPCELL*", "setattr -mod -unset keep_hierarchy",
+               "flatten", f"hierarchy -top {args.top}", f"write_json {json_path}"]
     say(f"flattening {args.top} from {len(args.netlist)} netlist files with yosys")
     run_logged(["yosys", "-q", "-p", "; ".join(script)], os.path.join(out, "yosys.log"), args.timeout)
     netlist = Netlist(json_path, args.top)
@@ -403,12 +466,23 @@ def main():
     chain_count = len(netlist.ports[args.scan_in]["bits"])
     if len(netlist.ports[args.scan_out]["bits"]) != chain_count:
         fail(f"{args.scan_in} and {args.scan_out} differ in width")
+    blocks = block_instances(args.netlist, args.block) if args.block else []
+    if args.block and not blocks:
+        fail(f"no instance of {args.block} in the netlist")
     chains = []
+    unlatched = []
     for index in range(chain_count):
-        flops, latches, parity = trace_chain(netlist, args.scan_in, args.scan_out, index)
+        flops, latches, parity, order = trace_chain(netlist, args.scan_in, args.scan_out, index)
         chains.append((flops, latches, parity))
         say(f"chain {index}: {len(flops)} flops, {len(latches)} lockup latches, "
             f"{'inverting' if parity else 'not inverting'}")
+        if blocks:
+            segments, crossings = check_blocks(netlist, index, flops, order, blocks, args)
+            say(f"chain {index}: " + ", ".join(f"{count} in {level}" for level, count in segments))
+            unlatched += crossings
+    if unlatched:
+        say(f"note: {len(unlatched)} crossings from one block to the next have no lockup latch, "
+            f"for example {unlatched[0]}")
     chained = sum(len(flops) for flops, _, _ in chains)
     if chained != counts.get("flop", 0):
         fail(f"{counts.get('flop', 0) - chained} scan flops are on no chain")
@@ -459,16 +533,33 @@ def main():
 
     # Compile and shift
     bench_path = write_bench(netlist, args, cycles, out)
-    image = os.path.join(out, "scan_shift.vvp")
     sources = [wrapper_path] + args.netlist + args.model + sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*.v")))
-    say(f"compiling {args.top} with iverilog")
-    run_logged(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image, bench_path] + sources,
-               os.path.join(out, "compile.log"), args.timeout)
-    say(f"shifting {cycles} cycles at {args.period} ns with {args.scan_enable} = 1")
     result_path = os.path.join(out, "result.txt")
     if os.path.exists(result_path):
         os.remove(result_path)
-    command = ["vvp", "-n", image]
+    if verilator:
+        build = os.path.join(out, "verilator")
+        options = os.path.join(out, "options.vlt")
+        with open(options, "w") as handle:
+            handle.write("`verilator_config\n" + (f'no_inline -module "{args.block}"\n' if args.block else ""))
+
+        # The model runs on one thread, because Verilator 5.046 stops with an internal error (V3TSP) when it
+        # partitions this netlist for several. Its C++ is compiled without optimization, which takes two
+        # minutes off the build of the top and adds five seconds to the run.
+        say(f"compiling {args.top} with verilator, {args.threads} build jobs")
+        run_logged(["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "--timescale", "1ns/10ps",
+                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-fno-dfg", "-j", str(args.threads),
+                    "--threads", "1", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "--Mdir", build, "-o", "scan_shift",
+                    options, bench_path] + sources,
+                   os.path.join(out, "compile.log"), args.timeout)
+        command = [os.path.join(build, "scan_shift")]
+    else:
+        image = os.path.join(out, "scan_shift.vvp")
+        say(f"compiling {args.top} with iverilog")
+        run_logged(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image, bench_path] + sources,
+                   os.path.join(out, "compile.log"), args.timeout)
+        command = ["vvp", "-n", image]
+    say(f"shifting {cycles} cycles at {args.period} ns with {args.scan_enable} = 1")
     if shutil.which("stdbuf"):
         command = ["stdbuf", "-oL"] + command
     run_logged(command, os.path.join(out, "sim.log"), args.timeout, echo="scan_shift:")
