@@ -133,15 +133,63 @@ proc top_scan_stitch {chains} {
     puts "scan: $latches lockup latches"
 }
 
-# A lockup latch on the clock of the flop before it, placed on that flop or at a given point
+# A lockup latch on the clock of the flop before it, placed on that flop or at a given point. Its
+# output net is named after it with _q, since a net and an instance of one name would clash in the
+# written netlist.
 proc insert_lockup {master name net flop clock {at ""}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm D] connect $net
     [$inst findITerm CLK] connect [$clock getNet]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_q]
     [$inst findITerm Q] connect $out
     $inst setLocation {*}[expr {$at eq "" ? [$flop getLocation] : $at}]
     $inst setPlacementStatus PLACED
     return $out
+}
+
+# A lockup latch at every crossing from one tile's chain into the next tile's, placed at the
+# receiving tile's scan input so that the long wire lies ahead of it. The latch is open while the
+# clock is low, so the receiving tile's first flop takes the bit half a period after the sending
+# tile's last flop launched it, whatever the skew between the two tiles.
+proc tile_lockups {chains} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set latch [$db findMaster DLLx1_ASAP7_75t_L]
+    set clock [$block findNet clk]
+    set tile_master [$db findMaster dwln_tile]
+    set latches 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $tile_master} continue
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set target [$inst findITerm "scan_in\[$chain\]"]
+            set net [$target getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || [[$driver getInst] getMaster] ne $tile_master} continue
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+                utl::error FLW 44 "[$net getName] joins more than two tiles' scan pins"
+            }
+            set name [format "scan_lockup_%d_%s" $chain [string map {\\ {} [ _ ] {} . _} [$inst getName]]]
+            set pin [$target getBBox]
+            $target disconnect
+            set inst_latch [odb::dbInst_create $block $latch $name]
+            [$inst_latch findITerm D] connect $net
+            [$inst_latch findITerm CLK] connect $clock
+            set out [odb::dbNet_create $block ${name}_q]
+            [$inst_latch findITerm Q] connect $out
+            $inst_latch setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            $inst_latch setPlacementStatus PLACED
+            $target connect $out
+            incr latches
+        }
+    }
+    if {$latches != 7 * $chains} {
+        utl::error FLW 45 "$latches lockup latches between tiles, where seven crossings a chain make [expr {7 * $chains}]"
+    }
+    puts "scan: $latches lockup latches between tiles"
 }

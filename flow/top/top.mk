@@ -13,7 +13,7 @@ TOP_TILE_VIEWS := $(TILE_VIEWS)/dwln_tile.lef $(TILE_VIEWS)/dwln_tile_ss.lib
 
 include flow/top/sources.mk
 TOP_SOURCES := $(TOP_MODULES:%=rtl/%.v) rtl/dwln_params.vh rtl/dwln_rsqrt_seed.vh $(TOP_VIEWS)
-TOP_COMMON := flow/common/asap7.tcl flow/common/checks.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_COMMON := flow/common/asap7.tcl flow/common/checks.tcl flow/top/settings.tcl flow/top/views.tcl flow/top/timing.tcl
 
 # Hash the prerequisites into the target, keeping its date when nothing changed
 define top_hash
@@ -25,11 +25,11 @@ endef
 # Run one OpenROAD stage with its log, and show its progress lines
 define top_stage
 	@echo "top: $(1)"
-	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check):|ERROR'
+	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|route|finish):|ERROR'
 	@exit `cat $(TOP_BUILD)/$(1).rc`
 endef
 
-.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-check top-sources top-ci top-picture
+.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-check top-sources top-ci top-picture
 top-force:
 
 # Synthesis, with the tile and the SRAMs as black boxes
@@ -79,6 +79,55 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.sha
 
 top-place: $(TOP_BUILD)/5_place.odb
 
+# Clock tree, SRAM clock taps, and setup and hold repair
+TOP_BACK_END := flow/common/routed.tcl constraints/dwln_top_func.sdc constraints/dwln_top_shift.sdc \
+        $(TILE_VIEWS)/dwln_tile_ff.lib $(TOP_COMMON)
+
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clocks.tcl $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.sha
+	$(call top_stage,cts)
+
+top-cts: $(TOP_BUILD)/6_cts.odb
+
+# Routing
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
+	$(call top_stage,route)
+
+top-route: $(TOP_BUILD)/7_route.odb
+
+# Final database and parasitics, timed on the extracted routes
+$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/7_route.odb flow/top/finish.tcl $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
+	$(call top_stage,finish)
+
+# GDS: the cells' and the tile's layouts merged by the platform's script. The fakerams have no
+# layout in the platform and stay empty cells, which sign-off reads as black boxes.
+TOP_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_TILE_GDS ?= build/tile/final.gds
+TOP_GDS_LEFS = $(TOP_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(subst $(TOP_COMMA), ,$(TOP_LEFS))
+TOP_GDS := $(foreach vt,L SL,$(TOP_KIT)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+
+$(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TILE_VIEWS)/dwln_tile.lef top-force
+	$(top_hash)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha
+	@echo "top: gds"
+	python3 $(TOP_KIT)/util/generate_klayout_tech.py --template $(TOP_KIT)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_GDS_LEFS) > $(TOP_BUILD)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dwln_top -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_GDS)" \
+	    -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	    -r $(TOP_KIT)/util/def2stream.py >> $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	@echo "top: wrote $@"
+
+top-final: $(TOP_BUILD)/final.gds
+
 # Floorplan check on the placed top
 top-check: $(TOP_BUILD)/5_place.odb
 	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl
@@ -94,6 +143,7 @@ top-sources: $(TOP_BUILD)/power_sources.toml
 top-ci: top-place top-check
 
 # Picture of the placed top: tiles, SRAMs, the top's cells and the pass-through stages
+TOP_COMMA := ,
 TOP_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 TOP_LEFS := $(TOP_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef,$(TOP_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef,$(TOP_LEF_DIR)/fakeram7_256x256.lef,$(TOP_LEF_DIR)/fakeram_256x128.lef,$(TILE_VIEWS)/dwln_tile.lef
 

@@ -15,3 +15,13 @@ proc read_top_libs {corner} {
     read_liberty $kit_dir/lib/NLDM/fakeram_256x128.lib
     read_liberty $tile_views/dwln_tile_[string tolower $corner].lib
 }
+
+# Read the SRAM and tile Liberty at the slow and fast corners, after read_kit_corners
+proc read_top_corners {} {
+    global kit_dir tile_views
+    foreach {corner name} {slow ss fast ff} {
+        read_liberty -corner $corner $kit_dir/lib/NLDM/fakeram7_256x256.lib
+        read_liberty -corner $corner $kit_dir/lib/NLDM/fakeram_256x128.lib
+        read_liberty -corner $corner $tile_views/dwln_tile_$name.lib
+    }
+}

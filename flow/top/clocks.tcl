@@ -1,0 +1,171 @@
+# Top clock tree helpers
+
+# Centre of an instance pin, in um
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Registers whose outputs reach an SRAM's inputs through logic alone
+proc driving_registers {sram} {
+    set found {}
+    set seen {}
+    set queue {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                dict set found $inst 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# The buffered nets of clk ahead of every clock gate, each with the arrival of its driver at SS and
+# the driver's place
+proc tree_taps {} {
+    set taps {}
+    set queue [list [[ord::get_db_block] findNet clk]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            lappend taps [list [$output getNet] [rise_arrival [get_pins [$inst getName]/Y] slow] {*}[pin_centre $output]]
+            lappend queue [$output getNet]
+        }
+    }
+    return $taps
+}
+
+# The latest tap near a place that arrives no later than a given time, looking further out
+# only where nothing near qualifies
+proc tap_before {taps time x y} {
+    set best ""
+    foreach reach {60 120 240 480} {
+        foreach tap $taps {
+            lassign $tap net arrival tap_x tap_y
+            if {abs($tap_x - $x) + abs($tap_y - $y) > $reach || $arrival > $time} continue
+            if {$best eq "" || $arrival > [lindex $best 1]} {
+                set best $tap
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    utl::error FLW 52 "no clock tap arrives by $time ps"
+}
+
+# Add a buffer to a tapped clock path that ends on a sink pin: the head, fed from a tap and placed
+# at the tap's driver, or one more buffer just ahead of the sink. Its output net is named after it
+# with _y, since a net and an instance of one name would clash in the written netlist.
+proc add_tap_buffer {sink name {tap ""}} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    if {$tap eq ""} {
+        lassign [pin_centre $sink] x y
+        set input [$sink getNet]
+        $sink disconnect
+        $sink connect $output
+    } else {
+        lassign $tap input arrival x y
+    }
+    [$buffer findITerm A] connect $input
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+}
+
+# Mean arrival of the rising clk edge at some pins at SS, plus an offset; the offset alone
+# without pins
+proc pins_arrival {pins offset} {
+    if {![llength $pins]} {
+        return $offset
+    }
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [rise_arrival $pin slow]}]
+    }
+    return [expr {$total / [llength $pins] + $offset}]
+}
+
+# Clock sink pins off the tree through buffer chains of their own, each at a target arrival at SS.
+# The taps are a dict of sink pin (an instance pin) and {name measured_pin reference_pins offset}:
+# the arrival at the measured pin follows the mean at the reference pins plus the offset. Each chain
+# starts with a buffer at a tap two buffers ahead of the target and one at the sink. Then, round by
+# round, a buffer is added ahead of the sink while the arrival is more than half a buffer early, and
+# the head moves to an earlier tap while it is more than 15 ps late. The targets move a little as
+# the chains load the tree.
+proc tap_clock_pins {sinks} {
+    set block [ord::get_db_block]
+    set taps [tree_taps]
+    puts "cts: [llength $taps] tap points on the clk tree"
+    set stage_delay 30.0
+    set late_limit 15.0
+    dict for {sink item} $sinks {
+        lassign $item name measured pins offset
+        lassign [pin_centre $sink] x y
+        set stages($name) 2
+        $sink disconnect
+        add_tap_buffer $sink $name [tap_before $taps [expr {[pins_arrival $pins $offset] - 2 * $stage_delay}] $x $y]
+        $sink connect [$block findNet ${name}_y]
+        add_tap_buffer $sink ${name}_2
+    }
+    global_connect
+
+    for {set round 1} {$round <= 12} {incr round} {
+        detailed_placement -max_displacement {1000 170}
+        estimate_parasitics -placement
+        set changed 0
+        dict for {sink item} $sinks {
+            lassign $item name measured pins offset
+            set error [expr {[rise_arrival $measured slow] - [pins_arrival $pins $offset]}]
+            if {$error < -$stage_delay / 2} {
+                incr stages($name)
+                add_tap_buffer $sink ${name}_$stages($name)
+                incr changed
+            } elseif {$error > $late_limit} {
+                set buffer [$block findInst $name]
+                set input [$buffer findITerm A]
+                lassign [pin_centre $sink] x y
+                set tap [tap_before $taps [expr {[rise_arrival [get_pins $name/A] slow] - $error}] $x $y]
+                if {[lindex $tap 0] ne [$input getNet]} {
+                    $input disconnect
+                    $input connect [lindex $tap 0]
+                    $buffer setLocation [ord::microns_to_dbu [lindex $tap 2]] [ord::microns_to_dbu [lindex $tap 3]]
+                    incr changed
+                }
+            }
+        }
+        puts "cts: tap round $round changed $changed clock paths"
+        if {$changed == 0} {
+            break
+        }
+        global_connect
+    }
+    return [array get stages]
+}

@@ -1,0 +1,204 @@
+# Top clock tree
+
+source flow/common/asap7.tcl
+source flow/common/routed.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/top/timing.tcl
+source flow/top/clocks.tcl
+set build build/top
+set reports $build/reports
+file mkdir $reports
+set_thread_count 8
+
+read_kit_corners
+read_top_corners
+read_db $build/5_place.odb
+kit_settings $max_routing_layer
+read_sdc_strict constraints/dwln_top_func.sdc
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock. The tree builder would put them on one macro tree with
+# the tiles, far ahead of their registers; each gets a tap of its own once the tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+
+# Build the tree on M5 wires from LVT buffers. The platform's clock wire model is 51 ohm/um, while
+# M5 has 19. The tiles are sinks whose insertion delay comes from their timing view. The tree builder
+# steers round the SRAMs and tiles unless told otherwise, and that spread the register arrivals at SS
+# over 110 ps; its buffers over a macro are legalized into the spine instead.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -macro_clustering_size 2 -macro_clustering_max_diameter 60 -no_obstruction_aware -repair_clock_nets
+puts "cts: tree built"
+
+# Legalize the tree. A buffer over a tile or SRAM moves out to the spine, further than the
+# legalizer's default reach.
+detailed_placement -max_displacement {1000 170}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the tile's internal clock latency at SS from its timing view
+set channel [open $tile_views/dwln_tile_ss.lib]
+set liberty [read $channel]
+close $channel
+foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
+    if {![regexp $pattern $liberty -> tile_latency($kind)]} {
+        utl::error FLW 51 "no ${kind}_clock_tree_path on the tile's clk pin"
+    }
+}
+puts [format "cts: tile internal latency at SS %.1f to %.1f ps" $tile_latency(min) $tile_latency(max)]
+
+# Clock pins of the registers on clk, without macros and clock gates
+set register_clocks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set master [[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend register_clocks $pin
+    }
+}
+set register_mean [pins_arrival $register_clocks 0.0]
+
+# Set each SRAM's arrival at SS. A staging bank leads its tile's registers by 105 ps, the middle of
+# the 60 to 150 ps that its read and write hold allow. A parameter or reorder macro leads the mean
+# of the registers that drive it by 50 ps, which meets most of its 50 ps hold without buffers.
+set bank_lead 105.0
+set sram_lead 50.0
+set sinks {}
+set index 0
+foreach sram $srams {
+    set name [string map {\\ {}} [$sram getName]]
+    set pin [get_pins [$sram getName]/clk]
+    if {[regexp {^g_tile\[(\d)\]\.u_stage_bank/} $name -> tile]} {
+        set tile_clock($sram) [get_pins "g_tile\\\[$tile\\\].u_tile/clk"]
+        set offset [expr {($tile_latency(min) + $tile_latency(max)) / 2 - $bank_lead}]
+        dict set sinks [$sram findITerm clk] [list sram_clock_$index $pin $tile_clock($sram) $offset]
+    } else {
+        set pins [lmap register [driving_registers $sram] {get_pins [$register getName]/CLK}]
+        if {![llength $pins]} {
+            utl::error FLW 53 "no register drives $name"
+        }
+        dict set sinks [$sram findITerm clk] [list sram_clock_$index $pin $pins [expr {-$sram_lead}]]
+    }
+    incr index
+}
+
+# Clock the first pass-through stage 25 ps ahead of the mean at SS. Its input nets cross a tile and
+# take no hold buffer, and the input delay counts from a register at the mean, whose early arrival
+# meets the stage's late one with no common path left to credit.
+set pass_lead 25.0
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match u_pass_stage1/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set leaves [$iterm getInst] 1
+            }
+        }
+    }
+}
+set index 0
+foreach leaf [dict keys $leaves] {
+    dict set sinks [$leaf findITerm A] [list pass_clock_$index [get_pins [$leaf getName]/Y] {} [expr {$register_mean - $pass_lead}]]
+    incr index
+}
+puts [format "cts: %d SRAMs and %d leaves of the first pass-through stage to tap, register mean %.1f ps at SS" \
+    [llength $srams] [dict size $leaves] $register_mean]
+
+# Hang them on the tree
+set stages [tap_clock_pins $sinks]
+estimate_parasitics -placement
+puts "cts: clock taps placed"
+
+# Report insertion delay and skew of the registers at SS, each SRAM's arrival against its target,
+# and the first pass-through stage against the mean
+set arrivals [lsort -real [lmap pin $register_clocks {rise_arrival $pin slow}]]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set report [open $reports/cts_clock.rpt w]
+set line [format "cts: clk at SS, %d registers: insertion delay %.1f ps mean, %.1f to %.1f ps, skew %.1f ps" \
+    [llength $arrivals] $register_mean [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts $line
+puts $report $line
+dict for {sink item} $sinks {
+    lassign $item name measured pins offset
+    set arrival [rise_arrival $measured slow]
+    set inst [$sink getInst]
+    if {[info exists tile_clock($inst)]} {
+        set tile [rise_arrival $tile_clock($inst) slow]
+        set low [expr {$tile + $tile_latency(min) - $arrival}]
+        set high [expr {$tile + $tile_latency(max) - $arrival}]
+        set fast_lead [expr {[rise_arrival $tile_clock($inst) fast] - [rise_arrival $measured fast]}]
+        set line [format "cts: %-40s %6.1f ps at SS, %d buffers, lead over its tile's registers %.1f to %.1f ps (pin to pin at FF %.1f ps)" \
+            [$inst getName] $arrival [dict get $stages $name] $low $high $fast_lead]
+        if {$low < 60.0 || $high > 150.0} {
+            utl::warn FLW 54 "[$inst getName] leads its tile's registers by $low to $high ps at SS, outside 60 to 150 ps"
+        }
+    } elseif {[string match sram_clock_* $name]} {
+        set line [format "cts: %-40s %6.1f ps at SS, %d buffers, %.1f ps against its target" \
+            [$inst getName] $arrival [dict get $stages $name] [expr {$arrival - [pins_arrival $pins $offset]}]]
+    } else {
+        continue
+    }
+    puts $line
+    puts $report $line
+}
+set stage_arrivals {}
+foreach pin $register_clocks {
+    if {[string match u_pass_stage1/* [get_full_name $pin]]} {
+        lappend stage_arrivals [expr {[rise_arrival $pin slow] - $register_mean}]
+    }
+}
+set stage_arrivals [lsort -real $stage_arrivals]
+set line [format "cts: first pass-through stage, %d flops, %.1f to %.1f ps against the register mean at SS" \
+    [llength $stage_arrivals] [lindex $stage_arrivals 0] [lindex $stage_arrivals end]]
+puts $line
+puts $report $line
+close $report
+report_clock_skew -digits 1 -scenes slow > $reports/cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 -scenes slow > $reports/cts_latency_slow.rpt
+report_clock_latency -include_internal_latency -digits 1 -scenes fast > $reports/cts_latency_fast.rpt
+
+# Count port budgets from the tree's mean arrival from now on
+set ::clock_tree_built 1
+read_sdc_strict constraints/dwln_top_func.sdc
+set_propagated_clock [all_clocks]
+
+# Legalize, then repair setup and hold at both corners and hold in shift mode
+detailed_placement -max_displacement {1000 170}
+estimate_parasitics -placement
+report_wns -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -skip_pin_swap
+free_delay_cells
+repair_timing -hold -hold_margin 10
+repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+detailed_placement -max_displacement {1000 170}
+check_placement -verbose
+puts "cts: setup and hold repaired"
+
+# Stop on a gap in the constraints, the macros or the supplies
+estimate_parasitics -placement
+check_top_constrained
+check_macros
+check_supplies $supply_nets
+
+# Report timing
+report_checks -path_delay max -group_path_count 20 -format end -scenes slow > $reports/cts_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes slow > $reports/cts_hold_slow.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $reports/cts_hold_fast.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $build/6_cts.odb
+puts "cts: wrote $build/6_cts.odb"
