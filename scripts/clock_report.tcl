@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
+source flow/common/extract.tcl
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
 set db_file [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/$level/final.odb"}]
@@ -31,9 +32,10 @@ if {$level eq "top"} {
 }
 read_db $db_file
 set ::clock_tree_built 1
+file mkdir build/own
+extract_annotated build/own/clock_${level}_[string tolower $corner].spef
 read_sdc constraints/dwln_${level}_func.sdc
 set_propagated_clock [all_clocks]
-extract_routed
 
 # Collect the arrival at every register clock pin of clk
 set arrivals {}

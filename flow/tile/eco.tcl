@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
+source flow/common/extract.tcl
 source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set build build/tile
@@ -16,9 +17,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time the routed tile on its extracted wires
+extract_annotated $build/eco_extracted.spef
 read_sdc_strict constraints/dwln_tile_func.sdc
 set_propagated_clock [all_clocks]
-extract_routed
 
 # Collect hold endpoints under the margin, at both corners
 # The routing stage repairs hold on global routes, where the clock's mean arrival, from which

@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
+source flow/common/extract.tcl
 source flow/common/checks.tcl
 source flow/tile/settings.tcl
 set build build/tile
@@ -27,8 +28,11 @@ write_def $build/final.def
 write_verilog $build/final.v
 puts "finish: wrote $build/final.odb, final.def and final.v"
 
-# Time the routed tile on extracted parasitics, with the vias' resistance
-extract_routed
+# Time the routed tile on extracted parasitics, with the vias' resistance. The SDC is read again
+# so that the port budgets count from the mean arrival on the extracted clock wires.
+extract_annotated $build/final.spef
+read_sdc_strict constraints/dwln_tile_func.sdc
+set_propagated_clock [all_clocks]
 check_constrained
 report_checks -path_delay max -group_path_count 20 -format end -scenes slow > $reports/final_setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/final_setup_paths.rpt

@@ -104,7 +104,7 @@ tile-route: $(TILE_BUILD)/7_route.odb
 
 # Hold ECO on the routed database, not yet part of the hand-off: its detailed route stops
 # with a segmentation fault
-$(TILE_BUILD)/eco.sha: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+$(TILE_BUILD)/eco.sha: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
         flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 
@@ -114,7 +114,7 @@ $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/eco.sha
 tile-eco: $(TILE_BUILD)/8_eco.odb
 
 # Final database, timed on extracted parasitics
-$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
         flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 
@@ -137,7 +137,7 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.sha
 tile-final: $(TILE_BUILD)/final.gds
 
 # Abstract, timing models, netlist and parasitics, each corner in a session of its own
-$(TILE_BUILD)/views.sha: $(TILE_BUILD)/final.odb flow/tile/views.tcl constraints/dwln_tile_func.sdc flow/common/asap7.tcl flow/common/routed.tcl tile-force
+$(TILE_BUILD)/views.sha: $(TILE_BUILD)/final.odb flow/tile/views.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc flow/common/asap7.tcl flow/common/routed.tcl tile-force
 	$(tile_hash)
 
 $(TILE_VIEWS)/dwln_tile_ss.lib: $(TILE_BUILD)/views.sha

@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
+source flow/common/extract.tcl
 set build build/tile
 set corner $::env(VIEW_CORNER)
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "$build/final.odb"}]
@@ -43,7 +44,15 @@ if {$placed} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    extract_routed
+    extract_annotated $views_dir/extracted_[string tolower $corner].spef
+}
+
+# Read the constraints again, so that the port budgets count from the mean clock arrival on
+# the wires just annotated
+read_sdc $views_dir/views.sdc
+set_clock_latency -source 0 [all_clocks]
+if {!$placed} {
+    set_propagated_clock [all_clocks]
 }
 
 set name [string tolower $corner]

@@ -2,6 +2,7 @@
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
+source flow/common/extract.tcl
 source flow/common/checks.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
@@ -32,8 +33,7 @@ puts "finish: wrote $build/final.odb, final.def and final.v"
 
 # Time the routed top on extracted parasitics, with the vias' resistance. The SDC is read again
 # so that the port budgets count from the mean arrival on the extracted clock wires.
-extract_routed
-write_spef $build/final.spef
+extract_annotated $build/final.spef
 read_sdc_strict constraints/dwln_top_func.sdc
 set_propagated_clock [all_clocks]
 check_top_constrained

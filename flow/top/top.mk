@@ -101,7 +101,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 top-route: $(TOP_BUILD)/7_route.odb
 
 # Final database and parasitics, timed on the extracted routes
-$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/7_route.odb flow/top/finish.tcl $(TOP_BACK_END) top-force
+$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/7_route.odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
