@@ -330,13 +330,21 @@ The free rows are 8% of the die, in ten gaps and four channels, and the
 density-driven global placer does not converge there (run record "Top
 placement: cells started in their spine gaps").
 The placement stage therefore starts every cell in the gap of its unit, in the
-order that a quadratic placement gives it, then legalizes, repairs slew and
-capacitance and legalizes again. The scan chains are stitched there: top chain
+order that a quadratic placement gives it, and legalizes. From there, with
+every cell legal in its gap, the Nesterov placer converges (bins of 128 by
+128, a starting density penalty of 0.0001, target density 0.75) and pulls
+connected cells together; the stage then legalizes again, repairs slew and
+capacitance and legalizes once more (run record "Top global routing: the
+spine has one horizontal layer over its SRAMs"). The scan chains are stitched there: top chain
 i runs from ``scan_in[i]`` through a strip of the top's flops, configuration
 domain first and each synchronizer's two stages together, into chain i of
 tile 0. A lockup latch follows the last flop of a clock domain, and the last
 latch of a chain stands at tile 0's scan input, so that the long wire to the
-tile lies ahead of it and repair can buffer it. Setup repair waits for the
+tile lies ahead of it and repair can buffer it. Where chain i leaves tile k
+for tile k + 1, a lockup latch stands at tile k + 1's scan input: 56 latches
+in all, open while the clock is low, so that the receiving tile's first flop
+takes the bit half a period after the sending tile's last flop launched it,
+whatever the skew between the two tiles. Setup repair waits for the
 clock tree.
 
 .. list-table:: Placed top at SS, ideal clocks, placement parasitics

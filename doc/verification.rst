@@ -270,12 +270,15 @@ folders are ``build/own/scan_tile`` and ``build/own/scan_top``, where
      - 8
      - 1,038 or 1,039 of the top, then 926 in each of the 8 tiles
        (8,446 or 8,447)
-     - one ahead of tile 0, and one more in chain 0 where it leaves the
-       ``cfg_clk`` flops
+     - one ahead of tile 0, one at each of the seven crossings from tile
+       to tile, and one more in chain 0 where it leaves the ``cfg_clk``
+       flops
      - 1, 3, 5 and 7
 
 These lengths were measured on the top after its clock tree and on the routed
-tile, in the runs of ``runs/scan-shift.rst``.
+tile, in the runs of ``runs/scan-shift.rst``. The latches between tiles came
+later, with the flow of commit 651cc03, and no shift has run through them:
+the top is not routed.
 
 Flat timing
 ~~~~~~~~~~~

@@ -19,3 +19,8 @@ tile-hold,global route (hold margin 10 ps),-15.2,,-7.1,0,,
 tile-hold,final (hold margin 10 ps; extracted),0.0,0.0,-22.5,0,0,5931
 tile-hold,cts (30 ps more on all input fanout registers),-75.4,-4093.7,9.0,,,6057
 tile-signoff-second,signoff (second routed tile),2.8,0.0,-37.3,0,0,5907
+tile-signoff-third,global route before repair,0.0,,-17.0,0,,
+tile-signoff-third,signoff (third routed tile),24.8,0.0,-17.6,0,0,5918
+tile-signoff-third,global route after repair (fanout limit 32; hold margin 25; stopped),,,,,,
+top-route-congestion,global route once (ranked start; adjustment 0.25),,,,430108,,
+top-route-congestion,global route once (Nesterov after ranked start; M6 and M7 not derated),,,,143485,,

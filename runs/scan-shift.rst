@@ -132,3 +132,24 @@ The routed top is not written yet, so ``make scan-shift-top`` has not run on
 ``build/top/final.v``. Verilator is a two-state
 simulator, so the top run cannot show an unknown value on a chain, as Icarus
 can for the tile.
+
+Top chains with lockup latches between tiles
+--------------------------------------------
+
+With the flow of commit 651cc03 the placement stage puts a lockup latch at
+every crossing from one tile's chain into the next tile's (56 in all). The
+top placed in a trial run against views of the tile after its clock tree
+(its netlist written from ``5_place.odb``), with the routed tile's netlist
+of 18:35 on 2026-12-22 below its eight instances, flushed in Verilator
+(4 build jobs):
+
+.. code-block:: text
+
+   scan_shift: chain 0: 8446 flops, 9 lockup latches, not inverting
+   scan_shift: chain 0: 1038 in top, 926 in g_tile[0].u_tile, ... 926 in g_tile[7].u_tile
+   scan_shift: chain 7: 8447 flops, 8 lockup latches, inverting
+   scan_shift: PASS: 8 chains, 67572 flops, longest 8447
+
+Each chain has one latch ahead of tile 0, seven between tiles, and chain 0
+one more where it leaves the ``cfg_clk`` flops; the script noted no crossing
+without a latch. This is not the routed top, which does not exist yet.
