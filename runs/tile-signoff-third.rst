@@ -120,3 +120,7 @@ of this run (20:10 to 20:23):
 The clock report reads the clock pin's latest arrival with the SDC's BUFx4
 driver on the clock port, so its SS mean lies above sign-off's mean arrival
 (246.0 ps), which takes each register midway between early and late.
+
+``runs/tile_routed.png`` is this run's GDS drawn with every layer by ``make
+tile-routed-picture`` (``flow/common/gds_png.py``); it is generated, and
+committed with its generator.

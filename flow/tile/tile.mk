@@ -32,7 +32,7 @@ define tile_stage
 endef
 
 .PHONY: tile-force tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-eco tile-final tile-views
-.PHONY: tile-check tile-ci tile-picture tile-placed-views
+.PHONY: tile-check tile-ci tile-picture tile-routed-picture tile-placed-views
 tile-force:
 
 # Synthesis
@@ -184,3 +184,9 @@ $(TILE_BUILD)/tile_placed.png: $(TILE_BUILD)/5_place.odb flow/common/layout_png.
 	    -rd marks=$(TILE_BUILD)/slice_sites.tsv -rd out=$@ -r flow/common/layout_png.py
 
 tile-picture: $(TILE_BUILD)/tile_placed.png
+
+# Picture of the routed tile, drawn from its GDS
+$(TILE_BUILD)/tile_routed.png: $(TILE_BUILD)/final.gds flow/common/gds_png.py
+	klayout -zz -rd gds=$(TILE_BUILD)/final.gds -rd out=$@ -rd width=1600 -r flow/common/gds_png.py
+
+tile-routed-picture: $(TILE_BUILD)/tile_routed.png

@@ -11,6 +11,10 @@ the reorder buffer and the register-ring configuration.
 
 ![placed top](runs/top_placed.png)
 
+The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
+
+![routed tile](runs/tile_routed.png)
+
 **Status: not signed off.** The RTL and its testbench pass the sign-off
 command's function checks. The tile is routed to GDS and passes every
 sign-off check but two: 46 slew misses on one net and hold misses of up to
