@@ -68,6 +68,10 @@ What the reports show:
   ``feed_data``, the staging buses and the partial sums: the long east-west
   buses.
 - M7 carries 5 to 10% of its capacity. It runs north to south only.
+- A fifth global route with 30 congestion iterations, on the top placed by
+  the flow of 651cc03 (Nesterov step included) and run 3's adjustments, had
+  reached its 21st extra iteration after 88 minutes on 6 threads and was
+  stopped; the router prints no overflow between iterations.
 
 The flow now places with the Nesterov step and routes with M6 and M7
 without derating (``flow/top/place.tcl``, ``flow/top/route.tcl``). That does not
