@@ -92,7 +92,7 @@ Open, each with its figure in `signoff/pending`:
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
 against views of the placed tile. `.ci/run` was last run here on commit
-651cc03 from a fresh clone with an empty HOME: it passed in 14 minutes.
+f07bfd3 from a fresh clone with an empty HOME: it passed in 15 minutes.
 
 ## Tools
 
