@@ -56,13 +56,9 @@ set_input_delay {*}$config -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$config -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$config -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan ports at half the period of the clock of the flop at their end of the chain. Chain 0
-# starts in the configuration domain, whose flops all lie in its strip at the west end.
-set_input_delay {*}$config -max 2500 [get_ports {scan_in[0]}]
-set_input_delay {*}$config -min 0 [get_ports {scan_in[0]}]
-set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 468.75 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+# Scan ports at half the period of the core clock: every chain starts and ends in the core domain
+set_input_delay {*}$core -max 468.75 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 468.75 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

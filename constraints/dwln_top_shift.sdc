@@ -28,16 +28,12 @@ set config [at_mean_arrival cfg_clk]
 
 # Core-domain inputs and outputs
 set inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] out_ready pt_in_valid pt_in_data[*]
-    scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    scan_in[*]}]
 set outputs [get_ports {act_ready wgt_ready out_valid out_last out_data[*] pt_out_valid pt_out_data[*] scan_out[*]}]
 set_input_delay {*}$core -max 5000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 5000 $outputs
 set_output_delay {*}$core -min 0 $outputs
-
-# Chain 0 starts in the configuration domain
-set_input_delay {*}$config -max 5000 [get_ports {scan_in[0]}]
-set_input_delay {*}$config -min 0 [get_ports {scan_in[0]}]
 
 # Register ring
 set_input_delay {*}$config -max 5000 [get_ports {ring_in_valid ring_in_data[*]}]

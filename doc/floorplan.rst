@@ -34,12 +34,12 @@ Outline
      - 480.330 um
      - four tiles and three channels, rounded up to whole sites (0.054 um)
    * - spine height
-     - 85.050 um
-     - SRAM height (84 um) and 1 um, rounded so that the die is whole rows
-       (0.27 um)
+     - 97.200 um
+     - SRAM height (84 um), a 6 um routing band above and below the SRAMs
+       and 1 um, rounded so that the die is whole rows (0.27 um)
    * - die height
-     - 242.730 um
-     - two tiles and the spine, 1.98 times narrower than wide
+     - 254.880 um
+     - two tiles and the spine, 1.88 times narrower than wide
 
 The four tiles and their channels set the width, since the spine's SRAMs and
 pin-access strips need only 338 um of it. The height follows from the tile
@@ -58,19 +58,20 @@ area counts every flop as the SDFHx1 scan flop that replaces it.
    * - quantity
      - um2
    * - die
-     - 116,590.5
+     - 122,426.5
    * - tiles and SRAMs
      - 99,363.0
-   * - halos (pin-access strips, macro sides, plain channels, tile pin edges)
-     - 5,745.6
+   * - halos (pin-access strips, routing bands, macro sides, plain channels,
+       tile pin edges)
+     - 11,265.8
    * - free rows
-     - 11,481.9
+     - 11,797.7
    * - top cells after scan replacement
-     - 6,031.7
+     - 6,181.5
    * - of which pass-through stages
      - 418.9
    * - utilization of the free rows
-     - 52.5%
+     - 52.4%
 
 Each spine gap is sized for the units that it holds (below): the free rows
 that 52% asks for, less the rows of the stage channels, are shared out among
@@ -79,7 +80,7 @@ pin-access strips take the rest of the spine's width:
 
 .. code-block:: text
 
-   strip = (die width - SRAM widths - gap widths) / 14 = 3.726 um
+   strip = (die width - SRAM widths - gap widths) / 14 = 4.644 um
 
 Halos beside a gap shorten its rows, so the stage measures the rows it has
 cut and sizes the gaps again if the result is more than 0.3% off. If the
@@ -122,17 +123,17 @@ The spine holds, from west to east:
      - the statistics column registers of the column's two tiles
      - 50.2 each
    * - centre_west
-     - 46.66 um
+     - 41.85 um
      - column 1's statistics registers, feeder, reorder unit and its eight
        gathers, output skid buffer, weight-load assembly, core control, and
        the top's own cells (statistics broadcast registers, core reset
        synchronizer)
-     - 2,236.7
+     - 2,369.8
    * - centre_east
-     - 57.24 um
+     - 48.76 um
      - statistics unit: eight-way sum, scale, square, reciprocal square root
        and loop meter
-     - 2,744.2
+     - 2,760.8
 
 The SRAMs stand between the gaps. Columns 0 and 1 each have parameter macro
 m, its distributor gap, staging banks m and m + 4 back to back, and the
@@ -146,7 +147,7 @@ side.
 
 Every fakeram has all its signal pins on one edge, at x = 0 on M4: read data
 in the lowest 37 um, write data above it, and address, enables and clock at
-the top. A 3.726 um pin-access strip in front of that edge is cut from the
+the top. A 4.644 um pin-access strip in front of that edge is cut from the
 rows. The orientations are:
 
 .. list-table::
@@ -177,13 +178,22 @@ rows. The orientations are:
      - west and east
      - back to back, pins towards the two centre gaps
 
-The macros stand upright, since the spine is one macro tall and their M4
+The macros stand upright, since the spine is one macro tall with its bands and their M4
 supply rails then run across the spine, where M5 straps cross them. The pin
 edge is therefore vertical and cannot face a tile. What the flip can do is put
 the read data, whose path (218 ps of access and the wire into a tile register)
 is the tightest macro path, at the end of the pin edge next to the bank's own
 tile. Measured from the tile edge, the mean read-data pin lies 19 um away,
 against 66 um the other way up.
+
+A routing band of 6 um lies above and below every SRAM, counted as its halo,
+so the rows there are cut. The SRAMs block M1 to M4 over their whole height,
+and without the bands M6 alone carried the east-west buses over them, where
+the centre needs about 1,500 tracks and M6 has about 1,300 (run record "Top
+global routing: the spine has one horizontal layer over its SRAMs"). Each
+band adds M2, M4 and M6 tracks along the whole spine. Since the bands are
+halos, the free rows and the gaps keep their sizes under the utilization
+rule and only the die grows, by 12.15 um in height.
 
 Pins
 ----
@@ -287,7 +297,10 @@ Power grid
 
 The rails join M5 through stacked vias at every crossing, and M5 joins M6.
 Since M6 and M8 both run east to west, M5 joins the mesh directly, through
-stacked vias across M6 and M7. The tiles' M5 supply straps join M8 the same
+stacked vias across M6 and M7. Each stack has two rows of cuts: a stack as
+tall as the 1.6 um M8 strap left a 1.5 um pad on M6 at every M5 strap, which
+blocked three quarters of the M6 tracks over the spine and the tiles (same
+run record); two rows leave a pad of 0.13 um. The tiles' M5 supply straps join M8 the same
 way, and the SRAMs' M4 rails join the M5 straps that cross them. The vias from
 M5 up to M8 are cut at a 0.078 um pitch and those between M8 and M9 at
 0.114 um, since pdngen's default arrays break the deck's via spacing there.
@@ -384,7 +397,7 @@ supply. The check reads the placed top and fails on any of these:
      - tiles 0 to 3 R0 on the north edge, 4 to 7 MX on the south edge, in
        columns
    * - spine height
-     - SRAM height and 1 um, to within one row
+     - SRAM height, two routing bands (``sram_band``) and 1 um, to within one row
    * - channels
      - at most 10 um
    * - SRAM places

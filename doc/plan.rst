@@ -472,8 +472,8 @@ The tile's core is its cell area over 0.60, with the aspect ratio of 1.5 and a
 margin of 0.54 um to the die edge. The top's die is the area of the tiles, the
 macros and their halos plus the top's own cell area over 0.52. The tiles in
 two rows of four, with channels of 4, 2 and 4 um between them, fix the width,
-and the spine between the rows is as tall as the macros plus the pin-access
-strips. The top's free area then comes out within 1% of the figure that 0.52
+and the spine between the rows is as tall as the macros, a 6 um routing band
+above and below them (counted as their halo) and 1 um. The top's free area then comes out within 1% of the figure that 0.52
 asks for.
 
 .. list-table::
@@ -484,23 +484,25 @@ asks for.
      - top
    * - cell area after scan replacement
      - 5,433.5 um2 (35,012 cells)
-     - 6,031.7 um2 (40,536 cells)
+     - 6,181.5 um2 (42,012 cells)
    * - area asked for at the utilization target
      - 9,055.8 um2 of core (0.60)
-     - 11,599.4 um2 of free rows (0.52)
+     - 11,887.4 um2 of free rows (0.52)
    * - tiles, macros and halos
      - none
-     - 99,363.0 + 5,745.6 um2
+     - 99,363.0 + 11,265.8 um2
    * - core
      - 116.478 x 77.760 um = 9,057.3 um2
-     - 11,481.9 um2 free, 52.5% used
+     - 11,797.7 um2 free, 52.4% used
    * - die
      - 117.558 x 78.840 um = 9,268.3 um2
-     - 480.330 x 242.730 um = 116,590.5 um2
+     - 480.330 x 254.880 um = 122,426.5 um2
 
 The figures are printed by the floorplan stages (``make tile-floorplan`` and
-``make top-floorplan``) at commit 80afeda. The die of the top is 1.98 times as
-wide as tall.
+``make top-floorplan``): the tile's at commit 80afeda, the top's on the RTL and
+flow of the commit that added the routing bands (see the run record "Top
+global routing: the spine has one horizontal layer over its SRAMs"). The die of
+the top is 1.88 times as wide as tall.
 
 RTL freeze
 ~~~~~~~~~~
@@ -508,3 +510,20 @@ RTL freeze
 The RTL is frozen at commit 3365371, whose ``rtl/`` both levels are built
 from. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The feeder's two clock gates and the parameter store's beat gate open
+       on registered conditions that cover every load (the port ready, and
+       for the skid register a full main register), and the loads select by
+       multiplexer behind the gates.
+     - The top's clock-tree stage timed the gates' enables 93, 105 and 41 ps
+       short at SS: a gate's clock arrives about 290 ps ahead of its
+       registers', and the enables waited for ``act_valid`` or
+       ``wgt_valid``, whose budget is 470 ps, and for the tiles'
+       ``feed_ready``. The function is unchanged; the bench passes as before.

@@ -112,32 +112,40 @@ module dwln_feeder (
         end
     end
 
-    // Beat registers
+    // Beat registers. The clock gates open on registered conditions that cover every load, since
+    // a gate's clock arrives far ahead of its registers' and act_valid with the tiles' feed_ready
+    // came too late for its enable. The loads themselves select by multiplexer.
     wire main_clock;
     wire skid_clock;
+    wire main_open = skid_valid | act_ready;
+    wire skid_open = ~skid_valid & main_valid & act_ready;
 
     dwln_clock_gate u_main_gate (
         .clk         (clk),
-        .enable      (main_load),
+        .enable      (main_open),
         .test_enable (scan_en),
         .gated_clk   (main_clock)
     );
 
     dwln_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (skid_open),
         .test_enable (scan_en),
         .gated_clk   (skid_clock)
     );
 
     always @(posedge main_clock) begin
-        feed_lane <= skid_valid ? skid_lane : lane;
-        feed_data <= skid_valid ? skid_data : act_columns;
+        if (main_load) begin
+            feed_lane <= skid_valid ? skid_lane : lane;
+            feed_data <= skid_valid ? skid_data : act_columns;
+        end
     end
 
     always @(posedge skid_clock) begin
-        skid_lane <= lane;
-        skid_data <= act_columns;
+        if (skid_load) begin
+            skid_lane <= lane;
+            skid_data <= act_columns;
+        end
     end
 
 endmodule

@@ -98,19 +98,24 @@ module dwln_param_store (
         end
     end
 
+    // The gate opens while the port is ready, a registered condition that covers every beat, since
+    // the gate's clock arrives far ahead of its registers' and wgt_valid came too late for its
+    // enable. The beat itself selects by multiplexer.
     dwln_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (wgt_ready),
         .test_enable (scan_en),
         .gated_clk   (beat_clock)
     );
 
     always @(posedge beat_clock) begin
-        beat_layer_end <= layer_end;
-        beat_index <= beat;
-        beat_macro <= tile[1:0];
-        beat_record <= (tile[2] ? 7'd48 : 7'd0) + {1'b0, group_base} + {5'd0, lane};
-        beat_data <= wgt_data;
+        if (accept) begin
+            beat_layer_end <= layer_end;
+            beat_index <= beat;
+            beat_macro <= tile[1:0];
+            beat_record <= (tile[2] ? 7'd48 : 7'd0) + {1'b0, group_base} + {5'd0, lane};
+            beat_data <= wgt_data;
+        end
     end
 
     // Collect beats 0 to 2 and 4 to 5, low beat first

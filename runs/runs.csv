@@ -24,3 +24,5 @@ tile-signoff-third,signoff (third routed tile),24.8,0.0,-17.6,0,0,5918
 tile-signoff-third,global route after repair (fanout limit 32; hold margin 25; stopped),,,,,,
 top-route-congestion,global route once (ranked start; adjustment 0.25),,,,430108,,
 top-route-congestion,global route once (Nesterov after ranked start; M6 and M7 not derated),,,,143485,,
+top-route-congestion,global route once (M5 to M8 stacks of two cut rows),,,,22676,,
+top-route-congestion,global route once (two-row stacks; 6 um SRAM bands),,,,9425,,

@@ -80,3 +80,56 @@ than M6 over the SRAMs: route them over the tile rows on M6, where the tiles
 leave about 1,000 free tracks in each row next to the pass-through bus, or
 open a horizontal channel through the spine, or move the distributors and
 feeders of each tile pair out to their tiles' columns.
+
+The cause: supply via stacks on M6
+----------------------------------
+
+Two later global routes, on 2026-12-22, found the larger part of the
+shortage in the power grid. The grid joins every M5 strap to the M8 mesh by
+a stack of vias through M6 and M7 (``flow/top/pdn.tcl``). The stack's via
+array is as tall as the M8 strap it lands on, so each stack left a metal pad
+on M6 of 0.054 x 1.514 um. The database of the placed top held 14,760 of
+them: at every M5 strap, about a micron apart along the spine, over the SRAMs
+and over the tiles, each 1.5 um of every 2 um of height. They blocked about
+three quarters of the M6 tracks wherever M5 straps run, which is why run 2
+found half of its overflow in cells with no horizontal capacity at all, and
+why run 4, which removed only the M6 straps, changed nothing.
+
+A cut count on the top placed by the flow of da27f53 (every signal net whose
+pins lie on both sides of a vertical line, the 513 pass-through nets aside,
+which run over the tile rows) reads about 1,480 nets across the reorder
+macros in the centre of the spine and up to 2,160 across the centre gaps,
+against about 1,300 M6 tracks in the spine's 85 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow, table total
+     - overflow summed over congested cells (H / V)
+   * - 6
+     - the M5 to M8 stacks limited to two rows of cuts (``-max_rows 2``),
+       which leaves pads of 0.054 x 0.132 um
+     - 22,676 (M6 14,244; M4 6,136)
+     - 17,580 (17,568 / 12)
+   * - 7
+     - as run 6, with a routing band of 6 um above and below every spine
+       SRAM, counted as the SRAM's halo; the die grows from 242.730 to
+       254.880 um in height
+     - 9,425 (M6 5,733; M5 1,509; M7 1,179)
+     - 6,687 (6,124 / 563)
+
+Both are single global routes without congestion iterations on the placed
+top, with adjustments of 0.25 on M2 to M5 and none on M6 and M7. After run 7
+the spine's horizontal overflow lies over the reorder macros in the centre
+(about 1,900 of the 6,124), and the rest is spread thinly over the tile rows,
+where the cells that report it name the pass-through nets; the vertical
+overflow lies in the 3 um gap of parameter distributor 1. Run 6 with 30
+congestion iterations was stopped at its eighth iteration once run 7 had
+been judged; the router prints no overflow between iterations.
+
+The flow now builds the stacks with two rows of cuts (``flow/top/pdn.tcl``)
+and the floorplan with the bands (``sram_band`` in
+``flow/top/settings.tcl``). The bands are halos in the utilization rule, so
+the free rows and the gaps keep their sizes and only the die grows.

@@ -80,12 +80,13 @@ foreach index {0 1 2 3} {
 }
 result "tile rows" $rows_ok "[llength $tiles] tiles, 0-3 R0 on the north edge, 4-7 MX on the south edge, in columns"
 
-# Spine: the gap between the rows is as tall as the SRAMs plus 1 um, to within a row
+# Spine: the gap between the rows is as tall as the SRAMs, their routing bands and 1 um, to within a row
 set spine_y0 [[[lindex $tiles 4] getBBox] yMax]
 set spine_y1 [[[lindex $tiles 0] getBBox] yMin]
 set sram_h [[[ord::get_db] findMaster fakeram_256x128] getHeight]
 set spine [um [expr {$spine_y1 - $spine_y0}]]
-result "spine height" [expr {abs($spine - [um $sram_h] - 1.0) < 0.27}] [format "%.3f um for %.3f um SRAMs" $spine [um $sram_h]]
+set spine_plan [expr {[um $sram_h] + $spine_margin + 2 * $sram_band}]
+result "spine height" [expr {abs($spine - $spine_plan) < 0.27}] [format "%.3f um for %.3f um SRAMs and two %.1f um bands" $spine [um $sram_h] $sram_band]
 
 # Channels between tiles of a row, and which of them hold cells
 set channels {}

@@ -1,4 +1,9 @@
-# Tile hold ECO on the routed database
+# Tile ECO on the routed database: slew and hold repair on the extracted wires, then
+# an incremental route of the nets that the repair touched
+#
+# The routing stage repairs on global routes. On the extracted wires sign-off still saw one net
+# over the slew limit and three scan hops short of hold at the fast corner, so this stage times
+# the routed tile as sign-off does and repairs what is left.
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
@@ -14,79 +19,49 @@ read_db $build/7_route.odb
 kit_settings $max_routing_layer
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Time the routed tile on its extracted wires
 extract_annotated $build/eco_extracted.spef
 read_sdc_strict constraints/dwln_tile_func.sdc
 set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+puts "eco: timed on extracted wires"
 
-# Collect hold endpoints under the margin, at both corners
-# The routing stage repairs hold on global routes, where the clock's mean arrival, from which
-# the port budgets count, sits a few picoseconds from its extracted value. The registers that
-# an input reaches through its port buffer alone then miss by up to 25 ps.
-set margin 8.0
-proc hold_misses {margin} {
-    set misses {}
-    foreach corner {slow fast} {
-        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 -slack_max $margin] {
-            set pin [get_property $path_end endpoint]
-            set slack [get_property $path_end slack]
-            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-                dict set misses $pin $slack
-            }
+# Record each cell's master, place and nets, to find what the repair touches
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
         }
     }
-    return $misses
-}
-
-# Record every cell and net, to find what the ECO touches
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
 global_route -start_incremental
 
-# Insert delay buffers beside each missing endpoint, one a round, in both modes
-set delay_cell BUFx2_ASAP7_75t_L
-set added 0
-set touched {}
-foreach mode {func shift} {
-    read_sdc_strict constraints/dwln_tile_$mode.sdc
-    set_propagated_clock [all_clocks]
-    for {set round 1} {$round <= 4} {incr round} {
-        set misses [hold_misses $margin]
-        puts "eco: $mode round $round, [dict size $misses] hold endpoints under $margin ps"
-        if {[dict size $misses] == 0} break
-        dict for {pin slack} $misses {
-            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-            if {$iterm eq "NULL" || $iterm eq ""} {
-                error "eco: [get_full_name $pin] is not an instance pin"
-            }
-            lassign [[$iterm getInst] getLocation] x y
-            set net [$iterm getNet]
-            dict set touched [$net getName] 1
-            incr added
-            insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-            dict set touched eco_hold_net_$added 1
-            puts [format "eco:   %s at %.1f ps, buffer eco_hold_%d" [get_full_name $pin] $slack $added]
-        }
-    }
-    if {[dict size [hold_misses $margin]] != 0} {
-        error "eco: hold endpoints remain in $mode mode after four rounds"
-    }
-}
-read_sdc_strict constraints/dwln_tile_func.sdc
-set_propagated_clock [all_clocks]
-puts "eco: $added delay buffers inserted"
+# Slew and capacitance with a 20% margin, then hold with the delay cells at a 10 ps margin in
+# both modes. Flat timing across the hierarchy reads hold inside a tile a few picoseconds worse
+# than the tile alone, which the margin covers.
+repair_design -slew_margin 20 -cap_margin 10
+free_delay_cells
+repair_timing -hold -hold_margin 10
+repair_shift_hold constraints/dwln_tile_shift.sdc constraints/dwln_tile_func.sdc 10
+puts "eco: repaired"
 
-# Legalize the new cells only
+# Legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -98,15 +73,47 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# Route the changed nets again
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Nets to route again: those of new, resized, moved or removed cells
+set touched {}
+set added 0
+set changed 0
+dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        foreach net [lindex $state 3] {
+            dict set touched $net 1
+        }
+        incr changed
+    } elseif {[cell_state $inst] ne $state} {
+        foreach net [concat [lindex $state 3] [lindex [cell_state $inst] 3]] {
+            dict set touched $net 1
+        }
+        incr changed
     }
 }
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        foreach net [lindex [cell_state $inst] 3] {
+            dict set touched $net 1
+        }
+        incr added
+    }
+}
+puts "eco: $added cells added, $changed changed or removed, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: [dict size $touched] nets routed globally again"
+puts "eco: touched nets routed globally"
+
+# Take up every signal wire and keep the guides. The detailed router reroutes every net that has a
+# guide, and with the old wires still in place its first pass on this tile ended with 432,634
+# violations; from the guides alone it routes as the routing stage did.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: $destroyed wires taken up"
 
 # Fill the rows again and route in detail
 set fill {}

@@ -102,8 +102,7 @@ $(TILE_BUILD)/7_route.odb: $(TILE_BUILD)/route.sha
 
 tile-route: $(TILE_BUILD)/7_route.odb
 
-# Hold ECO on the routed database, not yet part of the hand-off: its detailed route stops
-# with a segmentation fault
+# Slew and hold ECO on the routed database, timed on extracted wires
 $(TILE_BUILD)/eco.sha: $(TILE_BUILD)/7_route.odb flow/tile/eco.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
         flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
@@ -114,7 +113,7 @@ $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/eco.sha
 tile-eco: $(TILE_BUILD)/8_eco.odb
 
 # Final database, timed on extracted parasitics
-$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/7_route.odb flow/tile/finish.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
+$(TILE_BUILD)/finish.sha: $(TILE_BUILD)/8_eco.odb flow/tile/finish.tcl flow/common/extract.tcl constraints/dwln_tile_func.sdc constraints/dwln_tile_shift.sdc \
         flow/common/routed.tcl $(TILE_COMMON) tile-force
 	$(tile_hash)
 

@@ -22,7 +22,7 @@ proc clock_source {iterm} {
 }
 
 # Stitch the top's scan flops into chains ahead of the tiles: chain i runs from scan_in[i]
-# through a strip of the top's flops, configuration domain first, into scan_in[i] of the
+# through a strip of the top's flops, core clock first, into scan_in[i] of the
 # tile that the port fed. A lockup latch follows the last flop of a domain, where the chain changes clock
 # and where it enters the tile, so that the next capture waits for the falling edge.
 proc top_scan_stitch {chains} {
@@ -72,11 +72,13 @@ proc top_scan_stitch {chains} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
 
-        # Serpentine through the strip, with the configuration clock's flops first
+        # Serpentine through the strip, with the core clock's flops first. Every strip holds core
+        # flops, so every scan input feeds the core domain, whatever configuration flops the
+        # placement puts in which strip; the ring's output registers sit at the east end.
         set order {}
         foreach flop $strip {
             lassign $flop x row inst source
-            lappend order [list [expr {$source eq "clk"}] $row [expr {$row % 2 ? -$x : $x}] $inst [$inst findITerm CLK]]
+            lappend order [list [expr {$source ne "clk"}] $row [expr {$row % 2 ? -$x : $x}] $inst [$inst findITerm CLK]]
         }
         set order [lsort -integer -index 2 $order]
         set order [lsort -integer -index 1 $order]

@@ -76,7 +76,7 @@ foreach channel $channels {
 
 # The die is a whole number of sites and rows, so the spine takes the rounding
 set die_w [expr {ceil(([lindex $column_x end] + $tile_w) / 0.054 - 1e-6) * 0.054}]
-set die_h [expr {ceil((2 * $tile_h + $sram_h + $spine_margin) / 0.27 - 1e-6) * 0.27}]
+set die_h [expr {ceil((2 * $tile_h + $sram_h + $spine_margin + 2 * $sram_band) / 0.27 - 1e-6) * 0.27}]
 set spine_h [expr {$die_h - 2 * $tile_h}]
 set spine_y0 $tile_h
 set spine_y1 [expr {$tile_h + $spine_h}]
@@ -130,7 +130,7 @@ foreach item $spine {
 # Place the spine macros for given gap widths and strip width; every macro has its pins on its own
 # west edge, which R0 and MX keep west and MY turns east
 proc place_spine {widths strip} {
-    global spine spine_y0 side_halo gaps strips die_w
+    global spine spine_y0 side_halo gaps strips die_w sram_band
     set x 0.0
     set gaps {}
     set strips {}
@@ -145,12 +145,13 @@ proc place_spine {widths strip} {
         set width [microns [[$object getMaster] getWidth]]
         set west [expr {$orient in {R0 MX}}]
         set left [expr {$west ? $x + $strip : $x}]
-        place_macro -macro_name [$object getName] -location [list $left [expr {$spine_y0 + 0.5}]] -orientation $orient
+        place_macro -macro_name [$object getName] -location [list $left [expr {$spine_y0 + 0.5 + $sram_band}]] -orientation $orient
         set halo [$object getHalo]
         if {$halo ne "NULL"} {
             odb::dbBox_destroy $halo
         }
-        odb::dbBox_create $object [dbu $side_halo] [dbu 0.5] [dbu $side_halo] [dbu 0.5]
+        set band [dbu [expr {0.5 + $sram_band}]]
+        odb::dbBox_create $object [dbu $side_halo] $band [dbu $side_halo] $band
         lappend strips [expr {$west ? [list $x $left] : [list [expr {$x + $width}] [expr {$x + $width + $strip}]]}]
         set x [expr {$x + $width + $strip}]
     }

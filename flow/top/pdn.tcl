@@ -32,19 +32,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen leaves by default
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen leaves by default.
+# A stack from M5 to M8 leaves a pad on M6 as tall as its via array. Under a full 1.6 um M8 strap
+# that pad was 1.5 um tall at every M5 strap, about a micron apart, which blocked three quarters of
+# the M6 tracks over the spine, the SRAMs and the tiles, the only horizontal layer over the SRAMs.
+# Two rows of cuts a stack leave the pad about 0.2 um tall; at some 15,000 stacks each carries
+# microamperes.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: their M5 supply straps straight up to the mesh
 define_pdn_grid -name tiles -macro -cells dwln_tile -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 # SRAMs: M5 straps across their M4 rails, up to the mesh
 define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram_256x128} -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 pdngen
 
 # pdngen makes a pin of every grid shape that meets the die's edge; the supply enters on M9 alone

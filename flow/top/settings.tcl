@@ -8,6 +8,12 @@ set top_utilization 0.52
 set stage_channel 4.0
 set plain_channel 2.0
 set spine_margin 1.0
+
+# A routing band above and below every spine SRAM, counted as the SRAM's halo. The SRAMs block M1 to
+# M4 over their whole height, so without the bands M6 alone carries the east-west buses over them,
+# and the centre needs about 1,500 tracks where M6 has about 1,300 (runs/top-route-congestion.rst).
+# Each band adds M2, M4 and M6 tracks along the whole spine.
+set sram_band 6.0
 set strip_minimum 3.0
 set gap_minimum 3.0
 set side_halo 0.216
