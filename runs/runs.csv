@@ -26,3 +26,5 @@ top-route-congestion,global route once (ranked start; adjustment 0.25),,,,430108
 top-route-congestion,global route once (Nesterov after ranked start; M6 and M7 not derated),,,,143485,,
 top-route-congestion,global route once (M5 to M8 stacks of two cut rows),,,,22676,,
 top-route-congestion,global route once (two-row stacks; 6 um SRAM bands),,,,9425,,
+tile-signoff-fourth,eco (extracted; slew and hold repair; reroute from guides),0.0,0.0,9.6,0,0,5971
+tile-signoff-fourth,signoff (fourth routed tile),47.0,0.0,9.2,0,0,5937

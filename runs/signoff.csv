@@ -11,10 +11,10 @@ dwln_tile,core_area_um2,9057.33
 dwln_tile,die_area_um2,9268.27
 dwln_tile,excepted_endpoints,0
 dwln_tile,exceptions,2
-dwln_tile,hold_slack_ns,-0.017649
+dwln_tile,hold_slack_ns,0.009181
 dwln_tile,period_ns,0.9375
 dwln_tile,power_mw,11.3776
-dwln_tile,setup_slack_ns,0.024796
+dwln_tile,setup_slack_ns,0.04701
 dwln_tile,synth_cells,35012
 dwln_tile,timed_endpoints,30286
 dwln_tile,wire_length_um,179687
