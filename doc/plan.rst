@@ -519,11 +519,17 @@ Changes after the freeze:
    * - change
      - reason
    * - The feeder's two clock gates and the parameter store's beat gate open
-       on registered conditions that cover every load (the port ready, and
-       for the skid register a full main register), and the loads select by
-       multiplexer behind the gates.
+       on registered conditions that cover every load: the port ready, and
+       for the skid register a full main register. The skid register and the
+       beat registers take the port whenever their gate is open, since they
+       are read only while their valid flag records an accepted beat. The
+       main register loads whenever it is empty or emptied in the cycle, so
+       its select waits only for the tiles' ``feed_ready``.
      - The top's clock-tree stage timed the gates' enables 93, 105 and 41 ps
        short at SS: a gate's clock arrives about 290 ps ahead of its
        registers', and the enables waited for ``act_valid`` or
        ``wgt_valid``, whose budget is 470 ps, and for the tiles'
-       ``feed_ready``. The function is unchanged; the bench passes as before.
+       ``feed_ready``. With the gates opened early and the loads chosen by
+       multiplexers on the same conditions, the next clock-tree stage read
+       the skid multiplexers' select 65 ps short. The function is unchanged;
+       the bench passes as before.

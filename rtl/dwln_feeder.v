@@ -87,7 +87,10 @@ module dwln_feeder (
 
     wire [7:0] handed = taken | (feed_valid & feed_ready);
     wire pop = main_valid & (&handed);
-    wire main_load = skid_valid ? pop : accept & (~main_valid | pop);
+    // The main register is free when empty or emptied in this cycle. It then takes the skid beat
+    // or the port's beat, which main_valid ignores unless a beat was accepted; its select thus
+    // waits only for the tiles' feed_ready and not for act_valid.
+    wire main_free = ~main_valid | pop;
     wire skid_load = ~skid_valid & main_valid & ~pop & accept;
     wire skid_valid_next = skid_valid ? ~pop : skid_load;
 
@@ -114,7 +117,7 @@ module dwln_feeder (
 
     // Beat registers. The clock gates open on registered conditions that cover every load, since
     // a gate's clock arrives far ahead of its registers' and act_valid with the tiles' feed_ready
-    // came too late for its enable. The loads themselves select by multiplexer.
+    // came too late for its enable. The main register selects by multiplexer.
     wire main_clock;
     wire skid_clock;
     wire main_open = skid_valid | act_ready;
@@ -135,17 +138,17 @@ module dwln_feeder (
     );
 
     always @(posedge main_clock) begin
-        if (main_load) begin
+        if (main_free) begin
             feed_lane <= skid_valid ? skid_lane : lane;
             feed_data <= skid_valid ? skid_data : act_columns;
         end
     end
 
+    // The skid register is read only while skid_valid is set, and its gate stays shut then, so it
+    // may take the port's beat whenever the gate is open, loaded or not
     always @(posedge skid_clock) begin
-        if (skid_load) begin
-            skid_lane <= lane;
-            skid_data <= act_columns;
-        end
+        skid_lane <= lane;
+        skid_data <= act_columns;
     end
 
 endmodule

@@ -100,7 +100,8 @@ module dwln_param_store (
 
     // The gate opens while the port is ready, a registered condition that covers every beat, since
     // the gate's clock arrives far ahead of its registers' and wgt_valid came too late for its
-    // enable. The beat itself selects by multiplexer.
+    // enable. The registers may take the port whenever the gate is open: every use of them waits
+    // for beat_valid, which records whether a beat was accepted.
     dwln_clock_gate u_beat_gate (
         .clk         (clk),
         .enable      (wgt_ready),
@@ -109,13 +110,11 @@ module dwln_param_store (
     );
 
     always @(posedge beat_clock) begin
-        if (accept) begin
-            beat_layer_end <= layer_end;
-            beat_index <= beat;
-            beat_macro <= tile[1:0];
-            beat_record <= (tile[2] ? 7'd48 : 7'd0) + {1'b0, group_base} + {5'd0, lane};
-            beat_data <= wgt_data;
-        end
+        beat_layer_end <= layer_end;
+        beat_index <= beat;
+        beat_macro <= tile[1:0];
+        beat_record <= (tile[2] ? 7'd48 : 7'd0) + {1'b0, group_base} + {5'd0, lane};
+        beat_data <= wgt_data;
     end
 
     // Collect beats 0 to 2 and 4 to 5, low beat first

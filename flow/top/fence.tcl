@@ -1,7 +1,8 @@
 # Pass-through stage fence
 
 # Fence the stage channels, between tiles 0/1, 4/5, 2/3 and 6/7, for the stage cells and the taps
-# already in them, so that legalization moves no other cell there
+# already in them, so that legalization moves no other cell there. The floorplan placed the
+# stage cells FIRM; repair may have added buffers to them under their stage's name.
 proc fence_pass_stages {} {
     set block [ord::get_db_block]
     set tiles {}
@@ -22,8 +23,14 @@ proc fence_pass_stages {} {
         odb::dbBox_create $fence {*}$box
         lappend boxes $box
     }
+    # Only the stage cells and the fixed cells (well taps) join; another cell that the global placer
+    # has moved into a channel must leave it, since its own gap's region would otherwise clash
+    # with the fence and the legalizer could place it nowhere
     set members 0
     foreach inst [$block getInsts] {
+        if {![string match {u_pass_stage[12]/*} [$inst getName]] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+            continue
+        }
         set box [$inst getBBox]
         foreach fence_box $boxes {
             lassign $fence_box x0 y0 x1 y1

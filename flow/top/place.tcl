@@ -69,6 +69,11 @@ drop_pass_fence
 global_placement -skip_initial_place -density 0.75 -bin_grid_count 128 -init_density_penalty 0.0001 -pad_left 0 -pad_right 0
 fence_pass_stages
 detailed_placement -max_displacement {1000 170}
+
+# The legalizer can leave a few overlaps in a full gap (12 among the feeder's registers once the
+# feeder lost its skid multiplexers), and improve_placement then stops on an illegal placement.
+# A second legalization without the reach limit mends them.
+detailed_placement
 improve_placement
 puts "place: cells spread by the Nesterov placer and legalized again"
 

@@ -25,7 +25,11 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
+# The router's capacity model gives some rows of cells over the tiles a single M6 track, where two
+# pass-through bits share a cell, and its rounds of rerouting take one to two minutes each here.
+# Ten rounds are allowed; overflow that remains is left to the detailed router, whose violations
+# the stage reports.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
@@ -39,7 +43,7 @@ free_delay_cells
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
 detailed_placement -max_displacement {1000 170}
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1

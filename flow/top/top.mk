@@ -29,7 +29,7 @@ define top_stage
 	@exit `cat $(TOP_BUILD)/$(1).rc`
 endef
 
-.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-check top-sources top-ci top-picture
+.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-check top-sources top-ci top-picture top-routed-picture
 top-force:
 
 # Synthesis, with the tile and the SRAMs as black boxes
@@ -151,3 +151,9 @@ $(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/top/picture.py
 	klayout -zz -rd def_file=$(TOP_BUILD)/5_place.def -rd lefs=$(TOP_LEFS) -rd out=$@ -r flow/top/picture.py
 
 top-picture: $(TOP_BUILD)/top_placed.png
+
+# Picture of the routed top, drawn from its GDS
+$(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.gds flow/common/gds_png.py
+	klayout -zz -rd gds=$(TOP_BUILD)/final.gds -rd out=$@ -rd width=1800 -r flow/common/gds_png.py
+
+top-routed-picture: $(TOP_BUILD)/top_routed.png
