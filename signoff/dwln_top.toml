@@ -68,234 +68,234 @@ reason = "the snapshot is loaded before its acknowledge rises and held until the
 # Supply feed points under the pads on the M9 mesh, as make top-sources writes them
 [power]
 sources.VDD = [
-    ["M9", 15.000, 128.032],
-    ["M9", 15.000, 133.365],
-    ["M9", 15.000, 138.698],
-    ["M9", 11.000, 128.032],
-    ["M9", 11.000, 133.365],
-    ["M9", 11.000, 138.698],
-    ["M9", 7.000, 128.032],
-    ["M9", 7.000, 133.365],
-    ["M9", 7.000, 138.698],
-    ["M9", 3.000, 128.032],
-    ["M9", 3.000, 133.365],
-    ["M9", 3.000, 138.698],
-    ["M9", 39.000, 128.032],
-    ["M9", 39.000, 133.365],
-    ["M9", 39.000, 138.698],
-    ["M9", 35.000, 128.032],
-    ["M9", 35.000, 133.365],
-    ["M9", 35.000, 138.698],
-    ["M9", 31.000, 128.032],
-    ["M9", 31.000, 133.365],
-    ["M9", 31.000, 138.698],
-    ["M9", 27.000, 128.032],
-    ["M9", 27.000, 133.365],
-    ["M9", 27.000, 138.698],
-    ["M9", 63.000, 128.032],
-    ["M9", 63.000, 133.365],
-    ["M9", 63.000, 138.698],
-    ["M9", 59.000, 128.032],
-    ["M9", 59.000, 133.365],
-    ["M9", 59.000, 138.698],
-    ["M9", 55.000, 128.032],
-    ["M9", 55.000, 133.365],
-    ["M9", 55.000, 138.698],
-    ["M9", 51.000, 128.032],
-    ["M9", 51.000, 133.365],
-    ["M9", 51.000, 138.698],
-    ["M9", 91.000, 128.032],
-    ["M9", 91.000, 133.365],
-    ["M9", 91.000, 138.698],
-    ["M9", 87.000, 128.032],
-    ["M9", 87.000, 133.365],
-    ["M9", 87.000, 138.698],
-    ["M9", 83.000, 128.032],
-    ["M9", 83.000, 133.365],
-    ["M9", 83.000, 138.698],
-    ["M9", 79.000, 128.032],
-    ["M9", 79.000, 133.365],
-    ["M9", 79.000, 138.698],
-    ["M9", 115.000, 128.032],
-    ["M9", 115.000, 133.365],
-    ["M9", 115.000, 138.698],
-    ["M9", 111.000, 128.032],
-    ["M9", 111.000, 133.365],
-    ["M9", 111.000, 138.698],
-    ["M9", 107.000, 128.032],
-    ["M9", 107.000, 133.365],
-    ["M9", 107.000, 138.698],
-    ["M9", 103.000, 128.032],
-    ["M9", 103.000, 133.365],
-    ["M9", 103.000, 138.698],
-    ["M9", 139.000, 128.032],
-    ["M9", 139.000, 133.365],
-    ["M9", 139.000, 138.698],
-    ["M9", 135.000, 128.032],
-    ["M9", 135.000, 133.365],
-    ["M9", 135.000, 138.698],
-    ["M9", 131.000, 128.032],
-    ["M9", 131.000, 133.365],
-    ["M9", 131.000, 138.698],
-    ["M9", 127.000, 128.032],
-    ["M9", 127.000, 133.365],
-    ["M9", 127.000, 138.698],
-    ["M9", 163.000, 128.032],
-    ["M9", 163.000, 133.365],
-    ["M9", 163.000, 138.698],
-    ["M9", 159.000, 128.032],
-    ["M9", 159.000, 133.365],
-    ["M9", 159.000, 138.698],
-    ["M9", 155.000, 128.032],
-    ["M9", 155.000, 133.365],
-    ["M9", 155.000, 138.698],
-    ["M9", 151.000, 128.032],
-    ["M9", 151.000, 133.365],
-    ["M9", 151.000, 138.698],
-    ["M9", 191.000, 128.032],
-    ["M9", 191.000, 133.365],
-    ["M9", 191.000, 138.698],
-    ["M9", 187.000, 128.032],
-    ["M9", 187.000, 133.365],
-    ["M9", 187.000, 138.698],
-    ["M9", 183.000, 128.032],
-    ["M9", 183.000, 133.365],
-    ["M9", 183.000, 138.698],
-    ["M9", 179.000, 128.032],
-    ["M9", 179.000, 133.365],
-    ["M9", 179.000, 138.698],
-    ["M9", 215.000, 128.032],
-    ["M9", 215.000, 133.365],
-    ["M9", 215.000, 138.698],
-    ["M9", 211.000, 128.032],
-    ["M9", 211.000, 133.365],
-    ["M9", 211.000, 138.698],
-    ["M9", 207.000, 128.032],
-    ["M9", 207.000, 133.365],
-    ["M9", 207.000, 138.698],
-    ["M9", 203.000, 128.032],
-    ["M9", 203.000, 133.365],
-    ["M9", 203.000, 138.698],
-    ["M9", 239.000, 128.032],
-    ["M9", 239.000, 133.365],
-    ["M9", 239.000, 138.698],
-    ["M9", 235.000, 128.032],
-    ["M9", 235.000, 133.365],
-    ["M9", 235.000, 138.698],
-    ["M9", 231.000, 128.032],
-    ["M9", 231.000, 133.365],
-    ["M9", 231.000, 138.698],
-    ["M9", 227.000, 128.032],
-    ["M9", 227.000, 133.365],
-    ["M9", 227.000, 138.698],
-    ["M9", 263.000, 128.032],
-    ["M9", 263.000, 133.365],
-    ["M9", 263.000, 138.698],
-    ["M9", 259.000, 128.032],
-    ["M9", 259.000, 133.365],
-    ["M9", 259.000, 138.698],
-    ["M9", 255.000, 128.032],
-    ["M9", 255.000, 133.365],
-    ["M9", 255.000, 138.698],
-    ["M9", 251.000, 128.032],
-    ["M9", 251.000, 133.365],
-    ["M9", 251.000, 138.698],
-    ["M9", 291.000, 128.032],
-    ["M9", 291.000, 133.365],
-    ["M9", 291.000, 138.698],
-    ["M9", 287.000, 128.032],
-    ["M9", 287.000, 133.365],
-    ["M9", 287.000, 138.698],
-    ["M9", 283.000, 128.032],
-    ["M9", 283.000, 133.365],
-    ["M9", 283.000, 138.698],
-    ["M9", 279.000, 128.032],
-    ["M9", 279.000, 133.365],
-    ["M9", 279.000, 138.698],
-    ["M9", 315.000, 128.032],
-    ["M9", 315.000, 133.365],
-    ["M9", 315.000, 138.698],
-    ["M9", 311.000, 128.032],
-    ["M9", 311.000, 133.365],
-    ["M9", 311.000, 138.698],
-    ["M9", 307.000, 128.032],
-    ["M9", 307.000, 133.365],
-    ["M9", 307.000, 138.698],
-    ["M9", 303.000, 128.032],
-    ["M9", 303.000, 133.365],
-    ["M9", 303.000, 138.698],
-    ["M9", 339.000, 128.032],
-    ["M9", 339.000, 133.365],
-    ["M9", 339.000, 138.698],
-    ["M9", 335.000, 128.032],
-    ["M9", 335.000, 133.365],
-    ["M9", 335.000, 138.698],
-    ["M9", 331.000, 128.032],
-    ["M9", 331.000, 133.365],
-    ["M9", 331.000, 138.698],
-    ["M9", 327.000, 128.032],
-    ["M9", 327.000, 133.365],
-    ["M9", 327.000, 138.698],
-    ["M9", 363.000, 128.032],
-    ["M9", 363.000, 133.365],
-    ["M9", 363.000, 138.698],
-    ["M9", 359.000, 128.032],
-    ["M9", 359.000, 133.365],
-    ["M9", 359.000, 138.698],
-    ["M9", 355.000, 128.032],
-    ["M9", 355.000, 133.365],
-    ["M9", 355.000, 138.698],
-    ["M9", 351.000, 128.032],
-    ["M9", 351.000, 133.365],
-    ["M9", 351.000, 138.698],
-    ["M9", 391.000, 128.032],
-    ["M9", 391.000, 133.365],
-    ["M9", 391.000, 138.698],
-    ["M9", 387.000, 128.032],
-    ["M9", 387.000, 133.365],
-    ["M9", 387.000, 138.698],
-    ["M9", 383.000, 128.032],
-    ["M9", 383.000, 133.365],
-    ["M9", 383.000, 138.698],
-    ["M9", 379.000, 128.032],
-    ["M9", 379.000, 133.365],
-    ["M9", 379.000, 138.698],
-    ["M9", 415.000, 128.032],
-    ["M9", 415.000, 133.365],
-    ["M9", 415.000, 138.698],
-    ["M9", 411.000, 128.032],
-    ["M9", 411.000, 133.365],
-    ["M9", 411.000, 138.698],
-    ["M9", 407.000, 128.032],
-    ["M9", 407.000, 133.365],
-    ["M9", 407.000, 138.698],
-    ["M9", 403.000, 128.032],
-    ["M9", 403.000, 133.365],
-    ["M9", 403.000, 138.698],
-    ["M9", 439.000, 128.032],
-    ["M9", 439.000, 133.365],
-    ["M9", 439.000, 138.698],
-    ["M9", 435.000, 128.032],
-    ["M9", 435.000, 133.365],
-    ["M9", 435.000, 138.698],
-    ["M9", 431.000, 128.032],
-    ["M9", 431.000, 133.365],
-    ["M9", 431.000, 138.698],
-    ["M9", 427.000, 128.032],
-    ["M9", 427.000, 133.365],
-    ["M9", 427.000, 138.698],
-    ["M9", 463.000, 128.032],
-    ["M9", 463.000, 133.365],
-    ["M9", 463.000, 138.698],
-    ["M9", 459.000, 128.032],
-    ["M9", 459.000, 133.365],
-    ["M9", 459.000, 138.698],
-    ["M9", 455.000, 128.032],
-    ["M9", 455.000, 133.365],
-    ["M9", 455.000, 138.698],
-    ["M9", 451.000, 128.032],
-    ["M9", 451.000, 133.365],
-    ["M9", 451.000, 138.698],
+    ["M9", 15.000, 134.107],
+    ["M9", 15.000, 139.440],
+    ["M9", 15.000, 144.773],
+    ["M9", 11.000, 134.107],
+    ["M9", 11.000, 139.440],
+    ["M9", 11.000, 144.773],
+    ["M9", 7.000, 134.107],
+    ["M9", 7.000, 139.440],
+    ["M9", 7.000, 144.773],
+    ["M9", 3.000, 134.107],
+    ["M9", 3.000, 139.440],
+    ["M9", 3.000, 144.773],
+    ["M9", 39.000, 134.107],
+    ["M9", 39.000, 139.440],
+    ["M9", 39.000, 144.773],
+    ["M9", 35.000, 134.107],
+    ["M9", 35.000, 139.440],
+    ["M9", 35.000, 144.773],
+    ["M9", 31.000, 134.107],
+    ["M9", 31.000, 139.440],
+    ["M9", 31.000, 144.773],
+    ["M9", 27.000, 134.107],
+    ["M9", 27.000, 139.440],
+    ["M9", 27.000, 144.773],
+    ["M9", 63.000, 134.107],
+    ["M9", 63.000, 139.440],
+    ["M9", 63.000, 144.773],
+    ["M9", 59.000, 134.107],
+    ["M9", 59.000, 139.440],
+    ["M9", 59.000, 144.773],
+    ["M9", 55.000, 134.107],
+    ["M9", 55.000, 139.440],
+    ["M9", 55.000, 144.773],
+    ["M9", 51.000, 134.107],
+    ["M9", 51.000, 139.440],
+    ["M9", 51.000, 144.773],
+    ["M9", 91.000, 134.107],
+    ["M9", 91.000, 139.440],
+    ["M9", 91.000, 144.773],
+    ["M9", 87.000, 134.107],
+    ["M9", 87.000, 139.440],
+    ["M9", 87.000, 144.773],
+    ["M9", 83.000, 134.107],
+    ["M9", 83.000, 139.440],
+    ["M9", 83.000, 144.773],
+    ["M9", 79.000, 134.107],
+    ["M9", 79.000, 139.440],
+    ["M9", 79.000, 144.773],
+    ["M9", 115.000, 134.107],
+    ["M9", 115.000, 139.440],
+    ["M9", 115.000, 144.773],
+    ["M9", 111.000, 134.107],
+    ["M9", 111.000, 139.440],
+    ["M9", 111.000, 144.773],
+    ["M9", 107.000, 134.107],
+    ["M9", 107.000, 139.440],
+    ["M9", 107.000, 144.773],
+    ["M9", 103.000, 134.107],
+    ["M9", 103.000, 139.440],
+    ["M9", 103.000, 144.773],
+    ["M9", 139.000, 134.107],
+    ["M9", 139.000, 139.440],
+    ["M9", 139.000, 144.773],
+    ["M9", 135.000, 134.107],
+    ["M9", 135.000, 139.440],
+    ["M9", 135.000, 144.773],
+    ["M9", 131.000, 134.107],
+    ["M9", 131.000, 139.440],
+    ["M9", 131.000, 144.773],
+    ["M9", 127.000, 134.107],
+    ["M9", 127.000, 139.440],
+    ["M9", 127.000, 144.773],
+    ["M9", 163.000, 134.107],
+    ["M9", 163.000, 139.440],
+    ["M9", 163.000, 144.773],
+    ["M9", 159.000, 134.107],
+    ["M9", 159.000, 139.440],
+    ["M9", 159.000, 144.773],
+    ["M9", 155.000, 134.107],
+    ["M9", 155.000, 139.440],
+    ["M9", 155.000, 144.773],
+    ["M9", 151.000, 134.107],
+    ["M9", 151.000, 139.440],
+    ["M9", 151.000, 144.773],
+    ["M9", 191.000, 134.107],
+    ["M9", 191.000, 139.440],
+    ["M9", 191.000, 144.773],
+    ["M9", 187.000, 134.107],
+    ["M9", 187.000, 139.440],
+    ["M9", 187.000, 144.773],
+    ["M9", 183.000, 134.107],
+    ["M9", 183.000, 139.440],
+    ["M9", 183.000, 144.773],
+    ["M9", 179.000, 134.107],
+    ["M9", 179.000, 139.440],
+    ["M9", 179.000, 144.773],
+    ["M9", 215.000, 134.107],
+    ["M9", 215.000, 139.440],
+    ["M9", 215.000, 144.773],
+    ["M9", 211.000, 134.107],
+    ["M9", 211.000, 139.440],
+    ["M9", 211.000, 144.773],
+    ["M9", 207.000, 134.107],
+    ["M9", 207.000, 139.440],
+    ["M9", 207.000, 144.773],
+    ["M9", 203.000, 134.107],
+    ["M9", 203.000, 139.440],
+    ["M9", 203.000, 144.773],
+    ["M9", 239.000, 134.107],
+    ["M9", 239.000, 139.440],
+    ["M9", 239.000, 144.773],
+    ["M9", 235.000, 134.107],
+    ["M9", 235.000, 139.440],
+    ["M9", 235.000, 144.773],
+    ["M9", 231.000, 134.107],
+    ["M9", 231.000, 139.440],
+    ["M9", 231.000, 144.773],
+    ["M9", 227.000, 134.107],
+    ["M9", 227.000, 139.440],
+    ["M9", 227.000, 144.773],
+    ["M9", 263.000, 134.107],
+    ["M9", 263.000, 139.440],
+    ["M9", 263.000, 144.773],
+    ["M9", 259.000, 134.107],
+    ["M9", 259.000, 139.440],
+    ["M9", 259.000, 144.773],
+    ["M9", 255.000, 134.107],
+    ["M9", 255.000, 139.440],
+    ["M9", 255.000, 144.773],
+    ["M9", 251.000, 134.107],
+    ["M9", 251.000, 139.440],
+    ["M9", 251.000, 144.773],
+    ["M9", 291.000, 134.107],
+    ["M9", 291.000, 139.440],
+    ["M9", 291.000, 144.773],
+    ["M9", 287.000, 134.107],
+    ["M9", 287.000, 139.440],
+    ["M9", 287.000, 144.773],
+    ["M9", 283.000, 134.107],
+    ["M9", 283.000, 139.440],
+    ["M9", 283.000, 144.773],
+    ["M9", 279.000, 134.107],
+    ["M9", 279.000, 139.440],
+    ["M9", 279.000, 144.773],
+    ["M9", 315.000, 134.107],
+    ["M9", 315.000, 139.440],
+    ["M9", 315.000, 144.773],
+    ["M9", 311.000, 134.107],
+    ["M9", 311.000, 139.440],
+    ["M9", 311.000, 144.773],
+    ["M9", 307.000, 134.107],
+    ["M9", 307.000, 139.440],
+    ["M9", 307.000, 144.773],
+    ["M9", 303.000, 134.107],
+    ["M9", 303.000, 139.440],
+    ["M9", 303.000, 144.773],
+    ["M9", 339.000, 134.107],
+    ["M9", 339.000, 139.440],
+    ["M9", 339.000, 144.773],
+    ["M9", 335.000, 134.107],
+    ["M9", 335.000, 139.440],
+    ["M9", 335.000, 144.773],
+    ["M9", 331.000, 134.107],
+    ["M9", 331.000, 139.440],
+    ["M9", 331.000, 144.773],
+    ["M9", 327.000, 134.107],
+    ["M9", 327.000, 139.440],
+    ["M9", 327.000, 144.773],
+    ["M9", 363.000, 134.107],
+    ["M9", 363.000, 139.440],
+    ["M9", 363.000, 144.773],
+    ["M9", 359.000, 134.107],
+    ["M9", 359.000, 139.440],
+    ["M9", 359.000, 144.773],
+    ["M9", 355.000, 134.107],
+    ["M9", 355.000, 139.440],
+    ["M9", 355.000, 144.773],
+    ["M9", 351.000, 134.107],
+    ["M9", 351.000, 139.440],
+    ["M9", 351.000, 144.773],
+    ["M9", 391.000, 134.107],
+    ["M9", 391.000, 139.440],
+    ["M9", 391.000, 144.773],
+    ["M9", 387.000, 134.107],
+    ["M9", 387.000, 139.440],
+    ["M9", 387.000, 144.773],
+    ["M9", 383.000, 134.107],
+    ["M9", 383.000, 139.440],
+    ["M9", 383.000, 144.773],
+    ["M9", 379.000, 134.107],
+    ["M9", 379.000, 139.440],
+    ["M9", 379.000, 144.773],
+    ["M9", 415.000, 134.107],
+    ["M9", 415.000, 139.440],
+    ["M9", 415.000, 144.773],
+    ["M9", 411.000, 134.107],
+    ["M9", 411.000, 139.440],
+    ["M9", 411.000, 144.773],
+    ["M9", 407.000, 134.107],
+    ["M9", 407.000, 139.440],
+    ["M9", 407.000, 144.773],
+    ["M9", 403.000, 134.107],
+    ["M9", 403.000, 139.440],
+    ["M9", 403.000, 144.773],
+    ["M9", 439.000, 134.107],
+    ["M9", 439.000, 139.440],
+    ["M9", 439.000, 144.773],
+    ["M9", 435.000, 134.107],
+    ["M9", 435.000, 139.440],
+    ["M9", 435.000, 144.773],
+    ["M9", 431.000, 134.107],
+    ["M9", 431.000, 139.440],
+    ["M9", 431.000, 144.773],
+    ["M9", 427.000, 134.107],
+    ["M9", 427.000, 139.440],
+    ["M9", 427.000, 144.773],
+    ["M9", 463.000, 134.107],
+    ["M9", 463.000, 139.440],
+    ["M9", 463.000, 144.773],
+    ["M9", 459.000, 134.107],
+    ["M9", 459.000, 139.440],
+    ["M9", 459.000, 144.773],
+    ["M9", 455.000, 134.107],
+    ["M9", 455.000, 139.440],
+    ["M9", 455.000, 144.773],
+    ["M9", 451.000, 134.107],
+    ["M9", 451.000, 139.440],
+    ["M9", 451.000, 144.773],
     ["M9", 7.000, 49.855],
     ["M9", 7.000, 55.188],
     ["M9", 7.000, 60.521],
@@ -410,350 +410,350 @@ sources.VDD = [
     ["M9", 447.000, 49.855],
     ["M9", 447.000, 55.188],
     ["M9", 447.000, 60.521],
-    ["M9", 7.000, 213.745],
-    ["M9", 7.000, 219.078],
-    ["M9", 7.000, 224.411],
-    ["M9", 3.000, 213.745],
-    ["M9", 3.000, 219.078],
-    ["M9", 3.000, 224.411],
-    ["M9", 59.000, 213.745],
-    ["M9", 59.000, 219.078],
-    ["M9", 59.000, 224.411],
-    ["M9", 55.000, 213.745],
-    ["M9", 55.000, 219.078],
-    ["M9", 55.000, 224.411],
-    ["M9", 51.000, 213.745],
-    ["M9", 51.000, 219.078],
-    ["M9", 51.000, 224.411],
-    ["M9", 47.000, 213.745],
-    ["M9", 47.000, 219.078],
-    ["M9", 47.000, 224.411],
-    ["M9", 107.000, 213.745],
-    ["M9", 107.000, 219.078],
-    ["M9", 107.000, 224.411],
-    ["M9", 103.000, 213.745],
-    ["M9", 103.000, 219.078],
-    ["M9", 103.000, 224.411],
-    ["M9", 99.000, 213.745],
-    ["M9", 99.000, 219.078],
-    ["M9", 99.000, 224.411],
-    ["M9", 95.000, 213.745],
-    ["M9", 95.000, 219.078],
-    ["M9", 95.000, 224.411],
-    ["M9", 159.000, 213.745],
-    ["M9", 159.000, 219.078],
-    ["M9", 159.000, 224.411],
-    ["M9", 155.000, 213.745],
-    ["M9", 155.000, 219.078],
-    ["M9", 155.000, 224.411],
-    ["M9", 151.000, 213.745],
-    ["M9", 151.000, 219.078],
-    ["M9", 151.000, 224.411],
-    ["M9", 147.000, 213.745],
-    ["M9", 147.000, 219.078],
-    ["M9", 147.000, 224.411],
-    ["M9", 207.000, 213.745],
-    ["M9", 207.000, 219.078],
-    ["M9", 207.000, 224.411],
-    ["M9", 203.000, 213.745],
-    ["M9", 203.000, 219.078],
-    ["M9", 203.000, 224.411],
-    ["M9", 199.000, 213.745],
-    ["M9", 199.000, 219.078],
-    ["M9", 199.000, 224.411],
-    ["M9", 195.000, 213.745],
-    ["M9", 195.000, 219.078],
-    ["M9", 195.000, 224.411],
-    ["M9", 259.000, 213.745],
-    ["M9", 259.000, 219.078],
-    ["M9", 259.000, 224.411],
-    ["M9", 255.000, 213.745],
-    ["M9", 255.000, 219.078],
-    ["M9", 255.000, 224.411],
-    ["M9", 251.000, 213.745],
-    ["M9", 251.000, 219.078],
-    ["M9", 251.000, 224.411],
-    ["M9", 247.000, 213.745],
-    ["M9", 247.000, 219.078],
-    ["M9", 247.000, 224.411],
-    ["M9", 307.000, 213.745],
-    ["M9", 307.000, 219.078],
-    ["M9", 307.000, 224.411],
-    ["M9", 303.000, 213.745],
-    ["M9", 303.000, 219.078],
-    ["M9", 303.000, 224.411],
-    ["M9", 299.000, 213.745],
-    ["M9", 299.000, 219.078],
-    ["M9", 299.000, 224.411],
-    ["M9", 295.000, 213.745],
-    ["M9", 295.000, 219.078],
-    ["M9", 295.000, 224.411],
-    ["M9", 359.000, 213.745],
-    ["M9", 359.000, 219.078],
-    ["M9", 359.000, 224.411],
-    ["M9", 355.000, 213.745],
-    ["M9", 355.000, 219.078],
-    ["M9", 355.000, 224.411],
-    ["M9", 351.000, 213.745],
-    ["M9", 351.000, 219.078],
-    ["M9", 351.000, 224.411],
-    ["M9", 347.000, 213.745],
-    ["M9", 347.000, 219.078],
-    ["M9", 347.000, 224.411],
-    ["M9", 407.000, 213.745],
-    ["M9", 407.000, 219.078],
-    ["M9", 407.000, 224.411],
-    ["M9", 403.000, 213.745],
-    ["M9", 403.000, 219.078],
-    ["M9", 403.000, 224.411],
-    ["M9", 399.000, 213.745],
-    ["M9", 399.000, 219.078],
-    ["M9", 399.000, 224.411],
-    ["M9", 395.000, 213.745],
-    ["M9", 395.000, 219.078],
-    ["M9", 395.000, 224.411],
-    ["M9", 459.000, 213.745],
-    ["M9", 459.000, 219.078],
-    ["M9", 459.000, 224.411],
-    ["M9", 455.000, 213.745],
-    ["M9", 455.000, 219.078],
-    ["M9", 455.000, 224.411],
-    ["M9", 451.000, 213.745],
-    ["M9", 451.000, 219.078],
-    ["M9", 451.000, 224.411],
-    ["M9", 447.000, 213.745],
-    ["M9", 447.000, 219.078],
-    ["M9", 447.000, 224.411],
+    ["M9", 7.000, 225.895],
+    ["M9", 7.000, 231.228],
+    ["M9", 7.000, 236.561],
+    ["M9", 3.000, 225.895],
+    ["M9", 3.000, 231.228],
+    ["M9", 3.000, 236.561],
+    ["M9", 59.000, 225.895],
+    ["M9", 59.000, 231.228],
+    ["M9", 59.000, 236.561],
+    ["M9", 55.000, 225.895],
+    ["M9", 55.000, 231.228],
+    ["M9", 55.000, 236.561],
+    ["M9", 51.000, 225.895],
+    ["M9", 51.000, 231.228],
+    ["M9", 51.000, 236.561],
+    ["M9", 47.000, 225.895],
+    ["M9", 47.000, 231.228],
+    ["M9", 47.000, 236.561],
+    ["M9", 107.000, 225.895],
+    ["M9", 107.000, 231.228],
+    ["M9", 107.000, 236.561],
+    ["M9", 103.000, 225.895],
+    ["M9", 103.000, 231.228],
+    ["M9", 103.000, 236.561],
+    ["M9", 99.000, 225.895],
+    ["M9", 99.000, 231.228],
+    ["M9", 99.000, 236.561],
+    ["M9", 95.000, 225.895],
+    ["M9", 95.000, 231.228],
+    ["M9", 95.000, 236.561],
+    ["M9", 159.000, 225.895],
+    ["M9", 159.000, 231.228],
+    ["M9", 159.000, 236.561],
+    ["M9", 155.000, 225.895],
+    ["M9", 155.000, 231.228],
+    ["M9", 155.000, 236.561],
+    ["M9", 151.000, 225.895],
+    ["M9", 151.000, 231.228],
+    ["M9", 151.000, 236.561],
+    ["M9", 147.000, 225.895],
+    ["M9", 147.000, 231.228],
+    ["M9", 147.000, 236.561],
+    ["M9", 207.000, 225.895],
+    ["M9", 207.000, 231.228],
+    ["M9", 207.000, 236.561],
+    ["M9", 203.000, 225.895],
+    ["M9", 203.000, 231.228],
+    ["M9", 203.000, 236.561],
+    ["M9", 199.000, 225.895],
+    ["M9", 199.000, 231.228],
+    ["M9", 199.000, 236.561],
+    ["M9", 195.000, 225.895],
+    ["M9", 195.000, 231.228],
+    ["M9", 195.000, 236.561],
+    ["M9", 259.000, 225.895],
+    ["M9", 259.000, 231.228],
+    ["M9", 259.000, 236.561],
+    ["M9", 255.000, 225.895],
+    ["M9", 255.000, 231.228],
+    ["M9", 255.000, 236.561],
+    ["M9", 251.000, 225.895],
+    ["M9", 251.000, 231.228],
+    ["M9", 251.000, 236.561],
+    ["M9", 247.000, 225.895],
+    ["M9", 247.000, 231.228],
+    ["M9", 247.000, 236.561],
+    ["M9", 307.000, 225.895],
+    ["M9", 307.000, 231.228],
+    ["M9", 307.000, 236.561],
+    ["M9", 303.000, 225.895],
+    ["M9", 303.000, 231.228],
+    ["M9", 303.000, 236.561],
+    ["M9", 299.000, 225.895],
+    ["M9", 299.000, 231.228],
+    ["M9", 299.000, 236.561],
+    ["M9", 295.000, 225.895],
+    ["M9", 295.000, 231.228],
+    ["M9", 295.000, 236.561],
+    ["M9", 359.000, 225.895],
+    ["M9", 359.000, 231.228],
+    ["M9", 359.000, 236.561],
+    ["M9", 355.000, 225.895],
+    ["M9", 355.000, 231.228],
+    ["M9", 355.000, 236.561],
+    ["M9", 351.000, 225.895],
+    ["M9", 351.000, 231.228],
+    ["M9", 351.000, 236.561],
+    ["M9", 347.000, 225.895],
+    ["M9", 347.000, 231.228],
+    ["M9", 347.000, 236.561],
+    ["M9", 407.000, 225.895],
+    ["M9", 407.000, 231.228],
+    ["M9", 407.000, 236.561],
+    ["M9", 403.000, 225.895],
+    ["M9", 403.000, 231.228],
+    ["M9", 403.000, 236.561],
+    ["M9", 399.000, 225.895],
+    ["M9", 399.000, 231.228],
+    ["M9", 399.000, 236.561],
+    ["M9", 395.000, 225.895],
+    ["M9", 395.000, 231.228],
+    ["M9", 395.000, 236.561],
+    ["M9", 459.000, 225.895],
+    ["M9", 459.000, 231.228],
+    ["M9", 459.000, 236.561],
+    ["M9", 455.000, 225.895],
+    ["M9", 455.000, 231.228],
+    ["M9", 455.000, 236.561],
+    ["M9", 451.000, 225.895],
+    ["M9", 451.000, 231.228],
+    ["M9", 451.000, 236.561],
+    ["M9", 447.000, 225.895],
+    ["M9", 447.000, 231.228],
+    ["M9", 447.000, 236.561],
 ]
 sources.VSS = [
-    ["M9", 29.000, 104.032],
-    ["M9", 29.000, 109.365],
-    ["M9", 29.000, 114.698],
-    ["M9", 25.000, 104.032],
-    ["M9", 25.000, 109.365],
-    ["M9", 25.000, 114.698],
-    ["M9", 21.000, 104.032],
-    ["M9", 21.000, 109.365],
-    ["M9", 21.000, 114.698],
-    ["M9", 17.000, 104.032],
-    ["M9", 17.000, 109.365],
-    ["M9", 17.000, 114.698],
-    ["M9", 53.000, 104.032],
-    ["M9", 53.000, 109.365],
-    ["M9", 53.000, 114.698],
-    ["M9", 49.000, 104.032],
-    ["M9", 49.000, 109.365],
-    ["M9", 49.000, 114.698],
-    ["M9", 45.000, 104.032],
-    ["M9", 45.000, 109.365],
-    ["M9", 45.000, 114.698],
-    ["M9", 41.000, 104.032],
-    ["M9", 41.000, 109.365],
-    ["M9", 41.000, 114.698],
-    ["M9", 77.000, 104.032],
-    ["M9", 77.000, 109.365],
-    ["M9", 77.000, 114.698],
-    ["M9", 73.000, 104.032],
-    ["M9", 73.000, 109.365],
-    ["M9", 73.000, 114.698],
-    ["M9", 69.000, 104.032],
-    ["M9", 69.000, 109.365],
-    ["M9", 69.000, 114.698],
-    ["M9", 65.000, 104.032],
-    ["M9", 65.000, 109.365],
-    ["M9", 65.000, 114.698],
-    ["M9", 101.000, 104.032],
-    ["M9", 101.000, 109.365],
-    ["M9", 101.000, 114.698],
-    ["M9", 97.000, 104.032],
-    ["M9", 97.000, 109.365],
-    ["M9", 97.000, 114.698],
-    ["M9", 93.000, 104.032],
-    ["M9", 93.000, 109.365],
-    ["M9", 93.000, 114.698],
-    ["M9", 89.000, 104.032],
-    ["M9", 89.000, 109.365],
-    ["M9", 89.000, 114.698],
-    ["M9", 129.000, 104.032],
-    ["M9", 129.000, 109.365],
-    ["M9", 129.000, 114.698],
-    ["M9", 125.000, 104.032],
-    ["M9", 125.000, 109.365],
-    ["M9", 125.000, 114.698],
-    ["M9", 121.000, 104.032],
-    ["M9", 121.000, 109.365],
-    ["M9", 121.000, 114.698],
-    ["M9", 117.000, 104.032],
-    ["M9", 117.000, 109.365],
-    ["M9", 117.000, 114.698],
-    ["M9", 153.000, 104.032],
-    ["M9", 153.000, 109.365],
-    ["M9", 153.000, 114.698],
-    ["M9", 149.000, 104.032],
-    ["M9", 149.000, 109.365],
-    ["M9", 149.000, 114.698],
-    ["M9", 145.000, 104.032],
-    ["M9", 145.000, 109.365],
-    ["M9", 145.000, 114.698],
-    ["M9", 141.000, 104.032],
-    ["M9", 141.000, 109.365],
-    ["M9", 141.000, 114.698],
-    ["M9", 177.000, 104.032],
-    ["M9", 177.000, 109.365],
-    ["M9", 177.000, 114.698],
-    ["M9", 173.000, 104.032],
-    ["M9", 173.000, 109.365],
-    ["M9", 173.000, 114.698],
-    ["M9", 169.000, 104.032],
-    ["M9", 169.000, 109.365],
-    ["M9", 169.000, 114.698],
-    ["M9", 165.000, 104.032],
-    ["M9", 165.000, 109.365],
-    ["M9", 165.000, 114.698],
-    ["M9", 201.000, 104.032],
-    ["M9", 201.000, 109.365],
-    ["M9", 201.000, 114.698],
-    ["M9", 197.000, 104.032],
-    ["M9", 197.000, 109.365],
-    ["M9", 197.000, 114.698],
-    ["M9", 193.000, 104.032],
-    ["M9", 193.000, 109.365],
-    ["M9", 193.000, 114.698],
-    ["M9", 189.000, 104.032],
-    ["M9", 189.000, 109.365],
-    ["M9", 189.000, 114.698],
-    ["M9", 229.000, 104.032],
-    ["M9", 229.000, 109.365],
-    ["M9", 229.000, 114.698],
-    ["M9", 225.000, 104.032],
-    ["M9", 225.000, 109.365],
-    ["M9", 225.000, 114.698],
-    ["M9", 221.000, 104.032],
-    ["M9", 221.000, 109.365],
-    ["M9", 221.000, 114.698],
-    ["M9", 217.000, 104.032],
-    ["M9", 217.000, 109.365],
-    ["M9", 217.000, 114.698],
-    ["M9", 253.000, 104.032],
-    ["M9", 253.000, 109.365],
-    ["M9", 253.000, 114.698],
-    ["M9", 249.000, 104.032],
-    ["M9", 249.000, 109.365],
-    ["M9", 249.000, 114.698],
-    ["M9", 245.000, 104.032],
-    ["M9", 245.000, 109.365],
-    ["M9", 245.000, 114.698],
-    ["M9", 241.000, 104.032],
-    ["M9", 241.000, 109.365],
-    ["M9", 241.000, 114.698],
-    ["M9", 277.000, 104.032],
-    ["M9", 277.000, 109.365],
-    ["M9", 277.000, 114.698],
-    ["M9", 273.000, 104.032],
-    ["M9", 273.000, 109.365],
-    ["M9", 273.000, 114.698],
-    ["M9", 269.000, 104.032],
-    ["M9", 269.000, 109.365],
-    ["M9", 269.000, 114.698],
-    ["M9", 265.000, 104.032],
-    ["M9", 265.000, 109.365],
-    ["M9", 265.000, 114.698],
-    ["M9", 301.000, 104.032],
-    ["M9", 301.000, 109.365],
-    ["M9", 301.000, 114.698],
-    ["M9", 297.000, 104.032],
-    ["M9", 297.000, 109.365],
-    ["M9", 297.000, 114.698],
-    ["M9", 293.000, 104.032],
-    ["M9", 293.000, 109.365],
-    ["M9", 293.000, 114.698],
-    ["M9", 289.000, 104.032],
-    ["M9", 289.000, 109.365],
-    ["M9", 289.000, 114.698],
-    ["M9", 329.000, 104.032],
-    ["M9", 329.000, 109.365],
-    ["M9", 329.000, 114.698],
-    ["M9", 325.000, 104.032],
-    ["M9", 325.000, 109.365],
-    ["M9", 325.000, 114.698],
-    ["M9", 321.000, 104.032],
-    ["M9", 321.000, 109.365],
-    ["M9", 321.000, 114.698],
-    ["M9", 317.000, 104.032],
-    ["M9", 317.000, 109.365],
-    ["M9", 317.000, 114.698],
-    ["M9", 353.000, 104.032],
-    ["M9", 353.000, 109.365],
-    ["M9", 353.000, 114.698],
-    ["M9", 349.000, 104.032],
-    ["M9", 349.000, 109.365],
-    ["M9", 349.000, 114.698],
-    ["M9", 345.000, 104.032],
-    ["M9", 345.000, 109.365],
-    ["M9", 345.000, 114.698],
-    ["M9", 341.000, 104.032],
-    ["M9", 341.000, 109.365],
-    ["M9", 341.000, 114.698],
-    ["M9", 377.000, 104.032],
-    ["M9", 377.000, 109.365],
-    ["M9", 377.000, 114.698],
-    ["M9", 373.000, 104.032],
-    ["M9", 373.000, 109.365],
-    ["M9", 373.000, 114.698],
-    ["M9", 369.000, 104.032],
-    ["M9", 369.000, 109.365],
-    ["M9", 369.000, 114.698],
-    ["M9", 365.000, 104.032],
-    ["M9", 365.000, 109.365],
-    ["M9", 365.000, 114.698],
-    ["M9", 401.000, 104.032],
-    ["M9", 401.000, 109.365],
-    ["M9", 401.000, 114.698],
-    ["M9", 397.000, 104.032],
-    ["M9", 397.000, 109.365],
-    ["M9", 397.000, 114.698],
-    ["M9", 393.000, 104.032],
-    ["M9", 393.000, 109.365],
-    ["M9", 393.000, 114.698],
-    ["M9", 389.000, 104.032],
-    ["M9", 389.000, 109.365],
-    ["M9", 389.000, 114.698],
-    ["M9", 429.000, 104.032],
-    ["M9", 429.000, 109.365],
-    ["M9", 429.000, 114.698],
-    ["M9", 425.000, 104.032],
-    ["M9", 425.000, 109.365],
-    ["M9", 425.000, 114.698],
-    ["M9", 421.000, 104.032],
-    ["M9", 421.000, 109.365],
-    ["M9", 421.000, 114.698],
-    ["M9", 417.000, 104.032],
-    ["M9", 417.000, 109.365],
-    ["M9", 417.000, 114.698],
-    ["M9", 453.000, 104.032],
-    ["M9", 453.000, 109.365],
-    ["M9", 453.000, 114.698],
-    ["M9", 449.000, 104.032],
-    ["M9", 449.000, 109.365],
-    ["M9", 449.000, 114.698],
-    ["M9", 445.000, 104.032],
-    ["M9", 445.000, 109.365],
-    ["M9", 445.000, 114.698],
-    ["M9", 441.000, 104.032],
-    ["M9", 441.000, 109.365],
-    ["M9", 441.000, 114.698],
-    ["M9", 477.000, 104.032],
-    ["M9", 477.000, 109.365],
-    ["M9", 477.000, 114.698],
-    ["M9", 473.000, 104.032],
-    ["M9", 473.000, 109.365],
-    ["M9", 473.000, 114.698],
-    ["M9", 469.000, 104.032],
-    ["M9", 469.000, 109.365],
-    ["M9", 469.000, 114.698],
-    ["M9", 465.000, 104.032],
-    ["M9", 465.000, 109.365],
-    ["M9", 465.000, 114.698],
+    ["M9", 29.000, 110.107],
+    ["M9", 29.000, 115.440],
+    ["M9", 29.000, 120.773],
+    ["M9", 25.000, 110.107],
+    ["M9", 25.000, 115.440],
+    ["M9", 25.000, 120.773],
+    ["M9", 21.000, 110.107],
+    ["M9", 21.000, 115.440],
+    ["M9", 21.000, 120.773],
+    ["M9", 17.000, 110.107],
+    ["M9", 17.000, 115.440],
+    ["M9", 17.000, 120.773],
+    ["M9", 53.000, 110.107],
+    ["M9", 53.000, 115.440],
+    ["M9", 53.000, 120.773],
+    ["M9", 49.000, 110.107],
+    ["M9", 49.000, 115.440],
+    ["M9", 49.000, 120.773],
+    ["M9", 45.000, 110.107],
+    ["M9", 45.000, 115.440],
+    ["M9", 45.000, 120.773],
+    ["M9", 41.000, 110.107],
+    ["M9", 41.000, 115.440],
+    ["M9", 41.000, 120.773],
+    ["M9", 77.000, 110.107],
+    ["M9", 77.000, 115.440],
+    ["M9", 77.000, 120.773],
+    ["M9", 73.000, 110.107],
+    ["M9", 73.000, 115.440],
+    ["M9", 73.000, 120.773],
+    ["M9", 69.000, 110.107],
+    ["M9", 69.000, 115.440],
+    ["M9", 69.000, 120.773],
+    ["M9", 65.000, 110.107],
+    ["M9", 65.000, 115.440],
+    ["M9", 65.000, 120.773],
+    ["M9", 101.000, 110.107],
+    ["M9", 101.000, 115.440],
+    ["M9", 101.000, 120.773],
+    ["M9", 97.000, 110.107],
+    ["M9", 97.000, 115.440],
+    ["M9", 97.000, 120.773],
+    ["M9", 93.000, 110.107],
+    ["M9", 93.000, 115.440],
+    ["M9", 93.000, 120.773],
+    ["M9", 89.000, 110.107],
+    ["M9", 89.000, 115.440],
+    ["M9", 89.000, 120.773],
+    ["M9", 129.000, 110.107],
+    ["M9", 129.000, 115.440],
+    ["M9", 129.000, 120.773],
+    ["M9", 125.000, 110.107],
+    ["M9", 125.000, 115.440],
+    ["M9", 125.000, 120.773],
+    ["M9", 121.000, 110.107],
+    ["M9", 121.000, 115.440],
+    ["M9", 121.000, 120.773],
+    ["M9", 117.000, 110.107],
+    ["M9", 117.000, 115.440],
+    ["M9", 117.000, 120.773],
+    ["M9", 153.000, 110.107],
+    ["M9", 153.000, 115.440],
+    ["M9", 153.000, 120.773],
+    ["M9", 149.000, 110.107],
+    ["M9", 149.000, 115.440],
+    ["M9", 149.000, 120.773],
+    ["M9", 145.000, 110.107],
+    ["M9", 145.000, 115.440],
+    ["M9", 145.000, 120.773],
+    ["M9", 141.000, 110.107],
+    ["M9", 141.000, 115.440],
+    ["M9", 141.000, 120.773],
+    ["M9", 177.000, 110.107],
+    ["M9", 177.000, 115.440],
+    ["M9", 177.000, 120.773],
+    ["M9", 173.000, 110.107],
+    ["M9", 173.000, 115.440],
+    ["M9", 173.000, 120.773],
+    ["M9", 169.000, 110.107],
+    ["M9", 169.000, 115.440],
+    ["M9", 169.000, 120.773],
+    ["M9", 165.000, 110.107],
+    ["M9", 165.000, 115.440],
+    ["M9", 165.000, 120.773],
+    ["M9", 201.000, 110.107],
+    ["M9", 201.000, 115.440],
+    ["M9", 201.000, 120.773],
+    ["M9", 197.000, 110.107],
+    ["M9", 197.000, 115.440],
+    ["M9", 197.000, 120.773],
+    ["M9", 193.000, 110.107],
+    ["M9", 193.000, 115.440],
+    ["M9", 193.000, 120.773],
+    ["M9", 189.000, 110.107],
+    ["M9", 189.000, 115.440],
+    ["M9", 189.000, 120.773],
+    ["M9", 229.000, 110.107],
+    ["M9", 229.000, 115.440],
+    ["M9", 229.000, 120.773],
+    ["M9", 225.000, 110.107],
+    ["M9", 225.000, 115.440],
+    ["M9", 225.000, 120.773],
+    ["M9", 221.000, 110.107],
+    ["M9", 221.000, 115.440],
+    ["M9", 221.000, 120.773],
+    ["M9", 217.000, 110.107],
+    ["M9", 217.000, 115.440],
+    ["M9", 217.000, 120.773],
+    ["M9", 253.000, 110.107],
+    ["M9", 253.000, 115.440],
+    ["M9", 253.000, 120.773],
+    ["M9", 249.000, 110.107],
+    ["M9", 249.000, 115.440],
+    ["M9", 249.000, 120.773],
+    ["M9", 245.000, 110.107],
+    ["M9", 245.000, 115.440],
+    ["M9", 245.000, 120.773],
+    ["M9", 241.000, 110.107],
+    ["M9", 241.000, 115.440],
+    ["M9", 241.000, 120.773],
+    ["M9", 277.000, 110.107],
+    ["M9", 277.000, 115.440],
+    ["M9", 277.000, 120.773],
+    ["M9", 273.000, 110.107],
+    ["M9", 273.000, 115.440],
+    ["M9", 273.000, 120.773],
+    ["M9", 269.000, 110.107],
+    ["M9", 269.000, 115.440],
+    ["M9", 269.000, 120.773],
+    ["M9", 265.000, 110.107],
+    ["M9", 265.000, 115.440],
+    ["M9", 265.000, 120.773],
+    ["M9", 301.000, 110.107],
+    ["M9", 301.000, 115.440],
+    ["M9", 301.000, 120.773],
+    ["M9", 297.000, 110.107],
+    ["M9", 297.000, 115.440],
+    ["M9", 297.000, 120.773],
+    ["M9", 293.000, 110.107],
+    ["M9", 293.000, 115.440],
+    ["M9", 293.000, 120.773],
+    ["M9", 289.000, 110.107],
+    ["M9", 289.000, 115.440],
+    ["M9", 289.000, 120.773],
+    ["M9", 329.000, 110.107],
+    ["M9", 329.000, 115.440],
+    ["M9", 329.000, 120.773],
+    ["M9", 325.000, 110.107],
+    ["M9", 325.000, 115.440],
+    ["M9", 325.000, 120.773],
+    ["M9", 321.000, 110.107],
+    ["M9", 321.000, 115.440],
+    ["M9", 321.000, 120.773],
+    ["M9", 317.000, 110.107],
+    ["M9", 317.000, 115.440],
+    ["M9", 317.000, 120.773],
+    ["M9", 353.000, 110.107],
+    ["M9", 353.000, 115.440],
+    ["M9", 353.000, 120.773],
+    ["M9", 349.000, 110.107],
+    ["M9", 349.000, 115.440],
+    ["M9", 349.000, 120.773],
+    ["M9", 345.000, 110.107],
+    ["M9", 345.000, 115.440],
+    ["M9", 345.000, 120.773],
+    ["M9", 341.000, 110.107],
+    ["M9", 341.000, 115.440],
+    ["M9", 341.000, 120.773],
+    ["M9", 377.000, 110.107],
+    ["M9", 377.000, 115.440],
+    ["M9", 377.000, 120.773],
+    ["M9", 373.000, 110.107],
+    ["M9", 373.000, 115.440],
+    ["M9", 373.000, 120.773],
+    ["M9", 369.000, 110.107],
+    ["M9", 369.000, 115.440],
+    ["M9", 369.000, 120.773],
+    ["M9", 365.000, 110.107],
+    ["M9", 365.000, 115.440],
+    ["M9", 365.000, 120.773],
+    ["M9", 401.000, 110.107],
+    ["M9", 401.000, 115.440],
+    ["M9", 401.000, 120.773],
+    ["M9", 397.000, 110.107],
+    ["M9", 397.000, 115.440],
+    ["M9", 397.000, 120.773],
+    ["M9", 393.000, 110.107],
+    ["M9", 393.000, 115.440],
+    ["M9", 393.000, 120.773],
+    ["M9", 389.000, 110.107],
+    ["M9", 389.000, 115.440],
+    ["M9", 389.000, 120.773],
+    ["M9", 429.000, 110.107],
+    ["M9", 429.000, 115.440],
+    ["M9", 429.000, 120.773],
+    ["M9", 425.000, 110.107],
+    ["M9", 425.000, 115.440],
+    ["M9", 425.000, 120.773],
+    ["M9", 421.000, 110.107],
+    ["M9", 421.000, 115.440],
+    ["M9", 421.000, 120.773],
+    ["M9", 417.000, 110.107],
+    ["M9", 417.000, 115.440],
+    ["M9", 417.000, 120.773],
+    ["M9", 453.000, 110.107],
+    ["M9", 453.000, 115.440],
+    ["M9", 453.000, 120.773],
+    ["M9", 449.000, 110.107],
+    ["M9", 449.000, 115.440],
+    ["M9", 449.000, 120.773],
+    ["M9", 445.000, 110.107],
+    ["M9", 445.000, 115.440],
+    ["M9", 445.000, 120.773],
+    ["M9", 441.000, 110.107],
+    ["M9", 441.000, 115.440],
+    ["M9", 441.000, 120.773],
+    ["M9", 477.000, 110.107],
+    ["M9", 477.000, 115.440],
+    ["M9", 477.000, 120.773],
+    ["M9", 473.000, 110.107],
+    ["M9", 473.000, 115.440],
+    ["M9", 473.000, 120.773],
+    ["M9", 469.000, 110.107],
+    ["M9", 469.000, 115.440],
+    ["M9", 469.000, 120.773],
+    ["M9", 465.000, 110.107],
+    ["M9", 465.000, 115.440],
+    ["M9", 465.000, 120.773],
     ["M9", 33.000, 18.319],
     ["M9", 33.000, 23.652],
     ["M9", 33.000, 28.985],
@@ -868,118 +868,118 @@ sources.VSS = [
     ["M9", 473.000, 18.319],
     ["M9", 473.000, 23.652],
     ["M9", 473.000, 28.985],
-    ["M9", 33.000, 182.209],
-    ["M9", 33.000, 187.542],
-    ["M9", 33.000, 192.875],
-    ["M9", 29.000, 182.209],
-    ["M9", 29.000, 187.542],
-    ["M9", 29.000, 192.875],
-    ["M9", 25.000, 182.209],
-    ["M9", 25.000, 187.542],
-    ["M9", 25.000, 192.875],
-    ["M9", 21.000, 182.209],
-    ["M9", 21.000, 187.542],
-    ["M9", 21.000, 192.875],
-    ["M9", 85.000, 182.209],
-    ["M9", 85.000, 187.542],
-    ["M9", 85.000, 192.875],
-    ["M9", 81.000, 182.209],
-    ["M9", 81.000, 187.542],
-    ["M9", 81.000, 192.875],
-    ["M9", 77.000, 182.209],
-    ["M9", 77.000, 187.542],
-    ["M9", 77.000, 192.875],
-    ["M9", 73.000, 182.209],
-    ["M9", 73.000, 187.542],
-    ["M9", 73.000, 192.875],
-    ["M9", 133.000, 182.209],
-    ["M9", 133.000, 187.542],
-    ["M9", 133.000, 192.875],
-    ["M9", 129.000, 182.209],
-    ["M9", 129.000, 187.542],
-    ["M9", 129.000, 192.875],
-    ["M9", 125.000, 182.209],
-    ["M9", 125.000, 187.542],
-    ["M9", 125.000, 192.875],
-    ["M9", 121.000, 182.209],
-    ["M9", 121.000, 187.542],
-    ["M9", 121.000, 192.875],
-    ["M9", 185.000, 182.209],
-    ["M9", 185.000, 187.542],
-    ["M9", 185.000, 192.875],
-    ["M9", 181.000, 182.209],
-    ["M9", 181.000, 187.542],
-    ["M9", 181.000, 192.875],
-    ["M9", 177.000, 182.209],
-    ["M9", 177.000, 187.542],
-    ["M9", 177.000, 192.875],
-    ["M9", 173.000, 182.209],
-    ["M9", 173.000, 187.542],
-    ["M9", 173.000, 192.875],
-    ["M9", 233.000, 182.209],
-    ["M9", 233.000, 187.542],
-    ["M9", 233.000, 192.875],
-    ["M9", 229.000, 182.209],
-    ["M9", 229.000, 187.542],
-    ["M9", 229.000, 192.875],
-    ["M9", 225.000, 182.209],
-    ["M9", 225.000, 187.542],
-    ["M9", 225.000, 192.875],
-    ["M9", 221.000, 182.209],
-    ["M9", 221.000, 187.542],
-    ["M9", 221.000, 192.875],
-    ["M9", 285.000, 182.209],
-    ["M9", 285.000, 187.542],
-    ["M9", 285.000, 192.875],
-    ["M9", 281.000, 182.209],
-    ["M9", 281.000, 187.542],
-    ["M9", 281.000, 192.875],
-    ["M9", 277.000, 182.209],
-    ["M9", 277.000, 187.542],
-    ["M9", 277.000, 192.875],
-    ["M9", 273.000, 182.209],
-    ["M9", 273.000, 187.542],
-    ["M9", 273.000, 192.875],
-    ["M9", 333.000, 182.209],
-    ["M9", 333.000, 187.542],
-    ["M9", 333.000, 192.875],
-    ["M9", 329.000, 182.209],
-    ["M9", 329.000, 187.542],
-    ["M9", 329.000, 192.875],
-    ["M9", 325.000, 182.209],
-    ["M9", 325.000, 187.542],
-    ["M9", 325.000, 192.875],
-    ["M9", 321.000, 182.209],
-    ["M9", 321.000, 187.542],
-    ["M9", 321.000, 192.875],
-    ["M9", 385.000, 182.209],
-    ["M9", 385.000, 187.542],
-    ["M9", 385.000, 192.875],
-    ["M9", 381.000, 182.209],
-    ["M9", 381.000, 187.542],
-    ["M9", 381.000, 192.875],
-    ["M9", 377.000, 182.209],
-    ["M9", 377.000, 187.542],
-    ["M9", 377.000, 192.875],
-    ["M9", 373.000, 182.209],
-    ["M9", 373.000, 187.542],
-    ["M9", 373.000, 192.875],
-    ["M9", 433.000, 182.209],
-    ["M9", 433.000, 187.542],
-    ["M9", 433.000, 192.875],
-    ["M9", 429.000, 182.209],
-    ["M9", 429.000, 187.542],
-    ["M9", 429.000, 192.875],
-    ["M9", 425.000, 182.209],
-    ["M9", 425.000, 187.542],
-    ["M9", 425.000, 192.875],
-    ["M9", 421.000, 182.209],
-    ["M9", 421.000, 187.542],
-    ["M9", 421.000, 192.875],
-    ["M9", 477.000, 182.209],
-    ["M9", 477.000, 187.542],
-    ["M9", 477.000, 192.875],
-    ["M9", 473.000, 182.209],
-    ["M9", 473.000, 187.542],
-    ["M9", 473.000, 192.875],
+    ["M9", 33.000, 194.359],
+    ["M9", 33.000, 199.692],
+    ["M9", 33.000, 205.025],
+    ["M9", 29.000, 194.359],
+    ["M9", 29.000, 199.692],
+    ["M9", 29.000, 205.025],
+    ["M9", 25.000, 194.359],
+    ["M9", 25.000, 199.692],
+    ["M9", 25.000, 205.025],
+    ["M9", 21.000, 194.359],
+    ["M9", 21.000, 199.692],
+    ["M9", 21.000, 205.025],
+    ["M9", 85.000, 194.359],
+    ["M9", 85.000, 199.692],
+    ["M9", 85.000, 205.025],
+    ["M9", 81.000, 194.359],
+    ["M9", 81.000, 199.692],
+    ["M9", 81.000, 205.025],
+    ["M9", 77.000, 194.359],
+    ["M9", 77.000, 199.692],
+    ["M9", 77.000, 205.025],
+    ["M9", 73.000, 194.359],
+    ["M9", 73.000, 199.692],
+    ["M9", 73.000, 205.025],
+    ["M9", 133.000, 194.359],
+    ["M9", 133.000, 199.692],
+    ["M9", 133.000, 205.025],
+    ["M9", 129.000, 194.359],
+    ["M9", 129.000, 199.692],
+    ["M9", 129.000, 205.025],
+    ["M9", 125.000, 194.359],
+    ["M9", 125.000, 199.692],
+    ["M9", 125.000, 205.025],
+    ["M9", 121.000, 194.359],
+    ["M9", 121.000, 199.692],
+    ["M9", 121.000, 205.025],
+    ["M9", 185.000, 194.359],
+    ["M9", 185.000, 199.692],
+    ["M9", 185.000, 205.025],
+    ["M9", 181.000, 194.359],
+    ["M9", 181.000, 199.692],
+    ["M9", 181.000, 205.025],
+    ["M9", 177.000, 194.359],
+    ["M9", 177.000, 199.692],
+    ["M9", 177.000, 205.025],
+    ["M9", 173.000, 194.359],
+    ["M9", 173.000, 199.692],
+    ["M9", 173.000, 205.025],
+    ["M9", 233.000, 194.359],
+    ["M9", 233.000, 199.692],
+    ["M9", 233.000, 205.025],
+    ["M9", 229.000, 194.359],
+    ["M9", 229.000, 199.692],
+    ["M9", 229.000, 205.025],
+    ["M9", 225.000, 194.359],
+    ["M9", 225.000, 199.692],
+    ["M9", 225.000, 205.025],
+    ["M9", 221.000, 194.359],
+    ["M9", 221.000, 199.692],
+    ["M9", 221.000, 205.025],
+    ["M9", 285.000, 194.359],
+    ["M9", 285.000, 199.692],
+    ["M9", 285.000, 205.025],
+    ["M9", 281.000, 194.359],
+    ["M9", 281.000, 199.692],
+    ["M9", 281.000, 205.025],
+    ["M9", 277.000, 194.359],
+    ["M9", 277.000, 199.692],
+    ["M9", 277.000, 205.025],
+    ["M9", 273.000, 194.359],
+    ["M9", 273.000, 199.692],
+    ["M9", 273.000, 205.025],
+    ["M9", 333.000, 194.359],
+    ["M9", 333.000, 199.692],
+    ["M9", 333.000, 205.025],
+    ["M9", 329.000, 194.359],
+    ["M9", 329.000, 199.692],
+    ["M9", 329.000, 205.025],
+    ["M9", 325.000, 194.359],
+    ["M9", 325.000, 199.692],
+    ["M9", 325.000, 205.025],
+    ["M9", 321.000, 194.359],
+    ["M9", 321.000, 199.692],
+    ["M9", 321.000, 205.025],
+    ["M9", 385.000, 194.359],
+    ["M9", 385.000, 199.692],
+    ["M9", 385.000, 205.025],
+    ["M9", 381.000, 194.359],
+    ["M9", 381.000, 199.692],
+    ["M9", 381.000, 205.025],
+    ["M9", 377.000, 194.359],
+    ["M9", 377.000, 199.692],
+    ["M9", 377.000, 205.025],
+    ["M9", 373.000, 194.359],
+    ["M9", 373.000, 199.692],
+    ["M9", 373.000, 205.025],
+    ["M9", 433.000, 194.359],
+    ["M9", 433.000, 199.692],
+    ["M9", 433.000, 205.025],
+    ["M9", 429.000, 194.359],
+    ["M9", 429.000, 199.692],
+    ["M9", 429.000, 205.025],
+    ["M9", 425.000, 194.359],
+    ["M9", 425.000, 199.692],
+    ["M9", 425.000, 205.025],
+    ["M9", 421.000, 194.359],
+    ["M9", 421.000, 199.692],
+    ["M9", 421.000, 205.025],
+    ["M9", 477.000, 194.359],
+    ["M9", 477.000, 199.692],
+    ["M9", 477.000, 205.025],
+    ["M9", 473.000, 194.359],
+    ["M9", 473.000, 199.692],
+    ["M9", 473.000, 205.025],
 ]

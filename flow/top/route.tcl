@@ -27,9 +27,20 @@ set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
 # The router's capacity model gives some rows of cells over the tiles a single M6 track, where two
 # pass-through bits share a cell, and its rounds of rerouting take one to two minutes each here.
-# Ten rounds are allowed; overflow that remains is left to the detailed router, whose violations
-# the stage reports.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+# Five rounds are allowed; overflow that remains is left to the detailed router, whose violations
+# the stage reports. With overflow left after its rounds, the router takes the non-default rule
+# off one clock net and starts its rounds again, which took another ten minutes a net, so the
+# rules of the tree's nets come off before routing.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "route: non-default rules taken off $cleared nets"
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
@@ -64,7 +75,8 @@ check_placement -verbose
 puts "route: rows filled"
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# Twenty rounds at most: overflow left by the global route can keep the last rounds from converging
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 20
 puts "route: detailed route done"
 
 check_supplies $supply_nets
