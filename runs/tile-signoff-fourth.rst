@@ -9,7 +9,11 @@ through the new ECO stage (``flow/tile/eco.tcl``, commit 20db867) on
 because their pending rows still stood ("nothing fails under the pending row:
 remove the row"), and record, whose setup and hold figures had moved. The
 rows were removed, and ``--only slack,electrical,record --record`` renewed
-the figures in ``runs/signoff.csv``.
+the figures in ``runs/signoff.csv``. A second whole run (``make signoff-tile
+JOBS=4``, started about 00:02 on 2026-12-23, commit 32c3d51 with the top's RTL changes
+of the next commit in the working tree, which the tile does not read) ended
+``SIGNOFF PASS dwln_tile: 27 passed``, record included; frozen, macros,
+antenna, rebuilt, levels, goals and faults do not apply to the tile.
 
 The ECO stage
 -------------
@@ -66,6 +70,22 @@ Result
      - 246 ps, 49.4 ps
      - 245.9 ps, 48.7 ps
 
-The figures come from ``build/signoff/dwln_tile/report.json`` of this run.
+The figures come from ``build/signoff/dwln_tile/report.json`` of these runs; the
+second read the same slack, 11.41 mW and 0.21% of IR drop.
 The flow's final stage read setup 0.0 ps or better and hold +9.6 ps at FF,
 +8.4 ps in shift mode.
+
+Own checks on the tile after the ECO stage
+------------------------------------------
+
+Run on 2026-12-23 with ``make own-tile`` and ``make scan-shift`` on the final
+database and netlist of this layout:
+
+- bit slices (``scripts/slice_report.tcl``): 3,108 scripted flops (window
+  1,232, weight 1,568, accumulator 52, normalize 256), none missing, none
+  beyond 1 um of its site: pass;
+- SLVT share: 5,276 of 37,654 cells, 14.0%, against 35%: pass;
+- clock report at SS: insertion delay 241.2 to 295.4 ps, mean 266.3 ps,
+  skew 54.2 ps, every register within 29.2 ps of the mean (bound 46.9 ps);
+  at FF: 146.6 to 200.9 ps, mean 165.0 ps, skew 54.3 ps, within 35.8 ps;
+- scan shift: 8 chains, 7,408 flops, longest 926, 0 mismatches: pass.

@@ -47,19 +47,24 @@ report_worst_slack -min -digits 1
 puts "route: global route done"
 
 # Repair on the global routes, then route the changed nets again
-global_route -start_incremental
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-free_delay_cells
-repair_timing -hold -hold_margin 10
-repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
-detailed_placement -max_displacement {1000 170}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-puts "route: repaired on global routes"
+# TOP_ROUTE_REPAIR=0 skips this repair, for a route that only has to show where the wires go
+if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design -slew_margin 20
+    repair_timing -setup -setup_margin 10 -skip_pin_swap
+    free_delay_cells
+    repair_timing -hold -hold_margin 10
+    repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+    detailed_placement -max_displacement {1000 170}
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_wns -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    puts "route: repaired on global routes"
+} else {
+    puts "route: repair on global routes skipped (TOP_ROUTE_REPAIR=0)"
+}
 
 # Fill the rows before detailed routing, so that the router sees the decaps. The placer
 # fills each gap with the flavor of its neighbours, so it needs fill of every flavor.

@@ -1,0 +1,57 @@
+First routing runs of the top
+=============================
+
+The top was rebuilt on 2026-12-22 and 23 from synthesis with the RTL and flow
+of commit 7208156 (routing stage of 70ca610): 41,033 cells after synthesis,
+the floorplan with the SRAM routing bands (die 480.330 x 254.880 um), against
+the views of the tile after its ECO stage (``runs/tile-signoff-fourth.rst``).
+
+Placement and clock tree
+------------------------
+
+- Placed, with ideal clocks at SS: WNS -81.4 ps, TNS -579.1 ps; the worst
+  paths run from the reorder unit's ``norm_ready`` registers, which also drive
+  the tiles' ports, through the gathers into the held-word count.
+- Clock tree (``build/top/cts.log``): 8,280 registers, mean insertion delay
+  565.6 ps at SS, 514.1 to 645.4 ps (skew 131.3 ps). The staging banks lead
+  their tiles' registers by 60.5 to 152.4 ps; three exceed the 150 ps bound
+  by up to 2.4 ps (FLW-54 warnings). The other SRAMs sit within 13 ps of their
+  targets.
+- After the stage's repair: WNS -147.8 ps, TNS -5,248.9 ps, hold -36.1 ps.
+  Hold repair had put two HB4xp67 delay cells on each weight input bit
+  (``wgt_data`` into the parameter store's beat register, which lost its
+  multiplexer in 7208156); the first drives the long wire from the north pins
+  at a 448 ps slew and takes 253 ps. The earlier RTL of 20db867 read -64.9 ps
+  here, on the feeder's skid multiplexers, which 7208156 removed.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - outcome
+   * - 1 (flow of 20db867, RTL of 20db867)
+     - 30 congestion rounds
+     - round 19 of 30 after about 70 minutes, with two other runs beside it;
+       stopped, since the rounds had slowed to three minutes each
+   * - 2 (7208156)
+     - 10 rounds, overflow allowed
+     - after round 9 the router took the non-default rule off one clock net
+       (GRT-0273) and started its ten rounds again; stopped
+   * - 3 (70ca610)
+     - rules taken off the 75 nets of the tree first, 5 rounds, overflow
+       allowed
+     - 8,058 overflow (M6 2,930, M5 1,507, M4 1,384, M7 1,078, M2 961) in 4
+       minutes 36 s; wire length 1,600,972 um
+
+Run 3's overflow lies where the activation bus comes down from its north pins
+into the feeder's gap (x 173 to 215 um, y 140 to 240 um: 1,925 tracks summed
+over the congested cells in the worst 30 x 20 um window) and along that gap
+vertically; little is left over the SRAMs. On the global routes the flow read
+WNS -400.4 ps and hold -77.2 ps at SS before repair.
+
+The stage's repair on global routes then ran ``repair_design`` over 56,420
+nets and printed no progress line in 17 minutes; it was stopped.

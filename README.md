@@ -15,22 +15,22 @@ The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 
 ![routed tile](runs/tile_routed.png)
 
-**Status: not signed off.** The RTL and its testbench pass the sign-off
-command's function checks. The tile is routed to GDS and passes every
-sign-off check but two: 46 slew misses on one net and hold misses of up to
-17.6 ps on three scan hops. The top is placed and its clock tree built in
-trial runs, but it does not route: its spine has too little horizontal
-routing over the SRAMs. The open items are listed in `signoff/pending` and
+**Status: the tile is signed off; the top is not.** The RTL and its testbench
+pass the sign-off command's function checks. The tile, routed to GDS and
+mended by an ECO stage on its extracted wires, passes a whole sign-off run
+(SIGNOFF PASS, 27 checks). The top's spine now routes in global routing with a
+small overflow left; its detailed route, final database, GDS and whole
+sign-off run are open. The open items are listed in `signoff/pending` and
 below.
 
 ## Targets and results
 
 The bench, mutant and coverage figures come from sign-off runs on the RTL of
-commit 35d35d1 (bench) and the RTL of commit 3365371, at which the RTL is
-frozen. The tile's layout figures come from its third whole sign-off run
-(`runs/tile-signoff-third.rst`: flow of commit adbc91f through routing and of
-6b02e8e after it); the other layout figures from the runs that each row
-names.
+commit 7208156 (top) and the frozen tile RTL of commit 3365371. The tile's
+layout figures come from its fourth whole sign-off run
+(`runs/tile-signoff-fourth.rst`: flow of commit adbc91f through routing, the
+ECO stage and final stage of commit 20db867); the top's from the runs that each
+row names.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -39,20 +39,21 @@ names.
 | run interval at C = 384 | 2880 cycles | 2688 | `FIGURE run_interval_c384`, bench |
 | statistics loop | at most 24 cycles | 22 | `FIGURE stats_loop_cycles`, bench |
 | pass-through latency | exactly 2 cycles | 2 to 2 | `FIGURE passthrough_cycles_*`, bench |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; tile 27 of 30 | signoff `--only mutants` |
-| coverage, lines and branches | 90% | 100%, 99.8% | signoff `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; tile 27 of 30, 16 of 20 | signoff `--only mutants` |
+| coverage, lines and branches | 90% | top 100%, 99.8%; tile 100%, 100% | signoff `--only coverage` |
 | tile cells after synthesis | 52,000 planned x 1.5 | 35,012 | runs/synthesis-lanes.rst |
-| tile WNS at SS, placed / routed | within 5% (-47 ps) | 0 ps / +24.8 ps | runs/tile-signoff-third.rst |
-| tile hold, worst | 0 | -17.6 ps at FF (3 scan hops) | runs/tile-signoff-third.rst |
-| tile slew at SS | at most 320 ps | 364.8 ps on 46 pins of one net | runs/tile-signoff-third.rst |
-| top placed WNS at SS | within 5% (-47 ps) | +34.7 ps (hold -2.9 ps before the clock tree), with the placement of an earlier flow | runs/top-place-units.rst |
-| top global routing | no overflow | 143,485 overflow in one pass | runs/top-route-congestion.rst |
+| tile WNS at SS, placed / signed off | within 5% (-47 ps) | 0 ps / +47.0 ps | runs/tile-signoff-fourth.rst |
+| tile hold, worst | 0 | +9.2 ps (FF, shift) | runs/tile-signoff-fourth.rst |
+| tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
+| tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
+| tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
+| top placed WNS at SS | within 5% (-47 ps) | -81.4 ps, ideal clocks (the reorder unit's held words) | `place:` log of the top, flow of 7208156 |
+| top WNS after its clock tree | none set | -147.8 ps (hold buffers on the weight inputs) | `cts:` log of the top, flow of 7208156 |
+| top global routing | no overflow | 8,058 after five rounds (143,485 in one pass before) | runs/top-route-congestion.rst |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
-| top utilization of the free area | 52% | 52.5% of 11,482 um2 | `floorplan:` log of the top |
+| top utilization of the free area | 52% | 52.4% of 11,798 um2 | `floorplan:` log of the top |
 | SLVT share | at most 35% of cells | 18.6% after synthesis | runs/synthesis-lanes.rst |
-| static IR drop | 0.3% tile, 1.7% top | tile passes, top not run | signoff ir |
-| tile power | none set | 11.38 mW | runs/tile-signoff-third.rst |
-| sign-off at every level | SIGNOFF PASS | not reached | `signoff/pending` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top not run | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -60,39 +61,38 @@ Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the review table (`doc/design_review.rst`), the bit-exact model and its cases,
 the full RTL of both levels, the self-checking testbench with its nine runs,
 mutants and coverage, the four-state reset check, the flow through
-placement at both levels, and the tile's flow to GDS with its abstract and
-its timing views at SS, TT and FF.
+placement at both levels, and the tile: routed, mended by the ECO stage
+(`flow/tile/eco.tcl`), signed off, with its GDS, abstract and timing views at
+SS, TT and FF.
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile's third whole sign-off run (`runs/tile-signoff-third.rst`)
-  passes 24 checks and records its figures in `runs/signoff.csv`. The
-  staging read bits' shift-mode hold of the second run is met. Open are 46
-  slew misses at SS (worst 364.8 ps against 320), all loads of one buffer on
-  99 loads, and hold misses of -17.6 ps at FF and -7.5 ps at TT on three scan
-  hops. A routing stage with a fanout limit and a 25 ps hold margin did not
-  converge at global route. The hold ECO stage (`make tile-eco`) that would
-  mend both on the routed database is not in the hand-off: its last run
-  ended in a segmentation fault, before the flow's extraction was fixed.
-- The flow's own timing after extraction had annotated no parasitics in the
-  timer; it does now, and its figures equal sign-off's. The tile's timing
-  views of earlier runs gave the tile's clock latency at SS as 132 to 168 ps;
-  the views of this run give 192 to 259 ps, and sign-off's mean is 246 ps.
-- The top does not route. Global routing overflows in the spine, where the
-  SRAMs fill its height and leave M6 as the only horizontal layer over 300 of
-  its 480 um (`runs/top-route-congestion.rst`). Its clock tree with the SRAM
-  taps, the 56 lockup latches between tiles, the routing and final stages are
-  written and have run only in trials against views of the tile before
-  routing; the top's chains flushed through the latches on such a trial. The
-  floorplan has to change before the top's clock tree, routing, GDS, whole
-  sign-off run and flat timing can land.
-- The RTL is frozen at commit 3365371, and the outline figures stand in
-  `doc/plan.rst`. The interface asks for resets of at least two edges,
-  since the frozen RTL misbehaves on a core reset sampled at one edge only.
+- The top's routing. Two causes of the spine's overflow were found and
+  mended (`runs/top-route-congestion.rst`): the supply stacks from M5 to M8
+  left a 1.5 um pad on M6 at every M5 strap and blocked three quarters of
+  M6, and the SRAMs, which block M1 to M4 over the spine's full height, left
+  M6 alone for the east-west buses. The stacks now have two rows of cuts, and
+  a 6 um routing band above and below the SRAMs, counted as their halo,
+  makes the die 254.880 um tall. What overflow is left lies where the
+  activation bus comes down from the north pins into the feeder's gap, and
+  in rows over the tiles where the router's model leaves one M6 track.
+- The top's route stage with repair on global routes did not finish: its
+  repair_design had made no progress after 17 minutes and was stopped. A
+  detailed route from the global routes without that repair
+  (`TOP_ROUTE_REPAIR=0`) was started; its outcome is in the top's run record
+  if it finished. The top's final database, GDS, whole sign-off run, flat
+  timing, routed scan shift and clock report wait for it.
+- Top timing after its clock tree: -147.8 ps at SS, where hold repair put
+  two HB4 delay cells on each weight input bit ahead of a long wire; the
+  reorder unit's held-word count is the worst path before the tree.
+- The RTL was frozen at commit 3365371. One change followed, to the feeder
+  and the parameter store, with the report that called for it
+  (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
+  two edges, since the frozen RTL misbehaves on a core reset sampled at one
+  edge only.
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` was last run here on commit
-f07bfd3 from a fresh clone with an empty HOME: it passed in 15 minutes.
+against views of the placed tile.
 
 ## Tools
 
