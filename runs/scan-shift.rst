@@ -153,3 +153,25 @@ of 18:35 on 2026-12-22 below its eight instances, flushed in Verilator
 Each chain has one latch ahead of tile 0, seven between tiles, and chain 0
 one more where it leaves the ``cfg_clk`` flops; the script noted no crossing
 without a latch. This is not the routed top, which does not exist yet.
+
+Top after its clock tree, chains starting in the core domain
+------------------------------------------------------------
+
+Since commit 20db867 every top chain starts with core-clock flops and ends
+with any configuration flops of its strip, so that every ``scan_in`` feeds the
+core domain, as both SDCs now say. The top of the flow of 7208156 after its
+clock tree (netlist written from ``6_cts.odb`` on 2026-12-23), with the
+tile's netlist after its ECO stage below its eight instances, flushed in
+Verilator (4 build jobs):
+
+.. code-block:: text
+
+   scan_shift: 352280 cells, 67572 scan flops, 687 clock gates, 68 latches
+   scan_shift: clocked cells: 96 on cfg_clk, 68231 on clk
+   scan_shift: chain 0: 8446 flops, 9 lockup latches, not inverting
+   scan_shift: chain 2: 8446 flops, 8 lockup latches, not inverting
+   scan_shift: PASS: 8 chains, 67572 flops, longest 8447
+
+Chains 0, 1, 4 and 7 pass through configuration flops and have a ninth latch
+where they leave them. This is the top before routing; the routed top does
+not exist yet.

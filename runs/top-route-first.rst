@@ -55,3 +55,19 @@ WNS -400.4 ps and hold -77.2 ps at SS before repair.
 
 The stage's repair on global routes then ran ``repair_design`` over 56,420
 nets and printed no progress line in 17 minutes; it was stopped.
+
+The router's M6 over the tiles
+------------------------------
+
+In the router's resource table M6 had 2.12 million track-cells of the 3.35
+million that its tracks give over the die, with no supply shape counted:
+removing every supply via from a copy of the placed top left the figure
+unchanged, and removing the M6 and M7 straps raised it to 2.17 million. With
+the eight tiles removed from a copy, it rose to 3.23 million, although the
+tile's abstract has no shape on M6. The global router's public source halves
+the capacity of a "transition layer" (one whose default via is wide against
+its track pitch) in the cells that an obstruction spans
+(``adjustTransitionLayers``); that is the likely cause, not verified here. The
+rows of cells over the tiles where two pass-through bits meet then show one M6
+track left and an overflow of one, which accounts for most of the overflow
+that the router reported over the tile rows in the congestion record's run 7.

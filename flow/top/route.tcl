@@ -80,8 +80,11 @@ check_placement -verbose
 puts "route: rows filled"
 
 # Route in detail
-# Twenty rounds at most: overflow left by the global route can keep the last rounds from converging
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 20
+# Twenty rounds at most: overflow left by the global route can keep the last rounds from converging.
+# The first round alone took about 30 minutes here; TOP_ROUTE_ITERATIONS sets fewer rounds, for a
+# routed database with violations left.
+set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 20}]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
 puts "route: detailed route done"
 
 check_supplies $supply_nets

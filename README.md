@@ -92,7 +92,8 @@ Open, each with its figure in `signoff/pending`:
   edge only.
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile.
+against views of the placed tile. `.ci/run` was last run here on commit
+70ca610 from a fresh clone with an empty HOME: it passed in 15 minutes 31 s.
 
 ## Tools
 
