@@ -28,3 +28,7 @@ top-route-congestion,global route once (M5 to M8 stacks of two cut rows),,,,2267
 top-route-congestion,global route once (two-row stacks; 6 um SRAM bands),,,,9425,,
 tile-signoff-fourth,eco (extracted; slew and hold repair; reroute from guides),0.0,0.0,9.6,0,0,5971
 tile-signoff-fourth,signoff (fourth routed tile),47.0,0.0,9.2,0,0,5937
+top-route-first,place (7208156; SRAM bands; fence of stage and fixed cells),-81.4,-579.1,,,,
+top-route-first,cts (7208156),-147.8,-5248.9,-36.1,,,
+top-route-first,global route (tree rules off; five rounds),-400.4,,-77.2,8058,,
+top-route-first,detailed route (first round; no repair; stopped in the second),,,,8058,105115,

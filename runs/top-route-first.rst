@@ -71,3 +71,24 @@ its track pitch) in the cells that an obstruction spans
 rows of cells over the tiles where two pass-through bits meet then show one M6
 track left and an overflow of one, which accounts for most of the overflow
 that the router reported over the tile rows in the congestion record's run 7.
+
+Detailed routing
+----------------
+
+A route stage with the repair skipped (``TOP_ROUTE_REPAIR=0``) and
+``TOP_ROUTE_ITERATIONS=1`` ran on the same clock-tree database on 2026-12-23
+from 01:29. Its global route repeated run 3 (8,058 overflow). The detailed
+router's first round took 34 minutes 52 s on 8 threads and ended with 105,115
+violations, spread over every layer: shorts 8,168 on M2, 6,238 on M4, 5,013 on
+M3, 4,613 on M6, 2,293 on M5; end-of-line keep-outs 11,649 on M2 and 11,187 on
+M4; metal spacing 5,844 on M3 and 4,779 on M6. It had laid 1,472,223 um of
+wire (M6 540,981 um) and 842,798 vias. The router then began a second round
+despite the setting; that round was stopped at 10%, so no routed database was
+written. An earlier detailed route with up to twenty rounds, on the same
+global routes, had reached 80,005 violations at 80% of its first round when it
+was stopped for this one.
+
+So the top is not routed. Its first round leaves seven times the violations
+of the tile's first round in the ECO stage (15,440), and the global route's
+overflow around the feeder's gap has to come down before the detailed router
+can converge in the time of a session.

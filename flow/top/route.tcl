@@ -81,8 +81,9 @@ puts "route: rows filled"
 
 # Route in detail
 # Twenty rounds at most: overflow left by the global route can keep the last rounds from converging.
-# The first round alone took about 30 minutes here; TOP_ROUTE_ITERATIONS sets fewer rounds, for a
-# routed database with violations left.
+# The first round alone took 35 minutes here; TOP_ROUTE_ITERATIONS passes a smaller
+# -droute_end_iter, for a routed database with violations left (with 1 the router still began a
+# second round).
 set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 20}]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
 puts "route: detailed route done"

@@ -18,10 +18,10 @@ The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 **Status: the tile is signed off; the top is not.** The RTL and its testbench
 pass the sign-off command's function checks. The tile, routed to GDS and
 mended by an ECO stage on its extracted wires, passes a whole sign-off run
-(SIGNOFF PASS, 27 checks). The top's spine now routes in global routing with a
-small overflow left; its detailed route, final database, GDS and whole
-sign-off run are open. The open items are listed in `signoff/pending` and
-below.
+(SIGNOFF PASS, 27 checks). The top's global route now leaves an overflow of
+8,058 where it left 430,108; its detailed route does not converge yet, and
+its final database, GDS and whole sign-off run are open. The open items are
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -76,12 +76,14 @@ Open, each with its figure in `signoff/pending`:
   makes the die 254.880 um tall. What overflow is left lies where the
   activation bus comes down from the north pins into the feeder's gap, and
   in rows over the tiles where the router's model leaves one M6 track.
-- The top's route stage with repair on global routes did not finish: its
-  repair_design had made no progress after 17 minutes and was stopped. A
+- The top is not routed (`runs/top-route-first.rst`). The route stage's
+  repair on global routes made no progress in 17 minutes and was stopped. A
   detailed route from the global routes without that repair
-  (`TOP_ROUTE_REPAIR=0`) was started; its outcome is in the top's run record
-  if it finished. The top's final database, GDS, whole sign-off run, flat
-  timing, routed scan shift and clock report wait for it.
+  (`TOP_ROUTE_REPAIR=0`) ended its first round with 105,115 violations after
+  35 minutes and was stopped in its second. The top's final database, GDS,
+  whole sign-off run, flat timing, routed scan shift and clock report wait
+  for a route. The router's model halves M6 over the tiles, likely as a
+  transition layer under an obstruction, which the record also shows.
 - Top timing after its clock tree: -147.8 ps at SS, where hold repair put
   two HB4 delay cells on each weight input bit ahead of a long wire; the
   reorder unit's held-word count is the worst path before the tree.
