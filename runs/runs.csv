@@ -32,3 +32,5 @@ top-route-first,place (7208156; SRAM bands; fence of stage and fixed cells),-81.
 top-route-first,cts (7208156),-147.8,-5248.9,-36.1,,,
 top-route-first,global route (tree rules off; five rounds),-400.4,,-77.2,8058,,
 top-route-first,detailed route (first round; no repair; stopped in the second),,,,8058,105115,
+top-route-first,global route once (adjustment 0.25 on M2 to M5),,,,11118,,
+top-route-first,global route once (adjustment 0.10 on M2 to M5),,,,12179,,

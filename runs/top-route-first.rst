@@ -92,3 +92,8 @@ So the top is not routed. Its first round leaves seven times the violations
 of the tile's first round in the ECO stage (15,440), and the global route's
 overflow around the feeder's gap has to come down before the detailed router
 can converge in the time of a session.
+
+Two single global routes on the same placement, without congestion rounds
+and with the tree's rules in place, read 11,118 overflow with the flow's
+adjustment of 0.25 on M2 to M5 and 12,179 with 0.10 (M5 1,329 against 2,774,
+M7 1,374 against 1,863): less derating on the lower layers does not help.
