@@ -208,9 +208,11 @@ Pins
    * - ``act_*``, ``wgt_*``, ``clk``, ``rst_n``
      - north
      - M7
-     - centre, 0.192 um apart (3 tracks): ``act_data[255:0]``, ``act_valid``,
-       ``act_ready``, then ``clk`` and ``rst_n`` at the die's centre line,
-       then ``act_data[511:256]``, ``wgt_*``
+     - ``clk`` and ``rst_n`` at the die's centre line, 0.192 um apart (3
+       tracks); the streams straight above the ``centre_west`` gap, whose
+       feeder and parameter store take them, 0.128 um apart (2 tracks):
+       ``act_data[511:0]``, ``act_valid``, ``act_ready``, ``wgt_valid``,
+       ``wgt_ready``, ``wgt_data[63:0]``, 74.5 um in all
    * - ``out_*``
      - south
      - M7

@@ -169,3 +169,62 @@ proc tap_clock_pins {sinks} {
     }
     return [array get stages]
 }
+
+# Move each chain of delay cells that hold repair put on an input port's net (named hold*, one
+# after another, each the only load of the net before it) to the cells that the chain drives, so that the port's own driver takes the long wire from the die's
+# edge and the delay cells drive only a short one, to the load nearest the pin
+proc move_port_delay_cells {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set chain {}
+        while {1} {
+            set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+            if {[llength $sinks] != 1 || ![string match hold* [[lindex $sinks 0] getName]]} {
+                break
+            }
+            set delay [lindex $sinks 0]
+            lappend chain $delay
+            set net ""
+            foreach iterm [$delay getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "" || $net eq "NULL"} {
+                break
+            }
+        }
+        if {![llength $chain] || $net eq "" || $net eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![llength $loads]} {
+            continue
+        }
+        # The load nearest the pin, so that the wire from the pin to it is the one that all share
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set best ""
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+            if {$best eq "" || $distance < $best} {
+                lassign [list $distance $load_x $load_y] best x y
+            }
+        }
+        foreach delay $chain {
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "cts: $moved delay cells on input ports moved to their loads"
+}

@@ -7,6 +7,7 @@ source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/timing.tcl
 source flow/top/clocks.tcl
+source flow/top/fence.tcl
 set build build/top
 set reports $build/reports
 file mkdir $reports
@@ -176,11 +177,23 @@ detailed_placement -max_displacement {1000 170}
 estimate_parasitics -placement
 report_wns -digits 1
 report_worst_slack -min -digits 1
+set channel_cells [pass_channel_cells]
 repair_timing -setup -skip_pin_swap
 free_delay_cells
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+
+# Hold repair puts an input's delay cells at its pin, on the die's edge over a tile, and the
+# legalizer then took them to the nearest rows, in a stage channel up to 60 um from both the pin
+# and the register: an HB4 cell there drove the wire on to the register at a 540 ps slew and cost
+# 180 ps of setup. Each delay cell on an input port's net goes to its register, and the channels
+# are fenced against the repair's new cells while they are legalized; the cells already there stay,
+# since the distributors' narrow gaps have no room for them nearby, and so do new cells on the
+# stage flops' nets (runs/top-route-second.rst).
+move_port_delay_cells
+fence_pass_stages $channel_cells 1
 detailed_placement -max_displacement {1000 170}
+drop_pass_fence
 check_placement -verbose
 puts "cts: setup and hold repaired"
 

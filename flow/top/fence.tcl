@@ -2,8 +2,11 @@
 
 # Fence the stage channels, between tiles 0/1, 4/5, 2/3 and 6/7, for the stage cells and the taps
 # already in them, so that legalization moves no other cell there. The floorplan placed the
-# stage cells FIRM; repair may have added buffers to them under their stage's name.
-proc fence_pass_stages {} {
+# stage cells FIRM; repair may have added buffers to them under their stage's name. Cells
+# named in keep (a dict keyed by instance) stay in the channels too, and with neighbours set, so
+# does every cell that shares a signal or clock net with a stage cell: the delay cells on the stage
+# flops' scan inputs and the clock tree's buffers for them.
+proc fence_pass_stages {{keep {}} {neighbours 0}} {
     set block [ord::get_db_block]
     set tiles {}
     foreach inst [$block getInsts] {
@@ -28,7 +31,8 @@ proc fence_pass_stages {} {
     # with the fence and the legalizer could place it nowhere
     set members 0
     foreach inst [$block getInsts] {
-        if {![string match {u_pass_stage[12]/*} [$inst getName]] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        if {![string match {u_pass_stage[12]/*} [$inst getName]] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED} \
+                && ![dict exists $keep [$inst getName]] && !($neighbours && [stage_neighbour $inst])} {
             continue
         }
         set box [$inst getBBox]
@@ -41,6 +45,55 @@ proc fence_pass_stages {} {
         }
     }
     puts "place: $members cells fenced in the stage channels"
+}
+
+# The cells that lie in the stage channels now, as a dict keyed by instance name
+proc pass_channel_cells {} {
+    set block [ord::get_db_block]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dwln_tile"} {
+            lappend tiles [list [$inst getName] [$inst getBBox]]
+        }
+    }
+    set tiles [lmap pair [lsort -dictionary -index 0 $tiles] {lindex $pair 1}]
+    set boxes {}
+    foreach {west east} {0 1 4 5 2 3 6 7} {
+        lappend boxes [list [[lindex $tiles $west] xMax] [[lindex $tiles $west] yMin] [[lindex $tiles $east] xMin] [[lindex $tiles $west] yMax]]
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach fence_box $boxes {
+            lassign $fence_box x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                dict set cells [$inst getName] 1
+            }
+        }
+    }
+    return $cells
+}
+
+# Whether a cell shares a signal or clock net with a stage cell
+proc stage_neighbour {inst} {
+    if {[string match {u_pass_stage[12]/*} [$inst getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[string match {u_pass_stage[12]/*} [[$other getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # Take the fence off again: check_placement stops with a range error on a database that keeps a group

@@ -360,12 +360,22 @@ proc place_row {names layer edge start pitch} {
     }
 }
 
-# Streams and the core clock at the north centre on M7, the clock and reset in the middle
+# The core clock and reset at the north centre on M7. The activation and weight streams, whose
+# registers sit in the centre_west gap (the feeder and the parameter store), enter on M7 straight
+# above that gap, two tracks apart: spread three tracks apart about the die's centre, half the
+# activation bus came down over the reorder SRAMs and ran 50 to 100 um west over the north tile row
+# and the top of the gap, where the global router found most of its overflow
+# (runs/top-route-second.rst).
 set centre [expr {floor($die_w / 2 / 0.064) * 0.064 + 0.016}]
-set west_group [concat [bus act_data 255] act_valid act_ready]
-place_row $west_group M7 north [expr {$centre - [llength $west_group] * $stream_pitch}] $stream_pitch
 place_row {clk rst_n} M7 north $centre $stream_pitch
-place_row [concat [bus act_data 511 256] wgt_valid wgt_ready [bus wgt_data 63]] M7 north [expr {$centre + 2 * $stream_pitch}] $stream_pitch
+set feed_gap [lsearch -inline -index 0 $gaps centre_west]
+set stream_group [concat [bus act_data 511] act_valid act_ready wgt_valid wgt_ready [bus wgt_data 63]]
+set stream_span [expr {[llength $stream_group] * $feed_pitch}]
+set stream_x [expr {floor(([lindex $feed_gap 1] + ([lindex $feed_gap 2] - $stream_span) / 2) / 0.064) * 0.064 + 0.016}]
+if {$stream_x + $stream_span > $centre - $stream_pitch} {
+    utl::error FLW 38 "the stream pins reach [expr {$stream_x + $stream_span}] um, past the core clock at $centre um"
+}
+place_row $stream_group M7 north $stream_x $feed_pitch
 
 # Output stream, scan enable and scan inputs at the south centre on M7
 set out_group [concat out_valid out_ready out_last [bus out_data 127]]

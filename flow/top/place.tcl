@@ -66,7 +66,7 @@ puts "place: cells legalized in the spine gaps"
 # The pass-through stages stay in their channels (FIRM).
 # The placer diverges at once (GPL-0304) while the stage fence stands, so the fence comes off for it.
 drop_pass_fence
-global_placement -skip_initial_place -density 0.75 -bin_grid_count 128 -init_density_penalty 0.0001 -pad_left 0 -pad_right 0
+global_placement -skip_initial_place -density $place_density -bin_grid_count 128 -init_density_penalty 0.0001 -pad_left 0 -pad_right 0
 fence_pass_stages
 detailed_placement -max_displacement {1000 170}
 

@@ -58,12 +58,16 @@ proc gap_of {name} {
     return $best
 }
 
-# Pins: streams three M7 tracks apart, the ring four M6 tracks apart
+# Pins: streams three M7 tracks apart, the activation and weight streams two, the ring four M6
+# tracks apart
 set stream_pitch 0.192
+set feed_pitch 0.128
 set ring_pitch 0.256
 
 # Power grid
 set supply_nets {VDD VSS}
 
-# Placement
+# Placement: the Nesterov placer's target density. At 0.75 the top of the centre_west gap, under the
+# stream pins, was 73 to 77% full after placement and 85 to 95% after the tree's hold repair, where
+# the global router found its overflow (runs/top-route-second.rst).
 set place_density 0.70
