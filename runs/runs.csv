@@ -34,3 +34,8 @@ top-route-first,global route (tree rules off; five rounds),-400.4,,-77.2,8058,,
 top-route-first,detailed route (first round; no repair; stopped in the second),,,,8058,105115,
 top-route-first,global route once (adjustment 0.25 on M2 to M5),,,,11118,,
 top-route-first,global route once (adjustment 0.10 on M2 to M5),,,,12179,,
+top-route-second,place (647d00d; stream pins over centre_west; density 0.70),0.0,0.0,25.7,,,
+top-route-second,cts (647d00d; input delay cells at their loads; channel fence),-45.4,-179.3,-27.0,,,
+top-route-second,global route (tree rules off; five rounds),-130.5,,-129.2,3293,,
+top-route-second,detailed route (five rounds; no repair),,,,3293,19582,
+top-route-second,final (extracted; SS setup; hold worst of SS and FF),-340.9,-21183.7,-134.2,,19582,

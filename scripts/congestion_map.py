@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Congestion map of a global route.
+"""Congestion map of a global route, or map of a detailed route's violations.
 
 Reads the global router's congestion report (global_route -congestion_report_file), sums the
 overflow of its congested cells into square bins, prints the horizontal and vertical overflow by
 10 um of x and of y and the worst window, and draws a PNG: red for horizontal overflow, blue for
-vertical. Written with the standard library alone, so that it runs wherever the flow runs.
+vertical. Given the detailed router's violation report (detailed_route -output_drc) instead, it
+counts one for each violation marker and draws them in green. Written with the standard library
+alone, so that it runs wherever the flow runs.
 
     congestion_map.py REPORT --die WIDTH HEIGHT [--png OUT] [--bin UM] [--window W H]
 
@@ -18,16 +20,17 @@ import struct
 import sys
 import zlib
 
-ITEM = re.compile(r"^violation type: (Horizontal|Vertical) congestion$")
+ITEM = re.compile(r"^violation type: (.+)$")
 SOURCES = re.compile(r"^\s*srcs:")
 COMMENT = re.compile(r"^\s*comment: capacity:(\d+) usage:(\d+) overflow:(\d+)$")
+KINDS = {"Horizontal congestion": "H", "Vertical congestion": "V"}
 BOX = re.compile(r"^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
 
 
 def read_report(path, width, height, step):
     columns = int(width / step) + 1
     rows = int(height / step) + 1
-    grids = {"H": [[0] * columns for _ in range(rows)], "V": [[0] * columns for _ in range(rows)]}
+    grids = {kind: [[0] * columns for _ in range(rows)] for kind in ("H", "V", "D")}
     kind = None
     overflow = None
     cells = 0
@@ -36,8 +39,8 @@ def read_report(path, width, height, step):
             line = line.rstrip("\n")
             match = ITEM.match(line)
             if match:
-                kind = match.group(1)[0]
-                overflow = None
+                kind = KINDS.get(match.group(1), "D")
+                overflow = None if kind != "D" else 1
                 continue
             if SOURCES.match(line) or not line.strip():
                 continue
@@ -57,7 +60,7 @@ def read_report(path, width, height, step):
                 continue
             sys.exit(f"congestion_map: {path}:{number}: unreadable line: {line}")
     if cells == 0:
-        sys.exit(f"congestion_map: {path}: no congested cell")
+        sys.exit(f"congestion_map: {path}: no congested cell or violation marker")
     return grids, cells
 
 
@@ -74,7 +77,7 @@ def profile(grid, step, axis):
 def worst_window(grids, step, window):
     wide = max(1, int(round(window[0] / step)))
     tall = max(1, int(round(window[1] / step)))
-    total = [[grids["H"][j][i] + grids["V"][j][i] for i in range(len(grids["H"][0]))] for j in range(len(grids["H"]))]
+    total = [[sum(grids[kind][j][i] for kind in grids) for i in range(len(grids["H"][0]))] for j in range(len(grids["H"]))]
     best = (-1, 0, 0)
     for j in range(0, len(total) - tall + 1):
         for i in range(0, len(total[0]) - wide + 1):
@@ -85,14 +88,14 @@ def worst_window(grids, step, window):
 
 
 def write_png(path, grids, scale):
-    horizontal, vertical = grids["H"], grids["V"]
+    horizontal, vertical, markers = grids["H"], grids["V"], grids["D"]
     rows, columns = len(horizontal), len(horizontal[0])
     raw = bytearray()
     for j in range(rows - 1, -1, -1):
         line = bytearray()
         for i in range(columns):
-            h, v = horizontal[j][i], vertical[j][i]
-            pixel = bytes((min(255, h * 30), min(255, (h + v) * 5), min(255, v * 30)))
+            h, v, d = horizontal[j][i], vertical[j][i], markers[j][i]
+            pixel = bytes((min(255, h * 30), min(255, (h + v) * 5 + d * 8), min(255, v * 30)))
             line += pixel * scale
         raw += (b"\0" + bytes(line)) * scale
 
@@ -113,10 +116,12 @@ def main():
     parser.add_argument("--png")
     args = parser.parse_args()
     grids, cells = read_report(args.report, args.die[0], args.die[1], args.bin)
-    print(f"congestion_map: {cells} congested cells")
-    for kind, name in (("H", "horizontal"), ("V", "vertical")):
+    print(f"congestion_map: {cells} congested cells or violation markers")
+    for kind, name in (("H", "horizontal overflow"), ("V", "vertical overflow"), ("D", "violation markers")):
         total = sum(map(sum, grids[kind]))
-        print(f"{name} overflow {total}")
+        if total == 0:
+            continue
+        print(f"{name} {total}")
         print(f"  by x, 10 um bins from 0: {profile(grids[kind], args.bin, 'x')}")
         print(f"  by y, 10 um bins from 0: {profile(grids[kind], args.bin, 'y')}")
     value, x, y = worst_window(grids, args.bin, args.window)

@@ -34,6 +34,20 @@ lef = "$tile_views/dwln_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "$tile_views/dwln_tile_ss.lib", fast = "$tile_views/dwln_tile_ff.lib", typical = "$tile_views/dwln_tile_tt.lib" }
 
+# Lockup latches: one where a chain leaves the top's core domain and one where it enters each
+# tile, so that the next capture waits for the falling edge
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the chain stitcher places at every change of clock and every tile crossing of a scan chain"
+
+# The reserved byte of each activation slot, bits 64t+63 to 64t+56, which the interface
+# leaves unread
+[[allow]]
+what = "unread_input"
+names = ["act_data[56]", "act_data[57]", "act_data[58]", "act_data[59]", "act_data[60]", "act_data[61]", "act_data[62]", "act_data[63]", "act_data[120]", "act_data[121]", "act_data[122]", "act_data[123]", "act_data[124]", "act_data[125]", "act_data[126]", "act_data[127]", "act_data[184]", "act_data[185]", "act_data[186]", "act_data[187]", "act_data[188]", "act_data[189]", "act_data[190]", "act_data[191]", "act_data[248]", "act_data[249]", "act_data[250]", "act_data[251]", "act_data[252]", "act_data[253]", "act_data[254]", "act_data[255]", "act_data[312]", "act_data[313]", "act_data[314]", "act_data[315]", "act_data[316]", "act_data[317]", "act_data[318]", "act_data[319]", "act_data[376]", "act_data[377]", "act_data[378]", "act_data[379]", "act_data[380]", "act_data[381]", "act_data[382]", "act_data[383]", "act_data[440]", "act_data[441]", "act_data[442]", "act_data[443]", "act_data[444]", "act_data[445]", "act_data[446]", "act_data[447]", "act_data[504]", "act_data[505]", "act_data[506]", "act_data[507]", "act_data[508]", "act_data[509]", "act_data[510]", "act_data[511]"]
+reason = "reserved and ignored byte of each of the eight activation slots (interface, activation stream)"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
@@ -42,6 +56,16 @@ stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched by location after placement"
 
 # Clock-domain crossings
+# The last lockup latch of each chain sits at tile 0's scan input and takes the clock of the
+# chain's last top flop, a configuration flop. The tile reads scan_in only in shift, when both
+# clocks come from the tester as one; in the functional mode scan_en is 0 and the tile's scan
+# multiplexers, inside its hardened view, pass their functional inputs.
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*_tile"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "scan path only: tile 0's scan inputs are read in shift, where cfg_clk and clk are one tester clock; in the functional mode scan_en = 0 holds the tile's scan multiplexers on their functional inputs"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]

@@ -1,5 +1,23 @@
 # Pass-through stage fence
 
+# The stage channels between tiles 0/1, 4/5, 2/3 and 6/7, as boxes {x0 y0 x1 y1} in database units
+proc pass_channel_boxes {} {
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "dwln_tile"} {
+            lappend tiles [list [$inst getName] [$inst getBBox]]
+        }
+    }
+    set tiles [lmap pair [lsort -dictionary -index 0 $tiles] {lindex $pair 1}]
+    set boxes {}
+    foreach {west east} {0 1 4 5 2 3 6 7} {
+        set left [lindex $tiles $west]
+        set right [lindex $tiles $east]
+        lappend boxes [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    }
+    return $boxes
+}
+
 # Fence the stage channels, between tiles 0/1, 4/5, 2/3 and 6/7, for the stage cells and the taps
 # already in them, so that legalization moves no other cell there. The floorplan placed the
 # stage cells FIRM; repair may have added buffers to them under their stage's name. Cells
@@ -8,23 +26,12 @@
 # flops' scan inputs and the clock tree's buffers for them.
 proc fence_pass_stages {{keep {}} {neighbours 0}} {
     set block [ord::get_db_block]
-    set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "dwln_tile"} {
-            lappend tiles [list [$inst getName] [$inst getBBox]]
-        }
-    }
-    set tiles [lmap pair [lsort -dictionary -index 0 $tiles] {lindex $pair 1}]
     set fence [odb::dbRegion_create $block pass_channels]
     $fence setRegionType EXCLUSIVE
     set group [odb::dbGroup_create $fence pass_stages]
-    set boxes {}
-    foreach {west east} {0 1 4 5 2 3 6 7} {
-        set left [lindex $tiles $west]
-        set right [lindex $tiles $east]
-        set box [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    set boxes [pass_channel_boxes]
+    foreach box $boxes {
         odb::dbBox_create $fence {*}$box
-        lappend boxes $box
     }
     # Only the stage cells and the fixed cells (well taps) join; another cell that the global placer
     # has moved into a channel must leave it, since its own gap's region would otherwise clash
@@ -50,17 +57,7 @@ proc fence_pass_stages {{keep {}} {neighbours 0}} {
 # The cells that lie in the stage channels now, as a dict keyed by instance name
 proc pass_channel_cells {} {
     set block [ord::get_db_block]
-    set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "dwln_tile"} {
-            lappend tiles [list [$inst getName] [$inst getBBox]]
-        }
-    }
-    set tiles [lmap pair [lsort -dictionary -index 0 $tiles] {lindex $pair 1}]
-    set boxes {}
-    foreach {west east} {0 1 4 5 2 3 6 7} {
-        lappend boxes [list [[lindex $tiles $west] xMax] [[lindex $tiles $west] yMin] [[lindex $tiles $east] xMin] [[lindex $tiles $west] yMax]]
-    }
+    set boxes [pass_channel_boxes]
     set cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {

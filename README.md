@@ -9,19 +9,23 @@ core clock as eight identical tiles (`dwln_tile`, two channel lanes each)
 under a top (`dwln_top`) that holds the 14 SRAM macros, the statistics unit,
 the reorder buffer and the register-ring configuration.
 
-![placed top](runs/top_placed.png)
+![routed top](runs/top_routed.png)
+
+The placed top ([runs/top_placed.png](runs/top_placed.png)), and where the detailed
+router left its violations ([runs/top_route_violations.png](runs/top_route_violations.png)).
 
 The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 
 ![routed tile](runs/tile_routed.png)
 
-**Status: the tile is signed off; the top is not.** The RTL and its testbench
-pass the sign-off command's function checks. The tile, routed to GDS and
-mended by an ECO stage on its extracted wires, passes a whole sign-off run
-(SIGNOFF PASS, 27 checks). The top's global route now leaves an overflow of
-8,058 where it left 430,108; its detailed route does not converge yet, and
-its final database, GDS and whole sign-off run are open. The open items are
-listed in `signoff/pending` and below.
+**Status: the tile is signed off; the top is routed but not clean.** The RTL
+and its testbench pass the sign-off command's function checks. The tile,
+routed to GDS and mended by an ECO stage on its extracted wires, passes a
+whole sign-off run (SIGNOFF PASS, 27 checks). The top is routed to GDS with
+19,582 detailed-routing violations left, nearly all in one 30 x 30 um patch
+of the feeder's gap, and its first whole sign-off run does not pass (setup
+-340.9 ps, hold -129.2 ps, shorts, slew; `runs/top-route-second.rst`). The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -29,8 +33,9 @@ The bench, mutant and coverage figures come from sign-off runs on the RTL of
 commit 7208156 (top) and the frozen tile RTL of commit 3365371. The tile's
 layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`: flow of commit adbc91f through routing, the
-ECO stage and final stage of commit 20db867); the top's from the runs that each
-row names.
+ECO stage and final stage of commit 20db867); the top's from its first whole
+sign-off run and the runs that each row names, all on the RTL of 7208156 and
+the flow of commit 647d00d (`runs/top-route-second.rst`).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -47,13 +52,17 @@ row names.
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
-| top placed WNS at SS | within 5% (-47 ps) | -81.4 ps, ideal clocks (the reorder unit's held words) | `place:` log of the top, flow of 7208156 |
-| top WNS after its clock tree | none set | -147.8 ps (hold buffers on the weight inputs) | `cts:` log of the top, flow of 7208156 |
-| top global routing | no overflow | 8,058 after five rounds (143,485 in one pass before) | runs/top-route-congestion.rst |
+| top placed WNS at SS | within 5% (-47 ps) | 0.0 ps, ideal clocks | runs/top-route-second.rst (flow of 647d00d) |
+| top WNS after its clock tree | none set | -45.4 ps, hold -27.0 ps | runs/top-route-second.rst |
+| top global routing | no overflow | 3,293 after five rounds (8,058 in the first pass) | runs/top-route-second.rst |
+| top detailed routing | no violation | 19,582 after five rounds | runs/top-route-second.rst |
+| top WNS at SS, routed | 0 | -340.9 ps (hold -129.2 ps at SS) | whole sign-off run, runs/top-route-second.rst |
+| top flat timing, SS / FF | 0 | setup -340.9 / 0.0 ps, hold -139.5 / -91.4 ps | `make flat-timing` on the routed top |
+| top scan shift, routed | every chain flushes | 8 chains, 67,572 flops, no mismatch | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | top utilization of the free area | 52% | 52.4% of 11,798 um2 | `floorplan:` log of the top |
-| SLVT share | at most 35% of cells | 18.6% after synthesis | runs/synthesis-lanes.rst |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top not run | `signoff/pending` |
+| SLVT share | at most 35% of cells | tile 14.0%, top 13.7% (routed) | `make own-tile`, `make own-top` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL (20 checks pass; equiv, rtl, crossings, routing, drc, lvs, slack, clocks, electrical and record fail) | runs/top-signoff-first.rst, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -67,26 +76,34 @@ SS, TT and FF.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing. Two causes of the spine's overflow were found and
-  mended (`runs/top-route-congestion.rst`): the supply stacks from M5 to M8
-  left a 1.5 um pad on M6 at every M5 strap and blocked three quarters of
-  M6, and the SRAMs, which block M1 to M4 over the spine's full height, left
-  M6 alone for the east-west buses. The stacks now have two rows of cuts, and
-  a 6 um routing band above and below the SRAMs, counted as their halo,
-  makes the die 254.880 um tall. What overflow is left lies where the
-  activation bus comes down from the north pins into the feeder's gap, and
-  in rows over the tiles where the router's model leaves one M6 track.
-- The top is not routed (`runs/top-route-first.rst`). The route stage's
-  repair on global routes made no progress in 17 minutes and was stopped. A
-  detailed route from the global routes without that repair
-  (`TOP_ROUTE_REPAIR=0`) ended its first round with 105,115 violations after
-  35 minutes and was stopped in its second. The top's final database, GDS,
-  whole sign-off run, flat timing, routed scan shift and clock report wait
-  for a route. The router's model halves M6 over the tiles, likely as a
-  transition layer under an obstruction, which the record also shows.
-- Top timing after its clock tree: -147.8 ps at SS, where hold repair put
-  two HB4 delay cells on each weight input bit ahead of a long wire; the
-  reorder unit's held-word count is the worst path before the tree.
+- The top's routing (`runs/top-route-first.rst`, `runs/top-route-second.rst`).
+  The spine's overflow had four causes, all mended: supply stacks that
+  blocked three quarters of M6, SRAMs that left M6 alone for the east-west
+  buses (now a 6 um routing band above and below each), stream pins spread
+  about the die's centre far from the feeder that takes them (now straight
+  above its gap), and the feeder packed under those pins (placement density
+  0.70). Its global route now leaves 3,293 overflow, against 8,058 in the
+  first routing pass. The detailed router, given five rounds (2 h 44 min on
+  8 threads), wrote the first routed top with 19,582 violations (62,858
+  after its first round, 34,006, 32,366, 22,265, then 19,582). 16,956 of them
+  lie in one patch of `centre_west` where the cells fill 93% of the rows:
+  the placer's Nesterov step stopped on divergence at an overflow of 0.19,
+  and the gap's region then drew the cells it had left over the reorder
+  SRAMs into the gap's east side. Spreading that patch is the next step.
+- The top's timing, routed, without repair after routing
+  (`TOP_ROUTE_REPAIR=0`) and without an ECO stage: setup -340.9 ps at SS
+  (two HB4 hold cells at the parameter store's beat register ahead of a
+  250 um wire to `u_param_ram_3`), hold -129.2 ps at SS and -110.6 ps at FF
+  (the feeder's gated clock arrives 170 ps late through detoured wires),
+  -283.5 ps in shift between the two clocks' trees, 1,705 pins over the slew
+  limit. The staging banks lead their tiles' registers by 94.2 to 168.2 ps
+  (read) in flat timing at SS, against 60 to 150.
+- The whole sign-off run of the top (`runs/top-route-second.rst`) also
+  fails crossings (the last lockup latch of five chains into tile 0, listed
+  as a scan-only crossing after the run), equiv and rtl on the tiles' 64
+  scan inputs, and rtl on 21 registers of the reciprocal square root whose
+  cause is not found (equiv proves the final netlist equal to the
+  synthesized one, and gatesim passes the bench on it).
 - The RTL was frozen at commit 3365371. One change followed, to the feeder
   and the parameter store, with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
@@ -94,8 +111,9 @@ Open, each with its figure in `signoff/pending`:
   edge only.
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` was last run here on commit
-70ca610 from a fresh clone with an empty HOME: it passed in 15 minutes 31 s.
+against views of the placed tile. `.ci/run` passed on commit 647d00d from a
+fresh clone with an empty HOME in 19 minutes 7 s (JOBS=4, beside a detailed
+route on 8 threads). `.ci/run` gained its install step for make and g++ after that run.
 
 ## Tools
 
@@ -106,6 +124,8 @@ The project needs these installed tools and nothing else:
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
   Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 - Python 3 with its standard library.
+- make and a C++ compiler (g++) for Verilator's models; `.ci/run` installs
+  these two from Debian's packages where they are missing.
 
 ## Running it
 
