@@ -197,3 +197,24 @@ What the misses come from
   ``rshift[4:0]`` has no partner, while equiv proves the final netlist equal
   to the synthesized one and gatesim passes the bench on it. The cause is not
   found; the next step is an ``--only rtl`` run on the synthesized netlist.
+
+Second run, with the record
+---------------------------
+
+The same command with ``--record`` ran from 07:34 on the same database and
+views, after the pending rows of ``signoff/pending`` and the static
+``[[crossing]]`` entry for the lockup latches were in place (commit e83cc3d),
+in 31 min 52 s on 8 jobs:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 80 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dwln_top (not signed off): 21 passed; open: equiv, rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss of the first run but crossings and record now stands open under
+its pending row with the same figures; the crossing entry holds, and
+``runs/signoff.csv`` has the top's figures (setup -0.341 ns, hold -0.283 ns,
+cell area 7,724 um2, wire 1,398,310 um, power 243.9 mW at TT with the tiles'
+own runs and the SRAMs' stated power). The mutant run's survivors were the
+same five as in the first run.

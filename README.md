@@ -23,9 +23,11 @@ and its testbench pass the sign-off command's function checks. The tile,
 routed to GDS and mended by an ECO stage on its extracted wires, passes a
 whole sign-off run (SIGNOFF PASS, 27 checks). The top is routed to GDS with
 19,582 detailed-routing violations left, nearly all in one 30 x 30 um patch
-of the feeder's gap, and its first whole sign-off run does not pass (setup
--340.9 ps, hold -129.2 ps, shorts, slew; `runs/top-route-second.rst`). The open items are listed in
-`signoff/pending` and below.
+of the feeder's gap. Its whole sign-off run ends SIGNOFF OPEN (21 checks
+pass; equiv, rtl, routing, drc, lvs, slack, clocks and electrical stand open
+in `signoff/pending` with their figures: setup -340.9 ps, hold -283.5 ps,
+shorts, slew; `runs/top-signoff-first.rst`, `runs/top-route-second.rst`).
+The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ the flow of commit 647d00d (`runs/top-route-second.rst`).
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | top utilization of the free area | 52% | 52.4% of 11,798 um2 | `floorplan:` log of the top |
 | SLVT share | at most 35% of cells | tile 14.0%, top 13.7% (routed) | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL (20 checks pass; equiv, rtl, crossings, routing, drc, lvs, slack, clocks, electrical and record fail) | runs/top-signoff-first.rst, `signoff/pending` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN (21 checks pass; equiv, rtl, routing, drc, lvs, slack, clocks and electrical open) | runs/top-signoff-first.rst, runs/signoff.csv, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -72,12 +74,13 @@ the full RTL of both levels, the self-checking testbench with its nine runs,
 mutants and coverage, the four-state reset check, the flow through
 placement at both levels, and the tile: routed, mended by the ECO stage
 (`flow/tile/eco.tcl`), signed off, with its GDS, abstract and timing views at
-SS, TT and FF.
+SS, TT and FF. The top reaches a routed database and GDS through every
+stage, and its eight scan chains flush on the routed netlist.
 
 Open, each with its figure in `signoff/pending`:
 
 - The top's routing (`runs/top-route-first.rst`, `runs/top-route-second.rst`).
-  The spine's overflow had four causes, all mended: supply stacks that
+  Four causes of the spine's overflow were found and mended: supply stacks that
   blocked three quarters of M6, SRAMs that left M6 alone for the east-west
   buses (now a 6 um routing band above and below each), stream pins spread
   about the die's centre far from the feeder that takes them (now straight
@@ -98,12 +101,13 @@ Open, each with its figure in `signoff/pending`:
   -283.5 ps in shift between the two clocks' trees, 1,705 pins over the slew
   limit. The staging banks lead their tiles' registers by 94.2 to 168.2 ps
   (read) in flat timing at SS, against 60 to 150.
-- The whole sign-off run of the top (`runs/top-route-second.rst`) also
-  fails crossings (the last lockup latch of five chains into tile 0, listed
-  as a scan-only crossing after the run), equiv and rtl on the tiles' 64
-  scan inputs, and rtl on 21 registers of the reciprocal square root whose
-  cause is not found (equiv proves the final netlist equal to the
-  synthesized one, and gatesim passes the bench on it).
+- The top's whole sign-off run (`runs/top-signoff-first.rst`) also leaves
+  open equiv and rtl on the tiles' 64 scan inputs, which the chains reach
+  through lockup latches stitched after synthesis, and rtl on 21 registers
+  of the reciprocal square root, whose cause is not found (equiv proves the
+  final netlist equal to the synthesized one, and gatesim passes the bench
+  on it). The top's mutant run passes with five survivors that have no
+  better test yet (`signoff/pending`, `mutant_survivors`).
 - The RTL was frozen at commit 3365371. One change followed, to the feeder
   and the parameter store, with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
@@ -111,9 +115,10 @@ Open, each with its figure in `signoff/pending`:
   edge only.
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` passed on commit 647d00d from a
-fresh clone with an empty HOME in 19 minutes 7 s (JOBS=4, beside a detailed
-route on 8 threads). `.ci/run` gained its install step for make and g++ after that run.
+against views of the placed tile. `.ci/run` passed on commit e83cc3d from a
+fresh clone with an empty HOME in 19 minutes 24 s (JOBS=4, beside a whole
+sign-off run of the top on 8 jobs); make and g++ were present, so its
+install step installed nothing.
 
 ## Tools
 
