@@ -13,6 +13,9 @@ module dwln_tb;
   localparam integer CASE_LIMIT = 4;
   localparam [31:0] FILL_MARKER = 32'ha5c3_96e1;
 
+  // Columns that one lane holds: seven window slots and a column buffer of four
+  localparam integer LANE_COLUMNS = 11;
+
   // Short core resets, at this many successive cycles (two pixel times)
   localparam integer PULSE_OFFSETS = 14;
 

@@ -56,6 +56,8 @@
   integer wgt_taken = 0;
   integer act_taken_case [0:CASE_LIMIT-1];
   integer act_last_edge_case [0:CASE_LIMIT-1];
+  integer act_first_edge_case [0:CASE_LIMIT-1];
+  integer act_streak_case [0:CASE_LIMIT-1];
   integer wgt_taken_case [0:CASE_LIMIT-1];
   bit apply_sent_case [0:CASE_LIMIT-1];
   integer wgt_first_edge_case [0:CASE_LIMIT-1];
@@ -91,6 +93,8 @@
     for (int i = 0; i < CASE_LIMIT; i++) begin
       act_taken_case[i] = 0;
       act_last_edge_case[i] = -1;
+      act_first_edge_case[i] = -1;
+      act_streak_case[i] = 0;
       wgt_taken_case[i] = 0;
       apply_sent_case[i] = 1'b0;
       wgt_first_edge_case[i] = -1;
@@ -116,6 +120,13 @@
     if (wgt_taken_case[beat.case_id] != 7 * case_channels[beat.case_id])
       report_error($sformatf("an activation beat of %s was taken at edge %0d after only %0d of its %0d weight beats",
                              case_name[beat.case_id], edge_number, wgt_taken_case[beat.case_id], 7 * case_channels[beat.case_id]));
+
+    // Count the beats taken at consecutive edges from the case's first
+    if (act_taken_case[beat.case_id] == 0)
+      act_first_edge_case[beat.case_id] = edge_number;
+    if (edge_number == act_first_edge_case[beat.case_id] + act_taken_case[beat.case_id])
+      act_streak_case[beat.case_id] = act_taken_case[beat.case_id] + 1;
+
     act_taken = act_taken + 1;
     act_taken_case[beat.case_id] = act_taken_case[beat.case_id] + 1;
     act_last_edge_case[beat.case_id] = edge_number;

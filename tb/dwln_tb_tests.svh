@@ -71,6 +71,19 @@
       report_error($sformatf("STATS_LOOP reads %0d, expected 1 to 24", stats_loop));
     if (pass_beats == 0 || pass_latency_min != 2 || pass_latency_max != 2)
       report_error($sformatf("pass-through latency %0d to %0d cycles over %0d beats, expected exactly 2", pass_latency_min, pass_latency_max, pass_beats));
+
+    // Check that each layer's first beats went in back to back. Every window
+    // and column buffer is empty at a layer start, and the bench offers a beat
+    // in every cycle, so the stream may not be held before the lanes are full.
+    for (int i = 0; i < 2; i++) begin
+      integer id;
+      id = (i == 0) ? first : second;
+      $display("cycle %0d: %s: the first %0d beats went in at consecutive edges from edge %0d",
+               cycle, case_name[id], act_streak_case[id], act_first_edge_case[id]);
+      if (act_streak_case[id] < LANE_COLUMNS * LANES)
+        report_error($sformatf("%s: only the first %0d beats went in at consecutive edges, but the empty lanes hold %0d",
+                               case_name[id], act_streak_case[id], LANE_COLUMNS * LANES));
+    end
   endtask
 
   // Random gaps and output stalls, with long stalls at C = 384
