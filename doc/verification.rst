@@ -73,7 +73,10 @@ Testbench runs
      - what it checks
    * - ``test=workload``
      - sustained streams at C = 96 and C = 384 with pass-through traffic in
-       every cycle, and the figures that the locked goals read
+       every cycle, and the figures that the locked goals read. The first
+       11 x L beats of each layer must be taken at consecutive edges,
+       because every window (seven columns) and column buffer (four) is
+       empty at a layer start.
    * - ``test=stalls +seed=1``, ``+seed=2``
      - random gaps on every stream and output holds of thousands of cycles
        at C = 384
@@ -131,7 +134,7 @@ the RTL and 510 of its 511 branches.
      - 27 of 30
      - 26
    * - top, control logic
-     - 18 of 20
+     - 19 of 20
      - 14
    * - tile, all modules
      - 27 of 30
@@ -140,7 +143,9 @@ the RTL and 510 of its 511 branches.
      - 16 of 20
      - 14
 
-These figures come from sign-off runs of ``--only mutants`` and
+The top's mutant figures come from a sign-off run of ``--only mutants`` with
+the testbench of commit c590782, whose RTL is that of commit 7208156. The
+tile's figures and the coverage come from runs of ``--only mutants`` and
 ``--only coverage`` on the frozen RTL of commit 3365371. The branch that no
 run reaches is the positive clamp of the mean: R never exceeds 2^24 / C by
 enough to lift 256 x 32767 past 2^23 - 1, so only the negative clamp can act.
@@ -152,8 +157,9 @@ No run catches the mutants below, for the reasons given:
    * - mutant
      - why no run catches it
    * - ``accumulate_enable`` of the step controller not reset (top)
-     - it is 0 from the second reset cycle on, and the first step after a
-       reset loads the bias over whatever it wrote
+     - it is 0 from the second reset cycle on, because a core reset lasts at
+       least two edges, and the first step after a reset loads the bias over
+       whatever it wrote
    * - ``multiply_valid`` of the step controller not reset (tile)
      - it shows only after a reset that reaches the tile for one cycle, which
        takes ``rst_n`` sampled low at a single edge (see `Testbench runs`_).
@@ -164,8 +170,11 @@ No run catches the mutants below, for the reasons given:
        loads 0 in the second reset cycle
    * - ``last_south`` of a parameter distributor stuck at 1 (top)
      - the two tiles that share a macro get fixed priority instead of taking
-       turns, and with one request outstanding per tile neither can starve;
-       the runs are identical cycle for cycle
+       turns, and with one request outstanding per tile neither can starve.
+       When both ask in the same cycle, the north tile is served first
+       instead of the south one. Every transfer at the ports is the same
+       cycle for cycle, and only ``out_data`` differs while ``out_valid`` is
+       0, which the interface leaves open.
    * - bit 3 of the ``STATS_LOOP`` snapshot stuck at 0 (top)
      - the loop is a fixed pipeline of 22 cycles, so the register only reads
        0 or 22, whose bit 3 is 0
@@ -177,13 +186,12 @@ No run catches the mutants below, for the reasons given:
        testbench holds ``scan_en`` at 0. In a stitched netlist ``scan_en``
        = 1 shifts the chains, and the scan shift simulation would find the
        flops behind such a gate holding their values.
-   * - ``beat_valid`` of a tile's feed port stuck at 0 (top, control draw)
-     - adds a cycle of latency in one tile's feed, within the throughput
-       margin; not simulated
-   * - ``sample_valid`` of the partial-sum unit stuck at 1 (top, control
+   * - ``sample_valid`` of the partial-sum unit reset to 1 (top, control
        draw)
-     - writes one partial sum just after reset that the first group
-       overwrites; not simulated
+     - it sends one sample into the squarer in the first cycle after a
+       reset. The lane select is cleared in the first reset cycle, and a core
+       reset lasts at least two edges, so that sample is 0 and the pixel's
+       running sums are written back unchanged.
    * - ``held_pixel`` of the partial-sum unit loaded in every cycle (tile,
        control draw)
      - the step controller captures a pixel's index at its last step, and
@@ -198,6 +206,12 @@ No run catches the mutants below, for the reasons given:
      - it shows only after a core reset in the few cycles between a tile's
        last launch of a run and its last normalized beat, which no run
        times
+
+The four top mutants of this table were also applied by editing a copy of
+the RTL, and all nine runs were repeated on each with the top's ports
+printed in every cycle. The stream handshakes, the output words and the
+ring frames matched the clean RTL's cycle for cycle, with the one
+``out_data`` difference noted above.
 
 Checks of the project's own
 ---------------------------

@@ -32,7 +32,8 @@ The open items are listed in `signoff/pending` and below.
 ## Targets and results
 
 The bench, mutant and coverage figures come from sign-off runs on the RTL of
-commit 7208156 (top) and the frozen tile RTL of commit 3365371. The tile's
+commit 7208156 (top) and the frozen tile RTL of commit 3365371, the top's
+mutant figures with the testbench of commit c590782. The tile's
 layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`: flow of commit adbc91f through routing, the
 ECO stage and final stage of commit 20db867); the top's from its first whole
@@ -46,7 +47,7 @@ the flow of commit 647d00d (`runs/top-route-second.rst`).
 | run interval at C = 384 | 2880 cycles | 2688 | `FIGURE run_interval_c384`, bench |
 | statistics loop | at most 24 cycles | 22 | `FIGURE stats_loop_cycles`, bench |
 | pass-through latency | exactly 2 cycles | 2 to 2 | `FIGURE passthrough_cycles_*`, bench |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; tile 27 of 30, 16 of 20 | signoff `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 27 of 30, 16 of 20 | signoff `--only mutants` |
 | coverage, lines and branches | 90% | top 100%, 99.8%; tile 100%, 100% | signoff `--only coverage` |
 | tile cells after synthesis | 52,000 planned x 1.5 | 35,012 | runs/synthesis-lanes.rst |
 | tile WNS at SS, placed / signed off | within 5% (-47 ps) | 0 ps / +47.0 ps | runs/tile-signoff-fourth.rst |
@@ -106,8 +107,9 @@ Open, each with its figure in `signoff/pending`:
   through lockup latches stitched after synthesis, and rtl on 21 registers
   of the reciprocal square root, whose cause is not found (equiv proves the
   final netlist equal to the synthesized one, and gatesim passes the bench
-  on it). The top's mutant run passes with five survivors that have no
-  better test yet (`signoff/pending`, `mutant_survivors`).
+  on it). The top's mutant run passes with four survivors, none of which
+  changes a transfer at the ports under the interface's rules
+  (`doc/verification.rst`, `signoff/pending`, `mutant_survivors`).
 - The RTL was frozen at commit 3365371. One change followed, to the feeder
   and the parameter store, with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
