@@ -533,3 +533,10 @@ Changes after the freeze:
        multiplexers on the same conditions, the next clock-tree stage read
        the skid multiplexers' select 65 ps short. The function is unchanged;
        the bench passes as before.
+   * - The reciprocal square root's ``exponent`` register carries
+       ``(* fsm_encoding = "none" *)``, so that synthesis keeps its binary
+       encoding.
+     - Sign-off's ``rtl`` check of the routed top found ``exponent[4:1]``
+       different from the RTL and ``rshift`` without a partner. Yosys's FSM
+       pass had taken ``exponent`` for a state register and recoded it one-hot
+       in 20 flops that reuse its name. The function is unchanged.

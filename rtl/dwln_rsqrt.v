@@ -43,6 +43,7 @@ module dwln_rsqrt (
 
   // Normalize by an even shift, so that v8 / 4^e lands in bits 39 to 38
   reg [39:0] normalized;
+  (* fsm_encoding = "none" *)
   reg [4:0]  exponent;
 
   always @(posedge clk) begin

@@ -228,3 +228,92 @@ proc move_port_delay_cells {} {
     }
     puts "cts: $moved delay cells on input ports moved to their loads"
 }
+
+# Clock pins of the registers that a clock gate drives, through the buffers of its gated tree
+proc gated_sinks {gate} {
+    set pins {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# The tree builder hangs a clock gate on the tree as if it were a register, so the registers behind
+# it, one gate and one or two buffer levels further on, took the clock about 100 ps after the
+# registers on the free tree (at FF 487 ps against 382 in one gather), and hold repair put about
+# 4,400 delay cells on the paths between the two kinds, scan hops most of all. Round by round, each
+# gate whose registers' mean arrival is more than 15 ps off the free registers' mean moves to the
+# tap of the tree, within 60 um (or further where none is), whose driver's arrival at SS brings that
+# mean nearest to the free registers' mean. Returns the number of gates moved.
+proc balance_clock_gates {free_pins} {
+    set block [ord::get_db_block]
+    set taps [lmap tap [tree_taps] {expr {[string match *_clk_regs [[lindex $tap 0] getName]] ? $tap : [continue]}}]
+    set tree_nets [lmap tap [tree_taps] {[lindex $tap 0] getName}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [$clock getName] ni $tree_nets} continue
+        set sinks [gated_sinks $inst]
+        if {[llength $sinks]} {
+            dict set gates $inst $sinks
+        }
+    }
+    set limit 15.0
+    set moved {}
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        set free_mean [pins_arrival $free_pins 0.0]
+        set changed 0
+        set worst 0.0
+        dict for {gate sinks} $gates {
+            set error [expr {[pins_arrival $sinks 0.0] - $free_mean}]
+            set worst [expr {abs($error) > abs($worst) ? $error : $worst}]
+            if {abs($error) <= $limit} continue
+            set input [$gate findITerm CLK]
+            set current ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set current [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+                }
+            }
+            lassign [pin_centre $input] x y
+            set best ""
+            foreach reach {60 120 240} {
+                foreach tap $taps {
+                    lassign $tap net arrival tap_x tap_y
+                    if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+                    set left [expr {abs($error + $arrival - $current)}]
+                    if {$best eq "" || $left < [lindex $best 1]} {
+                        set best [list $net $left]
+                    }
+                }
+                if {$best ne "" && [lindex $best 1] <= $limit} break
+            }
+            if {$best ne "" && [lindex $best 1] < abs($error) - 5.0 && [lindex $best 0] ne [$input getNet]} {
+                $input disconnect
+                $input connect [lindex $best 0]
+                dict set moved $gate 1
+                incr changed
+            }
+        }
+        puts [format "cts: gate round %d: free registers' mean %.1f ps at SS, worst gated mean %.1f ps off it, %d gates moved" \
+            $round $free_mean $worst $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [dict size $moved]
+}

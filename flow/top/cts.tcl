@@ -46,6 +46,22 @@ detailed_placement -max_displacement {1000 170}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Move the clock gates to earlier taps, so that the registers behind them take the clock with the
+# registers on the free tree (see balance_clock_gates)
+set tree_nets {}
+foreach tap [tree_taps] {
+    dict set tree_nets [[lindex $tap 0] getName] 1
+}
+set free_clocks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]] && [dict exists $tree_nets [[$iterm getNet] getName]]} {
+        lappend free_clocks $pin
+    }
+}
+puts "cts: [balance_clock_gates $free_clocks] clock gates moved to earlier taps"
+
 # Read the tile's internal clock latency at SS from its timing view
 set channel [open $tile_views/dwln_tile_ss.lib]
 set liberty [read $channel]
@@ -180,8 +196,11 @@ report_worst_slack -min -digits 1
 set channel_cells [pass_channel_cells]
 repair_timing -setup -skip_pin_swap
 free_delay_cells
-repair_timing -hold -hold_margin 10
-repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+# Repair hold without margin here: with 10 ps, 4,229 delay cells (429 um2) went in, most on scan hops
+# inside the reorder gathers in centre_west, and the ECO stage repairs with a margin on the
+# extracted wires
+repair_timing -hold -hold_margin 0
+repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 0
 
 # Hold repair puts an input's delay cells at its pin, on the die's edge over a tile, and the
 # legalizer then took them to the nearest rows, in a stage channel up to 60 um from both the pin

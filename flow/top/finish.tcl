@@ -13,7 +13,7 @@ set_thread_count 8
 
 read_kit_corners
 read_top_corners
-read_db $build/7_route.odb
+read_db $build/8_eco.odb
 kit_settings $max_routing_layer
 set ::clock_tree_built 1
 read_sdc_strict constraints/dwln_top_func.sdc

@@ -53,6 +53,51 @@ dict for {gap list} $members {
     puts [format "place: gap %-14s %6d cells" $gap [llength $list]]
 }
 
+# Spread each gap's cells evenly over it, keeping the order that the placer gave them: rank the
+# cells by y and spread the ranks over the gap's height by area, then, in each band of about 5 um,
+# rank them by x and spread them over the gap's width. Cells that the placer left outside their
+# gap come back into it.
+proc spread_in_gaps {regions members} {
+    dict for {gap list} $members {
+        set box [dict get $regions $gap]
+        set items [lmap item $list {
+            set inst [lindex $item 2]
+            list {*}[$inst getLocation] $inst [lindex $item 3]
+        }]
+        set total [tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]]
+        # Spread over the rows in the gap, which stop short of the tiles' pin edges
+        set low_y [$box yMax]
+        set high_y [$box yMin]
+        foreach row [[ord::get_db_block] getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+                set low_y [expr {min($low_y, [$row_box yMin])}]
+                set high_y [expr {max($high_y, [$row_box yMax])}]
+            }
+        }
+        set span_x [expr {[$box getDX] - 1400}]
+        set span_y [expr {$high_y - $low_y - 270}]
+        set bands [expr {max(1, int(round($span_y / 5000.0)))}]
+        set done 0.0
+        set banded {}
+        foreach item [lsort -integer -index 1 $items] {
+            lassign $item x y inst area
+            $inst setLocation $x [expr {int($low_y + $span_y * ($done + $area / 2) / $total)}]
+            dict lappend banded [expr {min($bands - 1, int($bands * $done / $total))}] $item
+            set done [expr {$done + $area}]
+        }
+        dict for {band items} $banded {
+            set sum [tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]]
+            set done 0.0
+            foreach item [lsort -integer -index 0 $items] {
+                lassign $item x y inst area
+                $inst setLocation [expr {int([$box xMin] + $span_x * ($done + $area / 2) / $sum)}] [lindex [$inst getLocation] 1]
+                set done [expr {$done + $area}]
+            }
+        }
+    }
+}
+
 # Legalize in the gaps, and shorten the wires by swaps
 fence_pass_stages
 detailed_placement
@@ -67,14 +112,21 @@ puts "place: cells legalized in the spine gaps"
 # The placer diverges at once (GPL-0304) while the stage fence stands, so the fence comes off for it.
 drop_pass_fence
 global_placement -skip_initial_place -density $place_density -bin_grid_count 128 -init_density_penalty 0.0001 -pad_left 0 -pad_right 0
+
+# The Nesterov step stops on divergence here (GPL-0324, at an overflow of 0.19) and leaves the cells
+# of the centre_west gap drawn to its top, under the stream pins, and some over the SRAMs and in other
+# gaps: after the tree stage the gap's top 5 um band was full and its bottom one 42% full, and the
+# detailed router did not converge there (runs/top-route-second.rst). Its order is kept, its density not.
+spread_in_gaps $regions $members
+puts "place: cells spread evenly in their gaps, in the placer's order"
 fence_pass_stages
 detailed_placement -max_displacement {1000 170}
 
 # The legalizer can leave a few overlaps in a full gap (12 among the feeder's registers once the
-# feeder lost its skid multiplexers), and improve_placement then stops on an illegal placement.
-# A second legalization without the reach limit mends them.
+# feeder lost its skid multiplexers); a second legalization without the reach limit mends them.
+# improve_placement is left out here: its swaps drew the feeder back under the stream pins, and the
+# top 5 um of centre_west came out 86% full against 65% for the gap.
 detailed_placement
-improve_placement
 puts "place: cells spread by the Nesterov placer and legalized again"
 
 # Stitch the chains by location, ahead of the first tile's chains, with a lockup latch at each

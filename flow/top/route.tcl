@@ -46,9 +46,10 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 puts "route: global route done"
 
-# Repair on the global routes, then route the changed nets again
-# TOP_ROUTE_REPAIR=0 skips this repair, for a route that only has to show where the wires go
-if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
+# Repair on the global routes, then route the changed nets again. Here repair_design ran over
+# 56,420 nets without a progress line in 17 minutes (runs/top-route-first.rst), so the top repairs
+# after routing, on extracted wires, in its ECO stage; TOP_ROUTE_REPAIR=1 repairs here as well.
+if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
     global_route -start_incremental
     repair_design -slew_margin 20
     repair_timing -setup -setup_margin 10 -skip_pin_swap
@@ -63,7 +64,7 @@ if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
     report_worst_slack -min -digits 1
     puts "route: repaired on global routes"
 } else {
-    puts "route: repair on global routes skipped (TOP_ROUTE_REPAIR=0)"
+    puts "route: repair on global routes left to the ECO stage"
 }
 
 # Fill the rows before detailed routing, so that the router sees the decaps. The placer
@@ -79,12 +80,9 @@ global_connect
 check_placement -verbose
 puts "route: rows filled"
 
-# Route in detail
-# Twenty rounds at most: overflow left by the global route can keep the last rounds from converging.
-# The first round alone took 35 minutes here; TOP_ROUTE_ITERATIONS passes a smaller
-# -droute_end_iter, for a routed database with violations left (with 1 the router still began a
-# second round).
-set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 20}]
+# Route in detail, in five rounds: each took 25 to 39 minutes here, and the ECO stage's router
+# goes on from the violations left (TOP_ROUTE_ITERATIONS sets -droute_end_iter)
+set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 4}]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
 puts "route: detailed route done"
 

@@ -25,11 +25,11 @@ endef
 # Run one OpenROAD stage with its log, and show its progress lines
 define top_stage
 	@echo "top: $(1)"
-	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|route|finish):|ERROR'
+	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|route|eco|finish):|ERROR'
 	@exit `cat $(TOP_BUILD)/$(1).rc`
 endef
 
-.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-check top-sources top-ci top-picture top-routed-picture
+.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-check top-sources top-ci top-picture top-routed-picture
 top-force:
 
 # Synthesis, with the tile and the SRAMs as black boxes
@@ -100,8 +100,17 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 
 top-route: $(TOP_BUILD)/7_route.odb
 
+# ECO on the routed database: repair on the extracted wires and an incremental route
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/fence.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha
+	$(call top_stage,eco)
+
+top-eco: $(TOP_BUILD)/8_eco.odb
+
 # Final database and parasitics, timed on the extracted routes
-$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/7_route.odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
+$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha

@@ -1,0 +1,148 @@
+# Top ECO on the routed database: slew, capacitance, setup and hold repair on the extracted wires,
+# then an incremental route of the nets that the repair touched
+#
+# The routing stage does not repair on its global routes (repair_design there ran over 56,420
+# nets without a progress line in 17 minutes, runs/top-route-first.rst), and on the first routed
+# top the extracted wires showed 1,705 pins over the slew limit and setup and hold misses that the
+# tree stage had not seen (runs/top-route-second.rst). This stage times the routed top on its extracted wires, as the
+# final stage does, and repairs what it finds. Untouched nets keep their wires.
+
+source flow/common/asap7.tcl
+source flow/common/routed.tcl
+source flow/common/extract.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/top/timing.tcl
+source flow/top/fence.tcl
+set build build/top
+set reports $build/reports
+file mkdir $reports
+set_thread_count 8
+
+read_kit_corners
+read_top_corners
+read_db $build/7_route.odb
+kit_settings $max_routing_layer
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# Time the routed top on its extracted wires
+extract_annotated $build/eco_extracted.spef
+read_sdc_strict constraints/dwln_top_func.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
+puts "eco: timed on extracted wires"
+
+# Record each cell's master, place and nets, to find what the repair touches
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+set channel_cells [pass_channel_cells]
+global_route -start_incremental
+
+# Slew and capacitance with a 20% margin, setup, then hold with the delay cells at a 10 ps margin
+# in both modes. Scan enable's case analysis comes off for the slew repair, as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: slew and capacitance repaired"
+repair_timing -setup -skip_pin_swap
+puts "eco: setup repaired"
+free_delay_cells
+repair_timing -hold -hold_margin 10
+repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+puts "eco: hold repaired"
+
+# Legalize new and resized cells only, out of the stage channels, as in the tree stage
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+fence_pass_stages $channel_cells 1
+detailed_placement -max_displacement {1000 170}
+drop_pass_fence
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# Nets to route again: those of new, resized, moved or removed cells
+set touched {}
+set added 0
+set changed 0
+dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        foreach net [lindex $state 3] {
+            dict set touched $net 1
+        }
+        incr changed
+    } elseif {[cell_state $inst] ne $state} {
+        foreach net [concat [lindex $state 3] [lindex [cell_state $inst] 3]] {
+            dict set touched $net 1
+        }
+        incr changed
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        foreach net [lindex [cell_state $inst] 3] {
+            dict set touched $net 1
+        }
+        incr added
+    }
+}
+puts "eco: $added cells added, $changed changed or removed, [dict size $touched] nets touched"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: touched nets routed globally"
+
+# Take up the wires of the touched nets; the others keep theirs
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: $destroyed wires taken up"
+
+# Fill the rows again and route in detail. TOP_ECO_ITERATIONS bounds the router's rounds.
+set fill {}
+foreach vt $kit_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+set eco_rounds [expr {[info exists ::env(TOP_ECO_ITERATIONS)] ? $::env(TOP_ECO_ITERATIONS) : 20}]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_rounds
+check_supplies $supply_nets
+puts "eco: detailed route done"
+
+write_db $build/8_eco.odb
+puts "eco: wrote $build/8_eco.odb"
