@@ -273,6 +273,7 @@ proc balance_clock_gates {free_pins} {
     }
     set limit 15.0
     set moved {}
+    set best_tap {}
     for {set round 1} {$round <= 6} {incr round} {
         estimate_parasitics -placement
         set free_mean [pins_arrival $free_pins 0.0]
@@ -281,8 +282,11 @@ proc balance_clock_gates {free_pins} {
         dict for {gate sinks} $gates {
             set error [expr {[pins_arrival $sinks 0.0] - $free_mean}]
             set worst [expr {abs($error) > abs($worst) ? $error : $worst}]
-            if {abs($error) <= $limit} continue
             set input [$gate findITerm CLK]
+            if {![dict exists $best_tap $gate] || abs($error) < [lindex [dict get $best_tap $gate] 0]} {
+                dict set best_tap $gate [list [expr {abs($error)}] [$input getNet]]
+            }
+            if {abs($error) <= $limit} continue
             set current ""
             foreach iterm [[$input getNet] getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -314,6 +318,27 @@ proc balance_clock_gates {free_pins} {
         if {$changed == 0} {
             break
         }
+    }
+
+    # Moves of one gate shift the others a little, so each gate ends on the tap that served it best
+    set restored 0
+    dict for {gate item} $best_tap {
+        set input [$gate findITerm CLK]
+        if {[lindex $item 1] ne [$input getNet]} {
+            $input disconnect
+            $input connect [lindex $item 1]
+            incr restored
+        }
+    }
+    if {$restored} {
+        estimate_parasitics -placement
+        set free_mean [pins_arrival $free_pins 0.0]
+        set worst 0.0
+        dict for {gate sinks} $gates {
+            set error [expr {[pins_arrival $sinks 0.0] - $free_mean}]
+            set worst [expr {abs($error) > abs($worst) ? $error : $worst}]
+        }
+        puts [format "cts: %d gates back on their best taps, worst gated mean %.1f ps off the free registers' mean" $restored $worst]
     }
     return [dict size $moved]
 }

@@ -53,28 +53,103 @@ dict for {gap list} $members {
     puts [format "place: gap %-14s %6d cells" $gap [llength $list]]
 }
 
-# Spread each gap's cells evenly over it, keeping the order that the placer gave them: rank the
-# cells by y and spread the ranks over the gap's height by area, then, in each band of about 5 um,
-# rank them by x and spread them over the gap's width. Cells that the placer left outside their
-# gap come back into it.
-proc spread_in_gaps {regions members} {
-    dict for {gap list} $members {
-        set box [dict get $regions $gap]
-        set items [lmap item $list {
-            set inst [lindex $item 2]
-            list {*}[$inst getLocation] $inst [lindex $item 3]
-        }]
-        set total [tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]]
-        # Spread over the rows in the gap, which stop short of the tiles' pin edges
+# Spread the cells evenly over the gaps, keeping the order that the placer gave them. A cell of
+# the two centre gaps goes to the one nearer to where the placer left it, so that the reorder
+# unit's cells at the odd bank's pins stay in centre_east; a gap filled beyond the given share of
+# its rows passes the cells with the shortest detour on to the other. Every other cell stays in its
+# own gap: the placer also drew gather cells to the distributor gaps next to their tiles, which
+# cost 153 ps in the reorder unit's ready logic. In each gap, rank the cells by y and spread the ranks over the rows by area, then, in each
+# band of about 5 um, rank them by x and spread them over the gap's width.
+proc spread_in_gaps {regions members fill shared} {
+    set block [ord::get_db_block]
+    dict for {gap box} $regions {
         set low_y [$box yMax]
         set high_y [$box yMin]
-        foreach row [[ord::get_db_block] getRows] {
+        set area 0.0
+        foreach row [$block getRows] {
             set row_box [$row getBBox]
             if {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
                 set low_y [expr {min($low_y, [$row_box yMin])}]
                 set high_y [expr {max($high_y, [$row_box yMax])}]
+                set area [expr {$area + double(min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])) * [$row_box dy]}]
             }
         }
+        dict set rows $gap [list $low_y $high_y]
+        dict set capacity $gap [expr {$fill * $area}]
+        dict set load $gap 0.0
+    }
+
+    # Nearest gap in x
+    set cells {}
+    dict for {gap list} $members {
+        foreach item $list {
+            lassign $item - - inst area
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set choices {}
+            foreach other [expr {$gap in $shared ? $shared : [list $gap]}] {
+                set region [dict get $regions $other]
+                lappend choices [list $other [expr {max(0, [$region xMin] - $x, $x - [$region xMax])}]]
+            }
+            set choices [lsort -integer -index 1 $choices]
+            set index [llength $cells]
+            lappend cells [list $inst $area $choices]
+            set place($index) 0
+            dict lappend assigned [lindex $choices 0 0] $index
+            dict set load [lindex $choices 0 0] [expr {[dict get $load [lindex $choices 0 0]] + $area}]
+        }
+    }
+
+    # Pass the overflow of a full gap on
+    set passed 0
+    for {set round 0} {$round < 20} {incr round} {
+        set changed 0
+        dict for {gap capacity_here} $capacity {
+            if {[dict get $load $gap] <= $capacity_here} continue
+            set candidates {}
+            foreach index [dict get $assigned $gap] {
+                lassign [lindex $cells $index] inst area choices
+                set here [lindex $choices $place($index) 1]
+                for {set next [expr {$place($index) + 1}]} {$next < [llength $choices]} {incr next} {
+                    lassign [lindex $choices $next] other distance
+                    if {[dict get $load $other] + $area <= [dict get $capacity $other]} {
+                        lappend candidates [list $index $next [expr {$distance - $here}]]
+                        break
+                    }
+                }
+            }
+            foreach candidate [lsort -integer -index 2 $candidates] {
+                if {[dict get $load $gap] <= $capacity_here} break
+                lassign $candidate index next
+                lassign [lindex $cells $index] inst area choices
+                set other [lindex $choices $next 0]
+                if {[dict get $load $other] + $area > [dict get $capacity $other]} continue
+                set place($index) $next
+                dict set load $gap [expr {[dict get $load $gap] - $area}]
+                dict set load $other [expr {[dict get $load $other] + $area}]
+                dict lappend assigned $other $index
+                incr changed
+                incr passed
+            }
+            dict set assigned $gap [lmap index [dict get $assigned $gap] {expr {[lindex $cells $index 2 $place($index) 0] eq $gap ? $index : [continue]}}]
+        }
+        if {!$changed} break
+    }
+    dict for {gap capacity_here} $capacity {
+        puts [format "place: gap %-14s %5d cells, %4.1f%% of its rows" $gap [llength [dict get $assigned $gap]] \
+            [expr {100.0 * [dict get $load $gap] / $capacity_here * $fill}]]
+    }
+    puts "place: $passed cells passed on from full gaps"
+
+    # Spread in each gap
+    dict for {gap indices} $assigned {
+        set box [dict get $regions $gap]
+        lassign [dict get $rows $gap] low_y high_y
+        set items [lmap index $indices {
+            lassign [lindex $cells $index] inst area
+            list {*}[$inst getLocation] $inst $area
+        }]
+        set total [tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]]
         set span_x [expr {[$box getDX] - 1400}]
         set span_y [expr {$high_y - $low_y - 270}]
         set bands [expr {max(1, int(round($span_y / 5000.0)))}]
@@ -114,10 +189,10 @@ drop_pass_fence
 global_placement -skip_initial_place -density $place_density -bin_grid_count 128 -init_density_penalty 0.0001 -pad_left 0 -pad_right 0
 
 # The Nesterov step stops on divergence here (GPL-0324, at an overflow of 0.19) and leaves the cells
-# of the centre_west gap drawn to its top, under the stream pins, and some over the SRAMs and in other
-# gaps: after the tree stage the gap's top 5 um band was full and its bottom one 42% full, and the
-# detailed router did not converge there (runs/top-route-second.rst). Its order is kept, its density not.
-spread_in_gaps $regions $members
+# of the centre_west gap drawn to its top, under the stream pins: after the tree stage the gap's top
+# 5 um band was full and its bottom one 42% full, and the detailed router did not converge there
+# (runs/top-route-second.rst). Its order and its choice of gap are kept, its density is not.
+spread_in_gaps $regions $members $gap_fill {centre_west centre_east}
 puts "place: cells spread evenly in their gaps, in the placer's order"
 fence_pass_stages
 detailed_placement -max_displacement {1000 170}

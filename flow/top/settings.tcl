@@ -71,3 +71,7 @@ set supply_nets {VDD VSS}
 # stream pins, was 73 to 77% full after placement and 85 to 95% after the tree's hold repair, where
 # the global router found its overflow (runs/top-route-second.rst).
 set place_density 0.70
+
+# After the Nesterov step each gap takes cells up to this share of its rows (ahead of repair and
+# the tree stage, which added 10 and 9 points in centre_west)
+set gap_fill 0.62
