@@ -320,9 +320,10 @@ proc balance_clock_gates {free_pins} {
         }
     }
 
-    # Moves of one gate shift the others a little, so each gate ends on the tap that served it best
+    # Moves of one gate shift the others a little. Where the rounds end with gates still moving,
+    # each gate goes back to the tap that served it best.
     set restored 0
-    dict for {gate item} $best_tap {
+    dict for {gate item} [expr {$changed ? $best_tap : {}}] {
         set input [$gate findITerm CLK]
         if {[lindex $item 1] ne [$input getNet]} {
             $input disconnect
