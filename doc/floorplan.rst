@@ -347,8 +347,13 @@ placement: cells started in their spine gaps").
 The placement stage therefore starts every cell in the gap of its unit, in the
 order that a quadratic placement gives it, and legalizes. From there, with
 every cell legal in its gap, the Nesterov placer converges (bins of 128 by
-128, a starting density penalty of 0.0001, target density 0.75) and pulls
-connected cells together; the stage then legalizes again, repairs slew and
+128, a starting density penalty of 0.0001, target density 0.70) and pulls
+connected cells together. That step stops on divergence and leaves the
+feeder packed under the stream pins, so the stage then spreads each gap's
+cells evenly over its rows in the order the step gave them. The two centre
+gaps share their cells by where the step left them, each up to 62% of its
+rows (``gap_fill``), so that the reorder unit's cells at the odd bank's pins
+stay east of the reorder SRAMs. The stage then legalizes, repairs slew and
 capacitance and legalizes once more (run record "Top global routing: the
 spine has one horizontal layer over its SRAMs"). The scan chains are stitched there: top chain
 i runs from ``scan_in[i]`` through a strip of the top's flops, configuration

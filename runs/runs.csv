@@ -39,3 +39,10 @@ top-route-second,cts (647d00d; input delay cells at their loads; channel fence),
 top-route-second,global route (tree rules off; five rounds),-130.5,,-129.2,3293,,
 top-route-second,detailed route (five rounds; no repair),,,,3293,19582,
 top-route-second,final (extracted; SS setup; hold worst of SS and FF),-340.9,-21183.7,-134.2,,19582,
+top-place-spread,place (2960c39; cells spread in their own gaps),0.0,0.0,0.5,,,
+top-place-spread,cts (2960c39; gates on earlier taps; hold margin 10),-44.7,-45.7,-25.7,,,
+top-place-spread,cts (rows extent; no swaps after the spread; hold margin 0),-38.7,-38.7,-15.6,,,
+top-place-spread,global route (same),-124.2,,-52.3,4849,,
+top-place-spread,place (931d6e1; centre gaps shared),-51.0,-213.1,0.6,,,
+top-place-spread,cts (931d6e1),-33.2,-33.2,-36.3,,,107301
+top-place-spread,global route (931d6e1),-9.1,,-72.9,2643,,

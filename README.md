@@ -55,9 +55,9 @@ the flow of commit 647d00d (`runs/top-route-second.rst`).
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
-| top placed WNS at SS | within 5% (-47 ps) | 0.0 ps, ideal clocks | runs/top-route-second.rst (flow of 647d00d) |
-| top WNS after its clock tree | none set | -45.4 ps, hold -27.0 ps | runs/top-route-second.rst |
-| top global routing | no overflow | 3,293 after five rounds (8,058 in the first pass) | runs/top-route-second.rst |
+| top placed WNS at SS | within 5% (-47 ps) | -51.0 ps, ideal clocks (0.0 ps with the flow of 647d00d) | runs/top-place-spread.rst (flow of 931d6e1) |
+| top WNS after its clock tree | none set | -33.2 ps, hold -36.3 ps | runs/top-place-spread.rst (flow of 60d326f) |
+| top global routing | no overflow | 2,643 after five rounds (3,293 in the routed pass, 8,058 in the first) | runs/top-place-spread.rst |
 | top detailed routing | no violation | 19,582 after five rounds | runs/top-route-second.rst |
 | top WNS at SS, routed | 0 | -340.9 ps (hold -129.2 ps at SS) | whole sign-off run, runs/top-route-second.rst |
 | top flat timing, SS / FF | 0 | setup -340.9 / 0.0 ps, hold -139.5 / -91.4 ps | `make flat-timing` on the routed top |
@@ -93,7 +93,13 @@ Open, each with its figure in `signoff/pending`:
   lie in one patch of `centre_west` where the cells fill 93% of the rows:
   the placer's Nesterov step stopped on divergence at an overflow of 0.19,
   and the gap's region then drew the cells it had left over the reorder
-  SRAMs into the gap's east side. Spreading that patch is the next step.
+  SRAMs into the gap's east side. The placement stage now spreads the cells
+  evenly over each gap after the Nesterov step, the two centre gaps sharing
+  theirs, and the tree stage moves the clock gates to earlier taps
+  (`runs/top-place-spread.rst`). The global route of that placement leaves
+  2,643 overflow, with WNS -9.1 ps at SS. The detailed route, the new ECO
+  stage (`flow/top/eco.tcl`) and sign-off have not yet run on it, so the
+  figures below are still those of the first routed top.
 - The top's timing, routed, without repair after routing
   (`TOP_ROUTE_REPAIR=0`) and without an ECO stage: setup -340.9 ps at SS
   (two HB4 hold cells at the parameter store's beat register ahead of a
@@ -105,22 +111,22 @@ Open, each with its figure in `signoff/pending`:
 - The top's whole sign-off run (`runs/top-signoff-first.rst`) also leaves
   open equiv and rtl on the tiles' 64 scan inputs, which the chains reach
   through lockup latches stitched after synthesis, and rtl on 21 registers
-  of the reciprocal square root, whose cause is not found (equiv proves the
-  final netlist equal to the synthesized one, and gatesim passes the bench
-  on it). The top's mutant run passes with four survivors, none of which
+  of the reciprocal square root. Yosys's FSM pass had recoded its `exponent`
+  register one-hot, which the RTL now prevents, but no rtl run has read a
+  netlist built from that RTL yet. The top's mutant run passes with four survivors, none of which
   changes a transfer at the ports under the interface's rules
   (`doc/verification.rst`, `signoff/pending`, `mutant_survivors`).
-- The RTL was frozen at commit 3365371. One change followed, to the feeder
-  and the parameter store, with the report that called for it
+- The RTL was frozen at commit 3365371. Two changes followed, to the feeder
+  and the parameter store and to the reciprocal square root's encoding, each
+  with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
   two edges, since the frozen RTL misbehaves on a core reset sampled at one
   edge only.
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` passed on commit e83cc3d from a
-fresh clone with an empty HOME in 19 minutes 24 s (JOBS=4, beside a whole
-sign-off run of the top on 8 jobs); make and g++ were present, so its
-install step installed nothing.
+against views of the placed tile. `.ci/run` passed on commit 60d326f from a
+fresh clone with an empty HOME in 18 minutes 23 s (JOBS=4, beside the
+top's tree stage and global route on 8 threads).
 
 ## Tools
 
