@@ -107,10 +107,12 @@ Not done
 
 The route stage went on into detailed routing (8 threads) from the last global route. Its first
 round ended with 42,945 violations in 27 min 25 s (62,858 in the previous pass, 105,115 in the
-first), 1,421,827 um of wire. M6 had the most (4,520 metal spacing, 3,229 shorts), then M2
-(5,938 end-of-line keep-outs, 2,515 shorts) and M3 (3,133 metal spacing). The second round ended with 13,424 (34,006 in the previous pass) in 32 min 57 s. The run was
-stopped after that, before the session's end, so no routed database of this placement exists,
-and the router's violation report was not written, so the violations have not been mapped.
+first), 1,421,827 um of wire. M6 had the most (4,520 metal spacing, 3,229 shorts), then M2 (5,938
+end-of-line keep-outs, 2,515 shorts) and M3 (3,133 metal spacing). The second round ended with
+13,424 (34,006 in the previous pass) in 32 min 57 s. The third round had reached 30% with 8,687
+after 25 minutes when the run was stopped, before the session's end. No routed database of this
+placement exists yet, and the router writes its violation report only at its end, so these
+violations have not been mapped.
 
 Neither the ECO stage nor sign-off has run on these databases, so ``signoff/pending`` still gives
 the figures of the first routed top.

@@ -97,9 +97,11 @@ Open, each with its figure in `signoff/pending`:
   evenly over each gap after the Nesterov step, the two centre gaps sharing
   theirs, and the tree stage moves the clock gates to earlier taps
   (`runs/top-place-spread.rst`). The global route of that placement leaves
-  2,643 overflow, with WNS -9.1 ps at SS. The detailed route, the new ECO
-  stage (`flow/top/eco.tcl`) and sign-off have not yet run on it, so the
-  figures below are still those of the first routed top.
+  2,643 overflow, with WNS -9.1 ps at SS. Its detailed route left 42,945
+  and then 13,424 violations after two rounds (62,858 and 34,006 before) and
+  was stopped in its third. The new ECO stage (`flow/top/eco.tcl`) and
+  sign-off have not yet run on it, so the figures below are still those of
+  the first routed top.
 - The top's timing, routed, without repair after routing
   (`TOP_ROUTE_REPAIR=0`) and without an ECO stage: setup -340.9 ps at SS
   (two HB4 hold cells at the parameter store's beat register ahead of a
