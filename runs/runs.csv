@@ -46,4 +46,4 @@ top-place-spread,global route (same),-124.2,,-52.3,4849,,
 top-place-spread,place (931d6e1; centre gaps shared),-51.0,-213.1,0.6,,,
 top-place-spread,cts (931d6e1),-33.2,-33.2,-36.3,,,107301
 top-place-spread,global route (931d6e1),-9.1,,-72.9,2643,,
-top-place-spread,detailed route (60d326f; stopped in round 2),,,,2643,13424,
+top-place-spread,detailed route (931d6e1; stopped in round 2),,,,2643,13424,

@@ -2,7 +2,7 @@ Top placement spread evenly in the gaps, clock gates on earlier taps
 ====================================================================
 
 These runs rebuilt the top from synthesis to global routing on 2026-12-23, with the RTL and flow
-of commits 2960c39 to 60d326f and the signed-off tile's views. They aim at the patch of
+of commits 2960c39 to 931d6e1 and the signed-off tile's views. They aim at the patch of
 ``centre_west`` where the first routed top kept 16,956 of its 19,582 violations
 (``runs/top-route-second.rst``). Densities are cell area over the gap's box, in 5 um bands from
 the gap's foot, read from the databases by a short OpenROAD query.
@@ -52,7 +52,7 @@ Results
      - previous pass (647d00d)
      - own gaps, margin 10
      - own gaps, rows, no swaps
-     - shared centre gaps (60d326f)
+     - shared centre gaps (931d6e1)
    * - placed WNS, SS
      - 0.0 ps
      - 0.0 ps
@@ -114,5 +114,9 @@ after 25 minutes when the run was stopped, before the session's end. No routed d
 placement exists yet, and the router writes its violation report only at its end, so these
 violations have not been mapped.
 
-Neither the ECO stage nor sign-off has run on these databases, so ``signoff/pending`` still gives
+Commit 60d326f then changed ``balance_clock_gates`` to put the gates back on their best taps only
+when its rounds end with gates still moving. In the tree stage above, which ran before that change,
+the rounds had ended with none moving, and restoring four gates took the worst gated mean from
+22.1 to 26.3 ps. No tree stage has run with the change yet. Neither the ECO stage nor sign-off has
+run on these databases, so ``signoff/pending`` still gives
 the figures of the first routed top.

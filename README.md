@@ -56,7 +56,7 @@ the flow of commit 647d00d (`runs/top-route-second.rst`).
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
 | top placed WNS at SS | within 5% (-47 ps) | -51.0 ps, ideal clocks (0.0 ps with the flow of 647d00d) | runs/top-place-spread.rst (flow of 931d6e1) |
-| top WNS after its clock tree | none set | -33.2 ps, hold -36.3 ps | runs/top-place-spread.rst (flow of 60d326f) |
+| top WNS after its clock tree | none set | -33.2 ps, hold -36.3 ps | runs/top-place-spread.rst (flow of 931d6e1) |
 | top global routing | no overflow | 2,643 after five rounds (3,293 in the routed pass, 8,058 in the first) | runs/top-place-spread.rst |
 | top detailed routing | no violation | 19,582 after five rounds | runs/top-route-second.rst |
 | top WNS at SS, routed | 0 | -340.9 ps (hold -129.2 ps at SS) | whole sign-off run, runs/top-route-second.rst |
