@@ -15,6 +15,8 @@ source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/timing.tcl
 source flow/top/fence.tcl
+source flow/top/clocks.tcl
+source flow/top/hold.tcl
 set build build/top
 set reports $build/reports
 file mkdir $reports
@@ -65,8 +67,14 @@ puts "eco: slew and capacitance repaired"
 repair_timing -setup -skip_pin_swap
 puts "eco: setup repaired"
 free_delay_cells
+set freed [free_input_port_nets]
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+set mended [mend_hold_endpoints 3 -global_routing]
+puts "eco: $mended delay cells put in by hand where repair left hold misses"
+move_port_delay_cells
+keep_input_port_nets $freed
+report_worst_slack -min -digits 1
 puts "eco: hold repaired"
 
 # Legalize new and resized cells only, out of the stage channels, as in the tree stage

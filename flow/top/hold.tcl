@@ -1,0 +1,83 @@
+# Hold repair on the input ports' nets, for the top's ECO stage
+
+# The placement stage keeps the pass-through stages' nets as they are, since they cross tiles, where
+# no buffer can stand. The first stage's data inputs come straight from the pt_in ports, and on
+# the routed top their hold missed by 35 ps at SS: hold repair gave up on them (RSZ-0066), the
+# nets being untouchable. A delay cell at the stage's flop stands in its channel, not over the
+# tile. These procedures free the input ports' nets for hold repair and keep them again after it;
+# move_port_delay_cells (flow/top/clocks.tcl) then takes the delay cells from the pin to the load.
+
+# Free the nets of the input ports that are kept, and return them
+proc free_input_port_nets {} {
+    set freed {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend freed $net
+        }
+    }
+    puts "eco: [llength $freed] input port nets freed for hold repair"
+    return $freed
+}
+
+# Keep the nets again: each port's own net, whose only load is now its first delay cell or the
+# stage flop as before
+proc keep_input_port_nets {nets} {
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+}
+
+# Hold endpoints that repair_timing leaves (RSZ-0066): the feeder's skid registers take an
+# activation port's net that also feeds the stream's multiplexers, and repair stopped at -53 ps on
+# them after the tree stage. Each register input that still misses hold gets a delay cell of its
+# own beside the register, in up to `rounds` rounds, as long as its setup slack allows for it;
+# `estimate` names the parasitics estimate for the new nets (-placement or -global_routing).
+proc mend_hold_endpoints {rounds estimate} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends {}
+        foreach scene {slow fast} {
+            foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                    -slack_max 0 -scenes $scene] {
+                set pin [get_property $path endpoint]
+                set name [get_full_name $pin]
+                set slack [get_property $path slack]
+                if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+                    dict set ends $name $slack
+                }
+            }
+        }
+        if {![dict size $ends]} {
+            break
+        }
+        set mended 0
+        dict for {name slack} $ends {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "input" || ![regexp {/(D|SI)$} $name]} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < 120.0} {
+                continue
+            }
+            set cell [expr {$slack < -25.0 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set location [$inst getLocation]
+            set x [ord::dbu_to_microns [lindex $location 0]]
+            set y [ord::dbu_to_microns [lindex $location 1]]
+            insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+                -buffer_name hold_eco_$added -net_name hold_eco_net_$added
+            incr added
+            incr mended
+        }
+        estimate_parasitics $estimate
+        puts "eco: hold round $round, [dict size $ends] endpoints missed hold, $mended delay cells put in"
+        if {!$mended} {
+            break
+        }
+    }
+    return $added
+}
