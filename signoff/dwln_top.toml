@@ -48,9 +48,12 @@ what = "unread_input"
 names = ["act_data[56]", "act_data[57]", "act_data[58]", "act_data[59]", "act_data[60]", "act_data[61]", "act_data[62]", "act_data[63]", "act_data[120]", "act_data[121]", "act_data[122]", "act_data[123]", "act_data[124]", "act_data[125]", "act_data[126]", "act_data[127]", "act_data[184]", "act_data[185]", "act_data[186]", "act_data[187]", "act_data[188]", "act_data[189]", "act_data[190]", "act_data[191]", "act_data[248]", "act_data[249]", "act_data[250]", "act_data[251]", "act_data[252]", "act_data[253]", "act_data[254]", "act_data[255]", "act_data[312]", "act_data[313]", "act_data[314]", "act_data[315]", "act_data[316]", "act_data[317]", "act_data[318]", "act_data[319]", "act_data[376]", "act_data[377]", "act_data[378]", "act_data[379]", "act_data[380]", "act_data[381]", "act_data[382]", "act_data[383]", "act_data[440]", "act_data[441]", "act_data[442]", "act_data[443]", "act_data[444]", "act_data[445]", "act_data[446]", "act_data[447]", "act_data[504]", "act_data[505]", "act_data[506]", "act_data[507]", "act_data[508]", "act_data[509]", "act_data[510]", "act_data[511]"]
 reason = "reserved and ignored byte of each of the eight activation slots (interface, activation stream)"
 
-# Scan is stitched in the layout
+# Scan is stitched in the layout. The tiles' scan inputs are held at 0, their value in the RTL,
+# where each tile ties its scan output low: in the final netlist the chains reach them through
+# lockup latches, and the tile's own sign-off proves its registers and outputs independent of
+# scan_in while scan_en is 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dwln_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched by location after placement"
