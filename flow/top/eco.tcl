@@ -77,12 +77,14 @@ keep_input_port_nets $freed
 report_worst_slack -min -digits 1
 puts "eco: hold repaired"
 
-# Legalize new and resized cells only, out of the stage channels, as in the tree stage
+# Legalize new, resized and moved cells only, out of the stage channels, as in the tree stage.
+# move_port_delay_cells also moves the tree stage's delay cells on input ports again, off their
+# sites: 170 of them stayed so when only new and resized cells were legalized (DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -13,7 +13,10 @@ set_thread_count 8
 
 read_kit_corners
 read_top_corners
-read_db $build/8_eco.odb
+# The ECO stage's database, or the one that TOP_FINISH_FROM names (flow/top/top.mk)
+set from [expr {[info exists ::env(TOP_FINISH_FROM)] ? $::env(TOP_FINISH_FROM) : "8_eco"}]
+read_db $build/$from.odb
+puts "finish: read $build/$from.odb"
 kit_settings $max_routing_layer
 set ::clock_tree_built 1
 read_sdc_strict constraints/dwln_top_func.sdc

@@ -109,8 +109,13 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha
 
 top-eco: $(TOP_BUILD)/8_eco.odb
 
-# Final database and parasitics, timed on the extracted routes
-$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
+# Final database and parasitics, timed on the extracted routes. TOP_FINISH_FROM names the database
+# that the final stage reads: the route stage's by default, since the ECO stage's detailed route
+# did not converge on the third routed top (runs/top-route-third.rst); 8_eco takes the ECO
+# stage's (make top-eco) once it does.
+TOP_FINISH_FROM ?= 7_route
+export TOP_FINISH_FROM
+$(TOP_BUILD)/finish.sha: $(TOP_BUILD)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
