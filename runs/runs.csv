@@ -47,3 +47,8 @@ top-place-spread,place (931d6e1; centre gaps shared),-51.0,-213.1,0.6,,,
 top-place-spread,cts (931d6e1),-33.2,-33.2,-36.3,,,107301
 top-place-spread,global route (931d6e1),-9.1,,-72.9,2643,,
 top-place-spread,detailed route (931d6e1; stopped in round 2),,,,2643,13424,
+top-route-third,cts (60d326f; placement of 931d6e1),-33.2,-33.2,-35.7,,,107289
+top-route-third,global route (60d326f),-1.3,,-101.8,2893,,
+top-route-third,detailed route (five rounds; no repair),,,,2893,1516,
+top-route-third,ECO (1bf88f1; detailed route stopped in round 0 at 1189363),,,,,,
+top-route-third,final (from the route; extracted; SS setup; hold worst of SS and FF),-33.4,-123.5,-80.5,,1516,107289
