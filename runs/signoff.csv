@@ -25,18 +25,18 @@ dwln_top,bench_passthrough_cycles_min,2
 dwln_top,bench_run_interval_c384,2688
 dwln_top,bench_run_interval_c96,672
 dwln_top,bench_stats_loop_cycles,22
-dwln_top,cell_area_um2,7723.97
+dwln_top,cell_area_um2,7641.95
 dwln_top,core_area_um2,122427
 dwln_top,die_area_um2,122427
-dwln_top,excepted_endpoints,108
+dwln_top,excepted_endpoints,92
 dwln_top,exceptions,10
-dwln_top,hold_slack_ns,-0.283482
+dwln_top,hold_slack_ns,-0.282708
 dwln_top,max_delays_ns,0.9
 dwln_top,period_ns,0.9375
-dwln_top,power_mw,243.883
+dwln_top,power_mw,244.513
 dwln_top,run_interval_c384_share,0.933333
 dwln_top,run_interval_c96_share,0.933333
-dwln_top,setup_slack_ns,-0.340939
-dwln_top,synth_cells,41672
-dwln_top,timed_endpoints,44810
-dwln_top,wire_length_um,1.39831e+06
+dwln_top,setup_slack_ns,-0.033409
+dwln_top,synth_cells,41773
+dwln_top,timed_endpoints,44726
+dwln_top,wire_length_um,1.4239e+06

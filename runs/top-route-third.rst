@@ -126,9 +126,12 @@ top (``runs/top-signoff-first.rst``):
      - 1,130 pins over (worst 951.5 ps on a pass-through net), 7 over capacitance
 
 ``levels`` failed because the tile's own record predates the change to ``rtl/dwln_rsqrt.v``, and
-``record`` because the figures moved (setup -0.0334 ns against -0.3409 recorded). The tile's
-sign-off was run again and the top's with ``--record``; ``runs/signoff.csv`` and
-``signoff/pending`` hold what they gave (see the README).
+``record`` because the figures moved (setup -0.0334 ns against -0.3409 recorded). The pending rows
+were then updated and the tile's whole sign-off run again: SIGNOFF PASS, 27 checks. A first top
+run with ``--record`` started while the tile's run still had its folder empty, and its ``levels``
+failed ("no run of its own has judged this GDS"; 21 passed, everything else on the pending list).
+``levels`` alone then passed, and the top's whole run with ``--record`` was repeated after the
+tile's: SIGNOFF OPEN, 22 checks passed, and rtl, routing, drc, lvs, slack, clocks and electrical open on their pending rows.
 
 Own checks on this final top: ``make flat-timing`` gave setup -168.4 ps at SS (the tiles'
 ``u_stat_table/arrived`` registers, 31 endpoints) and 0.0 ps at FF, hold -88.2 ps at SS and

@@ -9,10 +9,10 @@ core clock as eight identical tiles (`dwln_tile`, two channel lanes each)
 under a top (`dwln_top`) that holds the 14 SRAM macros, the statistics unit,
 the reorder buffer and the register-ring configuration.
 
-![routed top](runs/top_routed.png)
+![routed top](runs/top_routed_third.png)
 
 The placed top ([runs/top_placed.png](runs/top_placed.png)), and where the detailed
-router left its violations ([runs/top_route_violations.png](runs/top_route_violations.png)).
+router left its violations ([runs/top_route_violations_third.png](runs/top_route_violations_third.png)).
 
 The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 
@@ -21,13 +21,16 @@ The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 **Status: the tile is signed off; the top is routed but not clean.** The RTL
 and its testbench pass the sign-off command's function checks. The tile,
 routed to GDS and mended by an ECO stage on its extracted wires, passes a
-whole sign-off run (SIGNOFF PASS, 27 checks). The top is routed to GDS with
-19,582 detailed-routing violations left, nearly all in one 30 x 30 um patch
-of the feeder's gap. Its whole sign-off run ends SIGNOFF OPEN (21 checks
-pass; equiv, rtl, routing, drc, lvs, slack, clocks and electrical stand open
-in `signoff/pending` with their figures: setup -340.9 ps, hold -283.5 ps,
-shorts, slew; `runs/top-signoff-first.rst`, `runs/top-route-second.rst`).
-The open items are listed in `signoff/pending` and below.
+whole sign-off run (SIGNOFF PASS). The top, routed a third time from its
+spread placement, reaches GDS with 1,516 detailed-routing violations left
+(19,582 in the first routed top), in two columns at the edges of the reorder
+SRAMs. Its whole sign-off run ends SIGNOFF OPEN (22 checks pass): rtl, routing, drc, lvs,
+slack, clocks and electrical stand open in `signoff/pending` with their
+figures (setup -33.4 ps and hold -79.8 ps at SS, -282.7 ps in shift, 97
+shorts, 1,130 pins over the slew limit; `runs/top-route-third.rst`). The
+top's ECO stage repaired hold to its margin but its detailed route did not
+converge, so the final top is the route stage's, without repair after
+routing.
 
 ## Targets and results
 
@@ -36,9 +39,11 @@ commit 7208156 (top) and the frozen tile RTL of commit 3365371, the top's
 mutant figures with the testbench of commit c590782. The tile's
 layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`: flow of commit adbc91f through routing, the
-ECO stage and final stage of commit 20db867); the top's from its first whole
-sign-off run and the runs that each row names, all on the RTL of 7208156 and
-the flow of commit 647d00d (`runs/top-route-second.rst`).
+ECO stage and final stage of commit 20db867). The top's layout figures come
+from its third routed pass (`runs/top-route-third.rst`): RTL of commit
+2960c39, placement with the flow of 931d6e1, tree stage and routing with the
+flow of 60d326f, the final stage reading the route stage's database, and the
+whole sign-off run recorded with the configuration of commit 9091d8e.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -56,16 +61,16 @@ the flow of commit 647d00d (`runs/top-route-second.rst`).
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
 | top placed WNS at SS | within 5% (-47 ps) | -51.0 ps, ideal clocks (0.0 ps with the flow of 647d00d) | runs/top-place-spread.rst (flow of 931d6e1) |
-| top WNS after its clock tree | none set | -33.2 ps, hold -36.3 ps | runs/top-place-spread.rst (flow of 931d6e1) |
-| top global routing | no overflow | 2,643 after five rounds (3,293 in the routed pass, 8,058 in the first) | runs/top-place-spread.rst |
-| top detailed routing | no violation | 19,582 after five rounds | runs/top-route-second.rst |
-| top WNS at SS, routed | 0 | -340.9 ps (hold -129.2 ps at SS) | whole sign-off run, runs/top-route-second.rst |
-| top flat timing, SS / FF | 0 | setup -340.9 / 0.0 ps, hold -139.5 / -91.4 ps | `make flat-timing` on the routed top |
-| top scan shift, routed | every chain flushes | 8 chains, 67,572 flops, no mismatch | `make scan-shift-top` |
+| top WNS after its clock tree | none set | -33.2 ps, hold -35.7 ps | runs/top-route-third.rst |
+| top global routing | no overflow | 2,893 after five rounds (3,293 in the second routed pass, 8,058 in the first) | runs/top-route-third.rst |
+| top detailed routing | no violation | 1,516 after five rounds (19,582 in the first routed top) | runs/top-route-third.rst |
+| top WNS at SS, routed | 0 | -33.4 ps (hold -79.8 ps at SS, -60.6 ps at FF, -282.7 ps in shift) | whole sign-off run, runs/top-route-third.rst |
+| top flat timing, SS / FF | 0 | setup -168.4 / 0.0 ps, hold -88.2 / -46.5 ps | `make flat-timing` on the third routed top |
+| top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (third routed top) | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | top utilization of the free area | 52% | 52.4% of 11,798 um2 | `floorplan:` log of the top |
-| SLVT share | at most 35% of cells | tile 14.0%, top 13.7% (routed) | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN (21 checks pass; equiv, rtl, routing, drc, lvs, slack, clocks and electrical open) | runs/top-signoff-first.rst, runs/signoff.csv, `signoff/pending` |
+| SLVT share | at most 35% of cells | tile 14.0%, top 14.1% (third routed top) | `make own-tile`, `make own-top` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN (22 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open) | runs/top-route-third.rst, runs/signoff.csv, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -80,55 +85,57 @@ stage, and its eight scan chains flush on the routed netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (`runs/top-route-first.rst`, `runs/top-route-second.rst`).
-  Four causes of the spine's overflow were found and mended: supply stacks that
-  blocked three quarters of M6, SRAMs that left M6 alone for the east-west
-  buses (now a 6 um routing band above and below each), stream pins spread
-  about the die's centre far from the feeder that takes them (now straight
-  above its gap), and the feeder packed under those pins (placement density
-  0.70). Its global route now leaves 3,293 overflow, against 8,058 in the
-  first routing pass. The detailed router, given five rounds (2 h 44 min on
-  8 threads), wrote the first routed top with 19,582 violations (62,858
-  after its first round, 34,006, 32,366, 22,265, then 19,582). 16,956 of them
-  lie in one patch of `centre_west` where the cells fill 93% of the rows:
-  the placer's Nesterov step stopped on divergence at an overflow of 0.19,
-  and the gap's region then drew the cells it had left over the reorder
-  SRAMs into the gap's east side. The placement stage now spreads the cells
-  evenly over each gap after the Nesterov step, the two centre gaps sharing
-  theirs, and the tree stage moves the clock gates to earlier taps
-  (`runs/top-place-spread.rst`). The global route of that placement leaves
-  2,643 overflow, with WNS -9.1 ps at SS. Its detailed route left 42,945
-  and then 13,424 violations after two rounds (62,858 and 34,006 before) and
-  was stopped in its third. The new ECO stage (`flow/top/eco.tcl`) and
-  sign-off have not yet run on it, so the figures below are still those of
-  the first routed top.
-- The top's timing, routed, without repair after routing
-  (`TOP_ROUTE_REPAIR=0`) and without an ECO stage: setup -340.9 ps at SS
-  (two HB4 hold cells at the parameter store's beat register ahead of a
-  250 um wire to `u_param_ram_3`), hold -129.2 ps at SS and -110.6 ps at FF
-  (the feeder's gated clock arrives 170 ps late through detoured wires),
-  -283.5 ps in shift between the two clocks' trees, 1,705 pins over the slew
-  limit. The staging banks lead their tiles' registers by 94.2 to 168.2 ps
-  (read) in flat timing at SS, against 60 to 150.
-- The top's whole sign-off run (`runs/top-signoff-first.rst`) also leaves
-  open equiv and rtl on the tiles' 64 scan inputs, which the chains reach
-  through lockup latches stitched after synthesis, and rtl on 21 registers
-  of the reciprocal square root. Yosys's FSM pass had recoded its `exponent`
-  register one-hot, which the RTL now prevents, but no rtl run has read a
-  netlist built from that RTL yet. The top's mutant run passes with four survivors, none of which
-  changes a transfer at the ports under the interface's rules
-  (`doc/verification.rst`, `signoff/pending`, `mutant_survivors`).
+- The top's routing (`runs/top-route-first.rst`, `runs/top-route-second.rst`,
+  `runs/top-place-spread.rst`, `runs/top-route-third.rst`). Five causes of
+  congestion were found and mended in turn: supply stacks over M6, SRAMs that
+  left M6 alone for the east-west buses, stream pins far from the feeder, the
+  feeder packed under those pins, and the Nesterov step's uneven gaps (now
+  spread evenly after it, `spread_in_gaps`). The third routed top's global
+  route leaves 2,893 overflow and its detailed route 1,516 violations after
+  five rounds in 1 h 49 min on 8 threads (42,509 after the first round). They
+  lie in two 10 um columns at the edges of the reorder SRAMs, mostly on M6,
+  where the buses over the SRAMs come down. Sign-off counts 1,510 rule markers,
+  295 shorted nets, 97 shorts in lvs and 290 drc markers in the windows drawn.
+- The top's timing after routing, without repair: setup -33.4 ps at SS on the
+  lockup latch ahead of tile 4's scan input (half a period for a long wire),
+  `act_ready` -4.1 ps; hold -79.8 ps at SS (the feeder's skid registers) and
+  -60.6 ps at FF (the first pass-through stage), -282.7 ps in shift between
+  the two clocks; 1,130 pins over the slew limit, the worst on pass-through
+  nets across a tile (951.5 ps); port skew 72.5 ps against 46.9. Flat timing
+  reads setup -168.4 ps at SS into the tiles' `u_stat_table` registers, and
+  the staging bank of tile 7 leads its write register by 54.4 ps against at
+  least 60.
+- The top's ECO stage (`flow/top/eco.tcl`, `make top-eco`) repaired slew, setup
+  and hold on the extracted routes (hold to +10 ps, with the input ports' nets
+  freed, `flow/top/hold.tcl`), but its detailed route counted 1,189,363
+  violations at 40% of its first round and was stopped; the cause is not
+  found. The final stage reads the route stage's database by default
+  (`TOP_FINISH_FROM=7_route`, `flow/top/top.mk`).
+- rtl: 12 registers of the reciprocal square root's Newton step
+  (`newton_operand[16:11]`, `newton_sum[0][54:49]`) differ from the RTL in the
+  register-by-register proof, while gatesim and the bench pass on the same
+  netlist; the cause is not found. The `exponent` register and the tiles' scan
+  inputs now match (the tiles' scan inputs are held at their RTL value 0 in
+  the comparisons, `signoff/dwln_top.toml`), and equiv passes.
+- The top's mutant run passes with four survivors, none of which changes a
+  transfer at the ports under the interface's rules (`doc/verification.rst`,
+  `signoff/pending`, `mutant_survivors`).
 - The RTL was frozen at commit 3365371. Two changes followed, to the feeder
   and the parameter store and to the reciprocal square root's encoding, each
   with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
   two edges, since the frozen RTL misbehaves on a core reset sampled at one
   edge only.
+- `make signoff` has not been run end to end from a clean checkout. The tile's
+  half was: a fresh clone of commit ccbe58b rebuilt the tile with
+  `make tile-views` into an empty build folder, and its final netlist, DEF,
+  LEF and Liberty views came out byte for byte those of the signed-off tile
+  (`runs/top-route-third.rst`).
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` passed on commit 60d326f from a
-fresh clone with an empty HOME in 18 minutes 23 s (JOBS=4, beside the
-top's tree stage and global route on 8 threads).
+against views of the placed tile. `.ci/run` passed on commit 9091d8e from a
+fresh clone with an empty HOME in 19 minutes 26 s (JOBS=4, beside a whole
+sign-off run of the top on 8 jobs).
 
 ## Tools
 
