@@ -62,6 +62,13 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 468.75 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# The tiles read scan_in only in shift mode. With scan_en held at 0, as here, the tile's own
+# sign-off proves its registers and outputs independent of scan_in (its logic comparisons leave
+# scan_in free), but the tile's timing view keeps the scan input's setup arc, which the case
+# analysis does not reach. So functional mode drops only the setup check through the tiles' scan
+# inputs and keeps their hold check; shift mode times both at the tester's clock.
+set_false_path -setup -through [get_pins -hierarchical */scan_in*]
+
 # Both resets are asynchronous and sampled by two-flop synchronizers, so only a bound under one core period is kept.
 set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

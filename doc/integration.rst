@@ -112,3 +112,9 @@ The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 Top chain i runs through the top's own flops and then through chain i of
 tiles 0 to 7 in order. ``scan_en`` must be 0 in functional mode, and the
 functional constraints hold it there by case analysis.
+The functional constraints also drop the setup check through the tiles'
+``scan_in`` pins (their hold check stays): the tile's timing view keeps the
+scan input's setup arc whatever ``scan_en`` is, while the tile's own sign-off
+compares its logic with ``scan_en`` at 0 and ``scan_in`` free, which shows
+that no register or output of the tile depends on ``scan_in`` then. The
+scan paths are timed in the shift mode.

@@ -8,6 +8,7 @@ source flow/top/views.tcl
 source flow/top/timing.tcl
 source flow/top/clocks.tcl
 source flow/top/fence.tcl
+source flow/top/hold.tcl
 set build build/top
 set reports $build/reports
 file mkdir $reports
@@ -199,8 +200,14 @@ free_delay_cells
 # Repair hold without margin here: with 10 ps, 4,229 delay cells (429 um2) went in, most on scan hops
 # inside the reorder gathers in centre_west, and the ECO stage repairs with a margin on the
 # extracted wires
+# The input ports' nets are freed for it, as in the ECO stage (flow/top/hold.tcl): kept, they left
+# the feeder's skid registers and the first pass-through stage 36 ps short at the tree stage and
+# 80 ps short at SS in the final top (runs/top-route-third.rst).
+set freed [free_input_port_nets]
 repair_timing -hold -hold_margin 0
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 0
+set mended [mend_hold_endpoints 2 -placement]
+puts "cts: $mended delay cells put in by hand where repair left hold misses"
 
 # Hold repair puts an input's delay cells at its pin, on the die's edge over a tile, and the
 # legalizer then took them to the nearest rows, in a stage channel up to 60 um from both the pin
@@ -210,6 +217,7 @@ repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 0
 # since the distributors' narrow gaps have no room for them nearby, and so do new cells on the
 # stage flops' nets (runs/top-route-second.rst).
 move_port_delay_cells
+keep_input_port_nets $freed
 fence_pass_stages $channel_cells 1
 detailed_placement -max_displacement {1000 170}
 drop_pass_fence

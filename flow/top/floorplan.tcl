@@ -503,15 +503,34 @@ for {set bit 0} {$bit <= 512} {incr bit} {
         set site [[$row getSite] getWidth]
 
         # Flops from the west end of the row, drivers from the east end, so that a scan flop still fits.
-        # A driver takes the x4 size, because its net crosses a whole tile with no room for a repeater.
+        # A cell on the flop's output drives a net that crosses one or two tiles with no room for a
+        # repeater, so it takes the strongest inverter or buffer of its flavor: with x4 drivers the
+        # net from the first stage to the second reached a 951 ps slew at SS, over the 320 ps limit
+        # (runs/top-route-third.rst). Other cells of the stage take the x4 size.
         if {$lane == 0} {
             set cursor($stage) [expr {[$box xMin] + $site * 2}]
             set tail($stage) [expr {[$box xMax] - $site * 2}]
         }
+        set flop_output [[$flop findITerm QN] getNet]
         foreach inst [stage_cluster $flop "u_pass_stage$stage"] {
             if {$inst ne $flop} {
-                regsub {x[0-9p]+_} [[$inst getMaster] getName] {x4_} strong
-                $inst swapMaster [$db findMaster $strong]
+                set name [[$inst getMaster] getName]
+                set drives_out 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] eq $flop_output} {
+                        set drives_out 1
+                    }
+                }
+                if {$drives_out && [regsub {^INVx[0-9p]+_} $name {INVx13_} strong]} {
+                } elseif {$drives_out && [regsub {^BUFx[0-9p]+f?_} $name {BUFx16f_} strong]} {
+                } else {
+                    regsub {x[0-9p]+f?_} $name {x4_} strong
+                }
+                set master [$db findMaster $strong]
+                if {$master eq "NULL"} {
+                    utl::error FLW 39 "no cell $strong for the pass-through driver [$inst getName]"
+                }
+                $inst swapMaster $master
             }
             set width [[$inst getMaster] getWidth]
             if {$inst eq $flop} {

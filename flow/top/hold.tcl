@@ -1,4 +1,4 @@
-# Hold repair on the input ports' nets, for the top's ECO stage
+# Hold repair on the input ports' nets, for the top's tree and ECO stages
 
 # The placement stage keeps the pass-through stages' nets as they are, since they cross tiles, where
 # no buffer can stand. The first stage's data inputs come straight from the pt_in ports, and on

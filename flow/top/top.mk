@@ -83,7 +83,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 TOP_BACK_END := flow/common/routed.tcl constraints/dwln_top_func.sdc constraints/dwln_top_shift.sdc \
         $(TILE_VIEWS)/dwln_tile_ff.lib $(TOP_COMMON)
 
-$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clocks.tcl flow/top/fence.tcl $(TOP_BACK_END) top-force
+$(TOP_BUILD)/cts.sha: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/clocks.tcl flow/top/hold.tcl flow/top/fence.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.sha
