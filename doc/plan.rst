@@ -540,3 +540,15 @@ Changes after the freeze:
        different from the RTL and ``rshift`` without a partner. Yosys's FSM
        pass had taken ``exponent`` for a state register and recoded it one-hot
        in 20 flops that reuse its name. The function is unchanged.
+   * - The Newton step's first row sum ``newton_sum0`` has 49 bits in place of
+       55: its three rows are below 2^40, 2^44 and 2^48, so the sum is below
+       2^49. The second row sum keeps 55 bits as ``newton_sum1``.
+     - Sign-off's ``rtl`` check of the third routed top found
+       ``newton_sum[0][54:49]`` and ``newton_operand[16:11]`` different from
+       the RTL, with a counterexample. Those six sum bits are 0 after any
+       clock, and Yosys synthesis of the module alone gives the same 408
+       flops for both versions, so synthesis had made them constants. The
+       check starts the RTL's registers from any value, and from a start with
+       them at 1 the operand bits that they reach through the rounded product
+       differ. The function is unchanged; the bench passes as before. The
+       check has not yet been run on a top built from this RTL.

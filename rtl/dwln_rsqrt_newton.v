@@ -73,20 +73,23 @@ module dwln_rsqrt_newton (
       newton_offset <= {24'd1 - {8'd0, seed}, seed[14:0]};
   end
 
-  // Add the rows in two steps
-  reg  [54:0] newton_sum [0:1];
+  // Add the rows in two steps. The first sum is of three rows below 2^40, 2^44 and 2^48, so it
+  // is below 2^49 and has 49 bits. At the second sum's 55, its top six bits were 0 after any
+  // clock, so synthesis made them constants, which a proof from any start state tells apart.
+  reg  [48:0] newton_sum0;
+  reg  [54:0] newton_sum1;
   wire [54:0] newton_total;
 
   always @(posedge clk) begin
-    newton_sum[0] <= {15'd0, newton_part[119:100], newton_part[19:0]}
-                   + {11'd0, newton_part[139:120], newton_part[39:20], 4'd0}
-                   + {7'd0, newton_part[159:140], newton_part[59:40], 8'd0};
-    newton_sum[1] <= {3'd0, newton_part[179:160], newton_part[79:60], 12'd0}
-                   + {newton_part[198:180], newton_part[99:80], 16'd0}
-                   + {{16{newton_offset[38]}}, newton_offset};
+    newton_sum0 <= {9'd0, newton_part[119:100], newton_part[19:0]}
+                 + {5'd0, newton_part[139:120], newton_part[39:20], 4'd0}
+                 + {1'd0, newton_part[159:140], newton_part[59:40], 8'd0};
+    newton_sum1 <= {3'd0, newton_part[179:160], newton_part[79:60], 12'd0}
+                 + {newton_part[198:180], newton_part[99:80], 16'd0}
+                 + {{16{newton_offset[38]}}, newton_offset};
   end
 
-  assign newton_total = newton_sum[0] + newton_sum[1];
+  assign newton_total = {6'd0, newton_sum0} + newton_sum1;
 
   // Round q, and y1 into the result register of the unit
   assign mantissa_product = {newton_total[54:39], newton_total[38] & (|newton_total[37:0])};
