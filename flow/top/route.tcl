@@ -44,7 +44,13 @@ global_route -congestion_iterations 5 -allow_congestion -congestion_report_file 
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/route_groute_electrical.rpt
+puts "route: on the global routes [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
 puts "route: global route done"
+
+# Keep the global route for analysis beside the detailed router (slew, congestion, timing)
+write_db $build/7_groute.odb
+puts "route: wrote $build/7_groute.odb"
 
 # Repair on the global routes, then route the changed nets again. Here repair_design ran over
 # 56,420 nets without a progress line in 17 minutes (runs/top-route-first.rst), so the top repairs
