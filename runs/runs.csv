@@ -52,3 +52,8 @@ top-route-third,global route (60d326f),-1.3,,-101.8,2893,,
 top-route-third,detailed route (five rounds; no repair),,,,2893,1516,
 top-route-third,ECO (1bf88f1; detailed route stopped in round 0 at 1189363),,,,,,
 top-route-third,final (from the route; extracted; SS setup; hold worst of SS and FF),-33.4,-123.5,-80.5,,1516,107289
+top-route-fourth,place (3a3c198; ideal clocks),-59.1,-290.9,2.6,,,106805
+top-route-fourth,cts (3a3c198; input port nets freed for hold),0.0,0.0,-6.8,,,107479
+top-route-fourth,global route (3a3c198),-13.6,,-62.0,2347,,
+top-route-fourth,detailed route (five rounds; no repair),,,,2347,930,
+top-route-fourth,final (from the route; extracted; SS setup; hold worst of SS and FF),-84.6,-703.4,-40.0,,930,107479

@@ -32,6 +32,14 @@ top's ECO stage repaired hold to its margin but its detailed route did not
 converge, so the final top is the route stage's, without repair after
 routing.
 
+A fourth top was then built with `make signoff` from a new checkout and an
+empty build folder (`runs/top-route-fourth.rst`, flow and RTL of commit
+3a3c198): the tile came out as signed off (its whole run again SIGNOFF PASS,
+every recorded figure equal), and the top reached GDS with 930 detailed-route
+violations, hold -40.0 ps and setup -84.6 ps at SS in its final stage's own
+timing. The run was stopped before the top's sign-off, so the figures below
+and in `signoff/pending` are still the third routed top's.
+
 ## Targets and results
 
 The bench, mutant and coverage figures come from sign-off runs on the RTL of
@@ -63,8 +71,8 @@ whole sign-off run recorded with the configuration of commit 9091d8e.
 | top placed WNS at SS | within 5% (-47 ps) | -51.0 ps, ideal clocks (0.0 ps with the flow of 647d00d) | runs/top-place-spread.rst (flow of 931d6e1) |
 | top WNS after its clock tree | none set | -33.2 ps, hold -35.7 ps | runs/top-route-third.rst |
 | top global routing | no overflow | 2,893 after five rounds (3,293 in the second routed pass, 8,058 in the first) | runs/top-route-third.rst |
-| top detailed routing | no violation | 1,516 after five rounds (19,582 in the first routed top) | runs/top-route-third.rst |
-| top WNS at SS, routed | 0 | -33.4 ps (hold -79.8 ps at SS, -60.6 ps at FF, -282.7 ps in shift) | whole sign-off run, runs/top-route-third.rst |
+| top detailed routing | no violation | 1,516 after five rounds (19,582 in the first routed top); fourth routed top 930, not signed off | runs/top-route-third.rst, runs/top-route-fourth.rst |
+| top WNS at SS, routed | 0 | -33.4 ps (hold -79.8 ps at SS, -60.6 ps at FF, -282.7 ps in shift); fourth routed top, final stage's timing: -84.6 ps, hold -40.0 ps at SS and -29.6 ps at FF | whole sign-off run, runs/top-route-third.rst; runs/top-route-fourth.rst |
 | top flat timing, SS / FF | 0 | setup -168.4 / 0.0 ps, hold -88.2 / -46.5 ps | `make flat-timing` on the third routed top |
 | top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (third routed top) | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
@@ -97,7 +105,9 @@ Open, each with its figure in `signoff/pending`:
   where the buses over the SRAMs come down. Sign-off counts 1,510 rule markers,
   295 shorted nets, 97 shorts in lvs and 290 drc markers in the windows drawn.
 - The top's timing after routing, without repair: setup -33.4 ps at SS on the
-  lockup latch ahead of tile 4's scan input (half a period for a long wire),
+  lockup latch ahead of tile 4's scan input (half a period for a long wire;
+  since commit 186a2c6 functional mode times no setup through the tiles' scan
+  inputs, whose arc only the tile's timing view keeps, `doc/integration.rst`),
   `act_ready` -4.1 ps; hold -79.8 ps at SS (the feeder's skid registers) and
   -60.6 ps at FF (the first pass-through stage), -282.7 ps in shift between
   the two clocks; 1,130 pins over the slew limit, the worst on pass-through
@@ -114,28 +124,33 @@ Open, each with its figure in `signoff/pending`:
 - rtl: 12 registers of the reciprocal square root's Newton step
   (`newton_operand[16:11]`, `newton_sum[0][54:49]`) differ from the RTL in the
   register-by-register proof, while gatesim and the bench pass on the same
-  netlist; the cause is not found. The `exponent` register and the tiles' scan
+  netlist. The six sum bits are 0 after any clock, so synthesis made them
+  constants while the proof starts from any register values; commit 0049855
+  gives that sum its 49 bits, and the check has not yet run on a top built
+  from it. The `exponent` register and the tiles' scan
   inputs now match (the tiles' scan inputs are held at their RTL value 0 in
   the comparisons, `signoff/dwln_top.toml`), and equiv passes.
 - The top's mutant run passes with four survivors, none of which changes a
   transfer at the ports under the interface's rules (`doc/verification.rst`,
   `signoff/pending`, `mutant_survivors`).
-- The RTL was frozen at commit 3365371. Two changes followed, to the feeder
-  and the parameter store and to the reciprocal square root's encoding, each
+- The RTL was frozen at commit 3365371. Three changes followed, to the feeder
+  and the parameter store, to the reciprocal square root's encoding and to the
+  width of its Newton step's first row sum, each
   with the report that called for it
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
   two edges, since the frozen RTL misbehaves on a core reset sampled at one
   edge only.
-- `make signoff` has not been run end to end from a clean checkout. The tile's
-  half was: a fresh clone of commit ccbe58b rebuilt the tile with
-  `make tile-views` into an empty build folder, and its final netlist, DEF,
-  LEF and Liberty views came out byte for byte those of the signed-off tile
+- `make signoff` has not run to its end from a clean checkout. Started in a
+  new checkout with an empty build folder, it ran the function checks, built
+  the tile and the top to GDS, and was stopped in the tile's sign-off run, 5 h
+  23 min after its start, for lack of time (`runs/top-route-fourth.rst`). An
+  earlier fresh clone rebuilt the tile byte for byte
   (`runs/top-route-third.rst`).
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` passed on commit 9091d8e from a
-fresh clone with an empty HOME in 19 minutes 26 s (JOBS=4, beside a whole
-sign-off run of the top on 8 jobs).
+against views of the placed tile. `.ci/run` passed on commit 0049855 from a
+fresh clone with an empty HOME in 21 minutes 27 s (JOBS=4, beside the tile's
+flow on 8 threads).
 
 ## Tools
 
