@@ -115,6 +115,8 @@ stays the main one.
 Final stage
 -----------
 
+The routed top, drawn from its GDS with ``flow/common/gds_png.py``: ``runs/top_routed_fourth.png``.
+
 The final stage read the route stage's database (no repair after routing) and timed it on its
 extracted wires:
 

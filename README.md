@@ -9,10 +9,12 @@ core clock as eight identical tiles (`dwln_tile`, two channel lanes each)
 under a top (`dwln_top`) that holds the 14 SRAM macros, the statistics unit,
 the reorder buffer and the register-ring configuration.
 
-![routed top](runs/top_routed_third.png)
+![routed top](runs/top_routed_fourth.png)
 
-The placed top ([runs/top_placed.png](runs/top_placed.png)), and where the detailed
-router left its violations ([runs/top_route_violations_third.png](runs/top_route_violations_third.png)).
+The fourth routed top, from its GDS. The placed top ([runs/top_placed.png](runs/top_placed.png)),
+and where the detailed router left its violations in the third and fourth routed tops
+([runs/top_route_violations_third.png](runs/top_route_violations_third.png),
+[runs/top_route_violations_fourth.png](runs/top_route_violations_fourth.png)).
 
 The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 
