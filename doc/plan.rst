@@ -550,5 +550,6 @@ Changes after the freeze:
        flops for both versions, so synthesis had made them constants. The
        check starts the RTL's registers from any value, and from a start with
        them at 1 the operand bits that they reach through the rounded product
-       differ. The function is unchanged; the bench passes as before. The
-       check has not yet been run on a top built from this RTL.
+       differ. The function is unchanged; the bench passes as before, and
+       the ``rtl`` check passes on the fourth routed top, built from this
+       RTL (``runs/top-route-fourth.rst``).

@@ -152,6 +152,16 @@ tile had passed its whole run on the same results two hours before and the top's
 not have ended before this session's end. So the fourth routed top has no whole sign-off run: the
 rows of ``signoff/pending`` keep the third routed top's figures.
 
+Sign-off checks on the fourth routed top
+----------------------------------------
+
+``signoff run signoff/dwln_top.toml --only rtl,equiv -j 8`` on the final database: equiv passed
+(6 of 6 items), and rtl passed every comparison but failed on its pending row, since nothing
+failed under it any more ("remove the row"). With the row removed, ``--only rtl`` passed (7 of 7
+items, 137 s), with the note that 14 of 30,745 compare points (``u_config.request_channels`` and
+13 more) rest on 20,000 random cycles rather than a proof. So the Newton step's registers now
+match the RTL.
+
 What the results point to
 -------------------------
 

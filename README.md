@@ -39,8 +39,9 @@ empty build folder (`runs/top-route-fourth.rst`, flow and RTL of commit
 3a3c198): the tile came out as signed off (its whole run again SIGNOFF PASS,
 every recorded figure equal), and the top reached GDS with 930 detailed-route
 violations, hold -40.0 ps and setup -84.6 ps at SS in its final stage's own
-timing. The run was stopped before the top's sign-off, so the figures below
-and in `signoff/pending` are still the third routed top's.
+timing, and sign-off's rtl and equiv checks pass on it. The run was stopped
+before the top's whole sign-off, so the other figures below and in
+`signoff/pending` are still the third routed top's.
 
 ## Targets and results
 
@@ -123,13 +124,14 @@ Open, each with its figure in `signoff/pending`:
   violations at 40% of its first round and was stopped; the cause is not
   found. The final stage reads the route stage's database by default
   (`TOP_FINISH_FROM=7_route`, `flow/top/top.mk`).
-- rtl: 12 registers of the reciprocal square root's Newton step
-  (`newton_operand[16:11]`, `newton_sum[0][54:49]`) differ from the RTL in the
-  register-by-register proof, while gatesim and the bench pass on the same
-  netlist. The six sum bits are 0 after any clock, so synthesis made them
-  constants while the proof starts from any register values; commit 0049855
-  gives that sum its 49 bits, and the check has not yet run on a top built
-  from it. The `exponent` register and the tiles' scan
+- rtl: in the third routed top, 12 registers of the reciprocal square root's
+  Newton step (`newton_operand[16:11]`, `newton_sum[0][54:49]`) differed from
+  the RTL in the register-by-register proof. The six sum bits are 0 after any
+  clock, so synthesis made them constants while the proof starts from any
+  register values. Commit 0049855 gives that sum its 49 bits, and on the
+  fourth routed top `signoff run --only rtl` passes (14 of 30,745 compare
+  points rest on random simulation, as its note says); its pending row is
+  gone. The `exponent` register and the tiles' scan
   inputs now match (the tiles' scan inputs are held at their RTL value 0 in
   the comparisons, `signoff/dwln_top.toml`), and equiv passes.
 - The top's mutant run passes with four survivors, none of which changes a
