@@ -162,6 +162,40 @@ items, 137 s), with the note that 14 of 30,745 compare points (``u_config.reques
 13 more) rest on 20,000 random cycles rather than a proof. So the Newton step's registers now
 match the RTL.
 
+``signoff run signoff/dwln_top.toml --only slack,clocks,electrical -j 8`` (about 14 minutes), each
+OPEN on its pending row of the third routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth routed top
+     - third routed top
+   * - setup at SS
+     - -84.6 ps, 18 endpoints (``u_reorder/norm_ready[2]`` to ``held_words[5]``); ``act_ready`` -56.6 ps
+     - -33.4 ps; ``act_ready`` -4.1 ps
+   * - hold, functional
+     - -39.2 ps SS, -26.9 ps TT (``pt_in_data[153]`` into the first stage), -29.4 ps FF (a reorder gather's scan input)
+     - -79.8 ps SS, -60.6 ps FF
+   * - hold, shift
+     - -341.6 ps SS (``u_config/snapshot_request`` into ``u_core_control``'s synchronizer)
+     - -282.7 ps
+   * - slew, SS
+     - 959 pins over 320 ps, worst 801.4 ps at ``u_pass_stage2/out_data[199]``'s D
+     - 1,130, worst 951.5 ps
+   * - capacitance, SS
+     - 7 pins, worst 217.5 fF of 184.3
+     - 7, worst 213.1 fF
+   * - port skew, SS
+     - 88.1 ps (``u_core_reset_sync`` at 633.1 ps against a mean of 544.9 ps), 100 registers over
+     - 72.5 ps, 62 over
+   * - clock slew, TT
+     - 215.3 ps at ``scan_lockup_0_tile/CLK``, 6 pins over 60 ps
+     - 154.4 ps, 2 pins
+
+The pending rows were not rewritten to these figures, since the fourth routed top has no whole
+run yet.
+
 What the results point to
 -------------------------
 

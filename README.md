@@ -39,7 +39,9 @@ empty build folder (`runs/top-route-fourth.rst`, flow and RTL of commit
 3a3c198): the tile came out as signed off (its whole run again SIGNOFF PASS,
 every recorded figure equal), and the top reached GDS with 930 detailed-route
 violations, hold -40.0 ps and setup -84.6 ps at SS in its final stage's own
-timing, and sign-off's rtl and equiv checks pass on it. The run was stopped
+timing, and sign-off's rtl and equiv checks pass on it (its slack, clocks and
+electrical checks stay open: 959 slew pins, hold -39.2 ps at SS and -341.6 ps
+in shift). The run was stopped
 before the top's whole sign-off, so the other figures below and in
 `signoff/pending` are still the third routed top's.
 
