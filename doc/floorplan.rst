@@ -8,8 +8,9 @@ the south row mirrored about the x axis, so that every tile's pin edge faces
 the spine. The die has no margin: the tiles touch its north, south, west and
 east edges, and the spine runs from the west edge to the east edge.
 
-The figures below are those of the run on the tile's abstract
-(``build/tile/views``) and the two-lane RTL. The floorplan stage recomputes
+The figures below are those of the fifth routed top's floorplan stage
+(``runs/top-route-fifth.rst``), on the signed-off tile's abstract
+(``build/tile/views``) and the frozen RTL with its recorded changes. The floorplan stage recomputes
 them from the synthesized netlist and the abstracts at every run and prints
 them (``floorplan: ...`` in ``build/top/floorplan.log``), so you read the
 current outline there. At RTL freeze they fix the outline.
@@ -27,11 +28,11 @@ Outline
      - 117.558 x 78.840 um
      - the tile's abstract
    * - channels in a row
-     - 4.026, 2.010, 4.026 um
-     - 4 um between tiles 0/1 and 2/3, 2 um between 1/2, each tile on the
-       0.048 um M5 track pitch
+     - 4.026, 3.018, 4.026 um
+     - 4 um between tiles 0/1 and 2/3 (pass-through stages), 3 um between
+       1/2 (pass-through repeaters), each tile on the 0.048 um M5 track pitch
    * - die width
-     - 480.330 um
+     - 481.302 um
      - four tiles and three channels, rounded up to whole sites (0.054 um)
    * - spine height
      - 97.200 um
@@ -39,7 +40,7 @@ Outline
        and 1 um, rounded so that the die is whole rows (0.27 um)
    * - die height
      - 254.880 um
-     - two tiles and the spine, 1.88 times narrower than wide
+     - two tiles and the spine, 1.89 times narrower than wide
 
 The four tiles and their channels set the width, since the spine's SRAMs and
 pin-access strips need only 338 um of it. The height follows from the tile
@@ -58,20 +59,20 @@ area counts every flop as the SDFHx1 scan flop that replaces it.
    * - quantity
      - um2
    * - die
-     - 122,426.5
+     - 122,674.3
    * - tiles and SRAMs
      - 99,363.0
-   * - halos (pin-access strips, routing bands, macro sides, plain channels,
+   * - halos (pin-access strips, routing bands, macro and tile sides,
        tile pin edges)
-     - 11,265.8
+     - 11,325.3
    * - free rows
-     - 11,797.7
+     - 11,986.0
    * - top cells after scan replacement
-     - 6,181.5
-   * - of which pass-through stages
-     - 418.9
+     - 6,312.1
+   * - of which pass-through stages and their repeaters
+     - 553.5
    * - utilization of the free rows
-     - 52.4%
+     - 52.7%
 
 Each spine gap is sized for the units that it holds (below): the free rows
 that 52% asks for, less the rows of the stage channels, are shared out among
@@ -80,23 +81,30 @@ pin-access strips take the rest of the spine's width:
 
 .. code-block:: text
 
-   strip = (die width - SRAM widths - gap widths) / 14 = 4.644 um
+   strip = (die width - SRAM widths - gap widths) / 14 = 4.968 um
 
 Halos beside a gap shorten its rows, so the stage measures the rows it has
 cut and sizes the gaps again if the result is more than 0.3% off. If the
 strip comes out under 3 um, the top has more cells than the outline holds at
-52%, and the stage stops: you then widen the plain channel. Repair grows the
+52%, and the stage stops: you then widen the channels. Repair grows the
 placed cells to 58.0% of the free rows.
 
 Tiles and channels
 ------------------
 
-The halos that cut the rows beside the tiles are 0.216 um in a stage channel
-and 1 um into the plain channel, so the 2 um channel between tiles 1 and 2
-(and 5 and 6) holds no cells and needs no supply of its own. Along a tile's
-pin edge the rows stay 1.08 um clear of the tile, which leaves the tile's M5
-pins room for their vias. The 4 um channels hold the pass-through stages
-and nothing else.
+The halos that cut the rows beside the tiles are 0.216 um in every channel.
+Along a tile's pin edge the rows stay 1.08 um clear of the tile, which leaves
+the tile's M5 pins room for their vias. The 4 um channels hold the
+pass-through stages and nothing else. The 3 um channel between tiles 1 and 2
+(and 5 and 6) holds one BUFx12f repeater for each pass-through bit, in the
+row of the bit's pins, and nothing else: the net from the first stage's
+output cell to the second stage crosses two tiles, about 240 um of M6 with
+no room for a buffer over them, and with one INVx13 driver it reached 801 ps
+of slew at SS on the fourth routed top, against the 320 ps limit. Its rows
+are 2.57 um wide, so that a VDD and VSS pair of the 2.16 um M5 strap pattern
+always crosses them. The plan had 2 um there, with no cells; the 1 um more
+widens the die and the pin-access strips, and its rows count as free area,
+so the spine's gaps get 0.6% fewer rows.
 
 Spine
 -----
@@ -123,17 +131,17 @@ The spine holds, from west to east:
      - the statistics column registers of the column's two tiles
      - 50.2 each
    * - centre_west
-     - 41.85 um
+     - 40.93 um
      - column 1's statistics registers, feeder, reorder unit and its eight
        gathers, output skid buffer, weight-load assembly, core control, and
        the top's own cells (statistics broadcast registers, core reset
        synchronizer)
-     - 2,369.8
+     - 2,403.1
    * - centre_east
-     - 48.76 um
+     - 46.39 um
      - statistics unit: eight-way sum, scale, square, reciprocal square root
        and loop meter
-     - 2,760.8
+     - 2,723.5
 
 The SRAMs stand between the gaps. Columns 0 and 1 each have parameter macro
 m, its distributor gap, staging banks m and m + 4 back to back, and the
@@ -147,7 +155,7 @@ side.
 
 Every fakeram has all its signal pins on one edge, at x = 0 on M4: read data
 in the lowest 37 um, write data above it, and address, enables and clock at
-the top. A 4.644 um pin-access strip in front of that edge is cut from the
+the top. A 4.968 um pin-access strip in front of that edge is cut from the
 rows. The orientations are:
 
 .. list-table::
@@ -413,12 +421,14 @@ supply. The check reads the placed top and fails on any of these:
        tile; parameter macros upright; reorder macros within 15% of the die
        width of its centre
    * - keep-outs
-     - no cell within 3 um of an SRAM's pin edge, none in the plain channels,
-       and only stage cells and taps in the stage channels
+     - no cell within 3 um of an SRAM's pin edge, only stage cells and taps
+       in the stage channels, and only repeaters and taps between tiles 1 and 2
    * - pass-through stages
      - 513 flops of each stage in its channels
+   * - pass-through repeaters
+     - 513 repeaters in the channels between tiles 1 and 2 and 5 and 6
    * - channel supply
-     - a VDD and a VSS strap on M5 down each of the four stage channels
+     - a VDD and a VSS strap on M5 down each of the six channels between tiles
    * - pins
      - every signal pin on its planned edge and layer, the streams and clock
        within 20% of the die width of the centre

@@ -471,7 +471,7 @@ Both outlines follow from the synthesized cell areas after scan replacement.
 The tile's core is its cell area over 0.60, with the aspect ratio of 1.5 and a
 margin of 0.54 um to the die edge. The top's die is the area of the tiles, the
 macros and their halos plus the top's own cell area over 0.52. The tiles in
-two rows of four, with channels of 4, 2 and 4 um between them, fix the width,
+two rows of four, with channels of 4, 3 and 4 um between them, fix the width,
 and the spine between the rows is as tall as the macros, a 6 um routing band
 above and below them (counted as their halo) and 1 um. The top's free area then comes out within 1% of the figure that 0.52
 asks for.
@@ -484,25 +484,27 @@ asks for.
      - top
    * - cell area after scan replacement
      - 5,433.5 um2 (35,012 cells)
-     - 6,181.5 um2 (42,012 cells)
+     - 6,312.1 um2 (42,013 cells, the 513 pass-through repeaters included)
    * - area asked for at the utilization target
      - 9,055.8 um2 of core (0.60)
-     - 11,887.4 um2 of free rows (0.52)
+     - 12,138.7 um2 of free rows (0.52)
    * - tiles, macros and halos
      - none
-     - 99,363.0 + 11,265.8 um2
+     - 99,363.0 + 11,325.3 um2
    * - core
      - 116.478 x 77.760 um = 9,057.3 um2
-     - 11,797.7 um2 free, 52.4% used
+     - 11,986.0 um2 free, 52.7% used
    * - die
      - 117.558 x 78.840 um = 9,268.3 um2
-     - 480.330 x 254.880 um = 122,426.5 um2
+     - 481.302 x 254.880 um = 122,674.3 um2
 
 The figures are printed by the floorplan stages (``make tile-floorplan`` and
-``make top-floorplan``): the tile's at commit 80afeda, the top's on the RTL and
-flow of the commit that added the routing bands (see the run record "Top
-global routing: the spine has one horizontal layer over its SRAMs"). The die of
-the top is 1.88 times as wide as tall.
+``make top-floorplan``): the tile's at commit 80afeda, the top's in the fifth
+routed top's run (``runs/top-route-fifth.rst``), whose floorplan puts a
+repeater for each pass-through bit in a 3 um channel between tiles 1 and 2
+(and 5 and 6), where the plan had a 2 um channel with no cells
+(``doc/floorplan.rst``, "Tiles and channels"). The die of the top is 1.89
+times as wide as tall.
 
 RTL freeze
 ~~~~~~~~~~

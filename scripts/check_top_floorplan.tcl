@@ -191,7 +191,8 @@ foreach item $misplaced {
 result "SRAM places" [expr {[llength $misplaced] == 0}] \
     "staging banks MX/MY with read data at their tile, parameter macros upright, all in their columns, reorder macros central"
 
-# Keep-outs: the pin-access strip in front of every SRAM, the plain channel, and the stage channels
+# Keep-outs: the pin-access strip in front of every SRAM, the stage channels, and the repeater
+# channels between tiles 1 and 2 and between tiles 5 and 6
 set intruders {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -212,6 +213,7 @@ foreach sram [concat $params $small] {
     }
 }
 set pass_cells {0 0}
+set repeaters 0
 foreach channel $channels index {0 1 2} {
     lassign $channel x0 x1
     foreach span [list [list [$die yMin] $spine_y0] [list $spine_y1 [$die yMax]]] {
@@ -219,10 +221,22 @@ foreach channel $channels index {0 1 2} {
         foreach inst $cells {
             if {![overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} continue
             set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[string match TAPCELL* $master]} {
+                continue
+            }
+            if {$index == 1} {
+                if {[string match "u_pass_stage1/repeater_*" $name]} {
+                    incr repeaters
+                } else {
+                    lappend intruders "$name in channel 1"
+                }
+                continue
+            }
             set stage [expr {$index == 0 ? 1 : 2}]
-            if {$index == 1 || (![string match "u_pass_stage$stage/*" $name] && ![string match TAPCELL* [[$inst getMaster] getName]])} {
-                lappend intruders "$name in channel [expr {$index}]"
-            } elseif {[string match "u_pass_stage$stage/*" $name] && [string match SDFH* [[$inst getMaster] getName]]} {
+            if {![string match "u_pass_stage$stage/*" $name] || [string match "u_pass_stage1/repeater_*" $name]} {
+                lappend intruders "$name in channel $index"
+            } elseif {[string match SDFH* $master]} {
                 lset pass_cells [expr {$stage - 1}] [expr {[lindex $pass_cells [expr {$stage - 1}]] + 1}]
             }
         }
@@ -233,10 +247,11 @@ foreach item [lrange $intruders 0 9] {
 }
 result "keep-outs" [expr {[llength $intruders] == 0}] "[llength $intruders] cells in pin strips or channels"
 result "pass-through stages" [expr {$pass_cells eq {513 513}}] "[lindex $pass_cells 0] stage 1 and [lindex $pass_cells 1] stage 2 flops in their channels, 513 each"
+result "pass-through repeaters" [expr {$repeaters == 513}] "$repeaters repeaters between tiles 1 and 2 and between tiles 5 and 6, 513 wanted"
 
-# A VDD and a VSS strap on M5 down every stage channel
+# A VDD and a VSS strap on M5 down every channel between tiles
 set fed 0
-foreach index {0 2} {
+foreach index {0 1 2} {
     lassign [lindex $channels $index] x0 x1
     foreach span [list [list [$die yMin] $spine_y0] [list $spine_y1 [$die yMax]]] {
         lassign $span y0 y1
@@ -256,7 +271,7 @@ foreach index {0 2} {
         }
     }
 }
-result "channel supply" [expr {$fed == 4}] "$fed of 4 stage channels with a VDD and a VSS strap on M5"
+result "channel supply" [expr {$fed == 6}] "$fed of 6 channels between tiles with a VDD and a VSS strap on M5"
 
 # Pins: each interface on its edge and layer, the streams and the core clock at the centre
 set sides {

@@ -1,6 +1,7 @@
 # Pass-through stage fence
 
-# The stage channels between tiles 0/1, 4/5, 2/3 and 6/7, as boxes {x0 y0 x1 y1} in database units
+# The channels between tiles 0/1, 4/5, 1/2, 5/6, 2/3 and 6/7, as boxes {x0 y0 x1 y1} in database units:
+# the stage channels and the repeater channels between them
 proc pass_channel_boxes {} {
     set tiles {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -10,7 +11,7 @@ proc pass_channel_boxes {} {
     }
     set tiles [lmap pair [lsort -dictionary -index 0 $tiles] {lindex $pair 1}]
     set boxes {}
-    foreach {west east} {0 1 4 5 2 3 6 7} {
+    foreach {west east} {0 1 4 5 1 2 5 6 2 3 6 7} {
         set left [lindex $tiles $west]
         set right [lindex $tiles $east]
         lappend boxes [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
@@ -18,7 +19,7 @@ proc pass_channel_boxes {} {
     return $boxes
 }
 
-# Fence the stage channels, between tiles 0/1, 4/5, 2/3 and 6/7, for the stage cells and the taps
+# Fence the channels between tiles, for the stage cells, their repeaters and the taps
 # already in them, so that legalization moves no other cell there. The floorplan placed the
 # stage cells FIRM; repair may have added buffers to them under their stage's name. Cells
 # named in keep (a dict keyed by instance) stay in the channels too, and with neighbours set, so

@@ -67,7 +67,7 @@ set tile_h [microns [[$db findMaster dwln_tile] getHeight]]
 set sram_h [microns [[$db findMaster fakeram_256x128] getHeight]]
 
 # Tile columns, each on the M5 track pitch
-set channels [list $stage_channel $plain_channel $stage_channel]
+set channels [list $stage_channel $repeater_channel $stage_channel]
 set column_x [list 0.0]
 foreach channel $channels {
     set x [expr {[lindex $column_x end] + $tile_w + $channel}]
@@ -101,6 +101,9 @@ foreach inst [$block getInsts] {
         dict set gap_area $gap [expr {[dict get $gap_area $gap] + $area}]
     }
 }
+# and the repeaters that this stage puts between tiles 1 and 2, one a pass-through bit (below)
+set pass_area [expr {$pass_area + 513 * [[$db findMaster BUFx12f_ASAP7_75t_L] getArea] / 1e6}]
+incr cells 513
 set cell_area [expr {$pass_area + [tcl::mathop::+ {*}[dict values $gap_area]]}]
 puts [format "floorplan: %d top cells, %.1f um2 after scan replacement, %.1f um2 of it in the pass-through stages" \
     $cells $cell_area $pass_area]
@@ -176,7 +179,7 @@ proc build {widths strip} {
         place_macro -macro_name [$tile getName] -location [list [lindex $column_x $column] [expr {$north ? $spine_y1 : 0.0}]] \
             -orientation [expr {$north ? "R0" : "MX"}]
 
-        # The halos of two tiles cover a plain channel whole, so it holds no cells
+        # The halos of two tiles would cover a channel under 3 um whole, so that it held no cells
         set west [expr {$column > 0 && [lindex $channels [expr {$column - 1}]] < 3.0 ? 1.0 : $side_halo}]
         set east [expr {$column < 3 && [lindex $channels $column] < 3.0 ? 1.0 : $side_halo}]
         set halo [$tile getHalo]
@@ -285,7 +288,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set widths [size_gaps $gap_free]
     set strip [expr {0.054 * floor(($die_w - $macro_widths - [tcl::mathop::+ {*}[dict values $widths]]) / 14 / 0.054)}]
     if {$strip < $strip_minimum} {
-        utl::error FLW 36 [format "the spine is %.1f um short of room for 52%%: widen the plain channels" \
+        utl::error FLW 36 [format "the spine is %.1f um short of room for 52%%: widen the channels" \
             [expr {14 * ($strip_minimum - $strip)}]]
     }
     build $widths $strip
@@ -551,6 +554,60 @@ for {set bit 0} {$bit <= 512} {incr bit} {
     }
 }
 puts "floorplan: $placed pass-through cells placed in their channels"
+
+# A repeater for each bit between tiles 1 and 2 (and 5 and 6), in the row of its pins. The net from
+# the first stage's output cell to the second stage crosses two tiles, 240 um of M6 with no room
+# for a buffer over them; the repeater halves it. It takes the first stage's name, since it carries
+# that stage's output, so the stage fence, the kept nets and the reports treat it as a stage cell.
+set repeated 0
+set x [expr {([lindex $column_x 1] + $tile_w + [lindex $column_x 2]) / 2}]
+for {set bit 0} {$bit <= 512} {incr bit} {
+    set first [stage_flop [[$block findBTerm [pass_name in $bit]] getNet] u_pass_stage1 1]
+    set driver ""
+    foreach iterm [[[$first findITerm QN] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match u_pass_stage1/* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+            set driver $inst
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 40 "pass-through bit $bit: no output cell on the first stage's flop"
+    }
+    set outputs [lmap term [$driver getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    set net [[lindex $outputs 0] getNet]
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+        utl::error FLW 41 "pass-through bit $bit: the first stage's output net [$net getName] does not end at the second stage"
+    }
+    foreach load $loads {
+        if {![string match u_pass_stage2/* [[$load getInst] getName]]} {
+            utl::error FLW 41 "pass-through bit $bit: the first stage's output net [$net getName] does not end at the second stage"
+        }
+    }
+    regexp {_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> vt
+    set master [$db findMaster BUFx12f_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+        utl::error FLW 42 "no cell BUFx12f_ASAP7_75t_$vt for the pass-through repeaters"
+    }
+    set repeater [odb::dbInst_create $block $master u_pass_stage1/repeater_$bit]
+    set repeated_net [odb::dbNet_create $block u_pass_stage1/repeated_$bit]
+    foreach load $loads {
+        $load disconnect
+        $load connect $repeated_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated_net
+    lassign $pass_place($bit) row_index lane
+    set row [channel_row $x [expr {$row_index * 0.27 + 0.1}]]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set at [expr {$lane == 0 ? [$box xMin] + $site * 2 : [$box xMax] - $site * 2 - [$master getWidth]}]
+    $repeater setOrient [$row getOrient]
+    $repeater setLocation $at [$box yMin]
+    $repeater setPlacementStatus FIRM
+    incr repeated
+}
+puts "floorplan: $repeated pass-through repeaters placed between tiles 1 and 2 and between tiles 5 and 6"
 
 # Record the cell area of the utilization rule for the floorplan check
 odb::dbDoubleProperty_create $block top_cell_area $cell_area

@@ -6,7 +6,12 @@ set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "bu
 # Floorplan
 set top_utilization 0.52
 set stage_channel 4.0
-set plain_channel 2.0
+# The channel between tiles 1 and 2 (and 5 and 6) holds a repeater for each pass-through bit: the
+# net from the first stage to the second crosses two tiles, and with one driver it reached 801 ps
+# of slew at SS against the 320 ps limit (runs/top-route-fourth.rst). 3 um leaves rows of 2.57 um
+# between the tiles' halos, wide enough that a VDD and VSS pair of the 2.16 um M5 strap pattern
+# always crosses them.
+set repeater_channel 3.0
 set spine_margin 1.0
 
 # A routing band above and below every spine SRAM, counted as the SRAM's halo. The SRAMs block M1 to
