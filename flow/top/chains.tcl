@@ -124,10 +124,18 @@ proc top_scan_stitch {chains} {
             }
             set previous $flop
         }
-        # The last latch stands at the tile's scan input, so that the long wire lies ahead of it
+        # The last latch stands at the tile's scan input, so that the long wire lies ahead of it,
+        # where the chain ends on the core clock, whose tree reaches the tile. A chain that ends on
+        # cfg_clk (chain 0) keeps its latch at its last flop: at the tile's input, 128 um east of the
+        # configuration clock's tree at the west end, the latch's clock net reached 215 ps of slew
+        # at TT against the 60 ps limit (runs/top-route-fourth.rst). Its long wire then follows the
+        # latch, which leaves the shift mode half its 10 ns period for it.
         set pin [$target getBBox]
-        set net [insert_lockup $latch scan_lockup_${chain}_tile $net [lindex $previous 3] [lindex $previous 4] \
-            [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+        set at [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        if {[lindex $previous 0] != 0} {
+            set at ""
+        }
+        set net [insert_lockup $latch scan_lockup_${chain}_tile $net [lindex $previous 3] [lindex $previous 4] $at]
         incr latches
         $target connect $net
         puts "scan: chain $chain has [llength $order] top flops before [$first_tile getName]"

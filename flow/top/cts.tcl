@@ -109,10 +109,12 @@ foreach sram $srams {
     incr index
 }
 
-# Clock the first pass-through stage 25 ps ahead of the mean at SS. Its input nets cross a tile and
-# take no hold buffer, and the input delay counts from a register at the mean, whose early arrival
-# meets the stage's late one with no common path left to credit.
-set pass_lead 25.0
+# Clock the first pass-through stage at the mean at SS. Its flops are port registers, which sign-off
+# holds within 46.9 ps (5% of the period) of the port registers' mean: clocked 25 ps ahead, as
+# before, 98 of them came out further ahead than that on the fourth routed top
+# (runs/top-route-fourth.rst). The lead was there for hold on the input nets, which cross a tile;
+# hold repair now puts delay cells on those nets at the stage (flow/top/hold.tcl).
+set pass_lead 0.0
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match u_pass_stage1/* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -128,8 +130,22 @@ foreach leaf [dict keys $leaves] {
     dict set sinks [$leaf findITerm A] [list pass_clock_$index [get_pins [$leaf getName]/Y] {} [expr {$register_mean - $pass_lead}]]
     incr index
 }
-puts [format "cts: %d SRAMs and %d leaves of the first pass-through stage to tap, register mean %.1f ps at SS" \
-    [llength $srams] [dict size $leaves] $register_mean]
+
+# The core reset's synchronizer samples rst_n, so its registers are port registers too. On the
+# fourth routed top the tree left them 88 ps behind the port registers' mean at SS, over the 46.9 ps
+# limit; each of its registers gets a tap of its own at the mean.
+set resets 0
+foreach inst [$block getInsts] {
+    if {[string match u_core_reset_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set sinks [$inst findITerm CLK] [list reset_clock_$resets [get_pins [$inst getName]/CLK] {} $register_mean]
+        incr resets
+    }
+}
+if {$resets == 0} {
+    utl::error FLW 55 "no register of u_core_reset_sync found"
+}
+puts [format "cts: %d SRAMs, %d leaves of the first pass-through stage and %d reset registers to tap, register mean %.1f ps at SS" \
+    [llength $srams] [dict size $leaves] $resets $register_mean]
 
 # Hang them on the tree
 set stages [tap_clock_pins $sinks]
@@ -159,7 +175,7 @@ dict for {sink item} $sinks {
         if {$low < 60.0 || $high > 150.0} {
             utl::warn FLW 54 "[$inst getName] leads its tile's registers by $low to $high ps at SS, outside 60 to 150 ps"
         }
-    } elseif {[string match sram_clock_* $name]} {
+    } elseif {[string match sram_clock_* $name] || [string match reset_clock_* $name]} {
         set line [format "cts: %-40s %6.1f ps at SS, %d buffers, %.1f ps against its target" \
             [$inst getName] $arrival [dict get $stages $name] [expr {$arrival - [pins_arrival $pins $offset]}]]
     } else {
