@@ -66,8 +66,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # sign-off proves its registers and outputs independent of scan_in (its logic comparisons leave
 # scan_in free), but the tile's timing view keeps the scan input's setup arc, which the case
 # analysis does not reach. So functional mode drops only the setup check through the tiles' scan
-# inputs and keeps their hold check; shift mode times both at the tester's clock.
-set_false_path -setup -through [get_pins -hierarchical */scan_in*]
+# inputs and keeps their hold check; shift mode times both at the tester's clock. Only paths
+# launched on clk are dropped: chain 0 reaches tile 0's scan input from a lockup latch on cfg_clk,
+# and that crossing keeps its 900 ps bound below (without -from, sign-off's constrained check
+# found the bound gone on the fourth routed top).
+set_false_path -setup -from [get_clocks clk] -through [get_pins -hierarchical */scan_in*]
 
 # Both resets are asynchronous and sampled by two-flop synchronizers, so only a bound under one core period is kept.
 set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_n cfg_rst_n}]

@@ -44,3 +44,16 @@ set_output_delay {*}$config -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 # Both resets stay asynchronous in shift, and a bound under one core period is kept on them.
 set_max_delay -ignore_clock_latency 900 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# The apply and snapshot handshakes, and the register values that they qualify, cross between
+# cfg_clk and clk through synchronizers, as in the functional mode. The timer also times a scan
+# flop's D input with scan_en at 1, since the cells' hold checks do not depend on SE, so these
+# crossings keep the functional mode's bound of 900 ps and no hold check here too. They start only
+# at the crossing registers, so the scan hops between the clocks, which start at lockup latches,
+# keep both checks.
+set crossing_config [get_cells {u_config/request* u_config/snapshot_request*}]
+set crossing_core [get_cells {u_core_control/acknowledge* u_core_control/snapshot_*}]
+set_max_delay -ignore_clock_latency 900 -from $crossing_config -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 900 -from $crossing_core -to [get_clocks cfg_clk]
+set_false_path -hold -from $crossing_config -to [get_clocks clk]
+set_false_path -hold -from $crossing_core -to [get_clocks cfg_clk]
