@@ -56,7 +56,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 set channel_cells [pass_channel_cells]
-global_route -start_incremental
+# One congestion round an update: without it the router's default of 50 runs at every change
+# while overflow is left (flow/top/route.tcl)
+global_route -start_incremental -allow_congestion -congestion_iterations 1
 
 # Slew and capacitance with a 20% margin, setup, then hold with the delay cells at a 10 ps margin
 # in both modes. Scan enable's case analysis comes off for the slew repair, as at placement.
@@ -125,7 +127,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $added cells added, $changed changed or removed, [dict size $touched] nets touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: touched nets routed globally"
 
 # Take up the wires of the touched nets; the others keep theirs

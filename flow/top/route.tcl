@@ -1,4 +1,4 @@
-# Top routing
+# Top routing: repair on the global routes, then the detailed route
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
@@ -6,71 +6,54 @@ source flow/common/checks.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/timing.tcl
+source flow/top/fence.tcl
 set build build/top
 set reports $build/reports
 set_thread_count 8
 
 read_kit_corners
 read_top_corners
-read_db $build/6_cts.odb
+read_db $build/7_groute.odb
 kit_settings $max_routing_layer
 set ::clock_tree_built 1
 read_sdc_strict constraints/dwln_top_func.sdc
 set_propagated_clock [all_clocks]
-
-# Route globally. Signals use M2 to M7 and clocks M3 to M7; over a tile only M6 and M7 are free,
-# since its abstract blocks M1 to M5, and M8 and M9 carry the supply alone. Over the SRAMs, which
-# fill the spine's height and block M1 to M4, M6 is the only horizontal layer left, so M6 and M7,
-# which carry few pins, keep all their tracks (runs/top-route-congestion.rst).
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
-pin_access
-# The router's capacity model gives some rows of cells over the tiles a single M6 track, where two
-# pass-through bits share a cell, and its rounds of rerouting take one to two minutes each here.
-# Five rounds are allowed; overflow that remains is left to the detailed router, whose violations
-# the stage reports. With overflow left after its rounds, the router takes the non-default rule
-# off one clock net and starts its rounds again, which took another ten minutes a net, so the
-# rules of the tree's nets come off before routing.
-set block [ord::get_db_block]
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr cleared
-    }
-}
-puts "route: non-default rules taken off $cleared nets"
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_wns -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/route_groute_electrical.rpt
-puts "route: on the global routes [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
-puts "route: global route done"
+set block [ord::get_db_block]
 
-# Keep the global route for analysis beside the detailed router (slew, congestion, timing)
-write_db $build/7_groute.odb
-puts "route: wrote $build/7_groute.odb"
-
-# Repair on the global routes, then route the changed nets again. Here repair_design ran over
-# 56,420 nets without a progress line in 17 minutes (runs/top-route-first.rst), so the top repairs
-# after routing, on extracted wires, in its ECO stage; TOP_ROUTE_REPAIR=1 repairs here as well.
-if {[info exists ::env(TOP_ROUTE_REPAIR)] && $::env(TOP_ROUTE_REPAIR)} {
-    global_route -start_incremental
-    repair_design -slew_margin 20
-    repair_timing -setup -setup_margin 10 -skip_pin_swap
-    free_delay_cells
-    repair_timing -hold -hold_margin 10
-    repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
+# Repair slew, capacitance and setup on the global routes, as the tree stage does on its placement
+# estimate (scan enable's case analysis off for the slew repair), then route the changed nets
+# again. The router reroutes each changed net at once, and global_route -start_incremental sets
+# its congestion rounds back to 50 unless told otherwise: with overflow left, every change then ran
+# them all, and repair_design printed no progress line in 15 minutes (runs/top-route-first.rst, and
+# the fifth routed top). With one round an update, repair_design took 40 s and setup repair 20 s.
+# Setup repair removes no buffer, since a removal in the incremental global route stopped it
+# (GRT-0228, a negative edge usage). Hold is not repaired here: each delay cell rerouted globally
+# at once, with FastRoute's overflow count over the whole grid, and hold repair had not finished
+# its first ten endpoints of 2,360 after four minutes; the tree stage's hold repair stands.
+# TOP_ROUTE_REPAIR=0 leaves this repair out.
+if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
+    set channel_cells [pass_channel_cells]
+    global_route -start_incremental -allow_congestion -congestion_iterations 1
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    puts "route: on the global routes after repair_design [sta::max_slew_violation_count] pins over their slew limit"
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+    fence_pass_stages $channel_cells 1
     detailed_placement -max_displacement {1000 170}
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+    drop_pass_fence
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/route_congestion_repair.rpt
     estimate_parasitics -global_routing
     report_wns -digits 1
     report_tns -digits 1
     report_worst_slack -min -digits 1
-    puts "route: repaired on global routes"
+    report_design_area
+    report_check_types -max_slew -max_capacitance -violators > $reports/route_repaired_electrical.rpt
+    puts "route: repaired on the global routes, [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
 } else {
-    puts "route: repair on global routes left to the ECO stage"
+    puts "route: repair on global routes left out"
 }
 
 # Fill the rows before detailed routing, so that the router sees the decaps. The placer

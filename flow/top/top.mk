@@ -25,11 +25,11 @@ endef
 # Run one OpenROAD stage with its log, and show its progress lines
 define top_stage
 	@echo "top: $(1)"
-	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|route|eco|finish):|ERROR'
+	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|groute|route|eco|finish):|ERROR'
 	@exit `cat $(TOP_BUILD)/$(1).rc`
 endef
 
-.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-check top-sources top-ci top-picture top-routed-picture
+.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-final top-check top-sources top-ci top-picture top-routed-picture
 top-force:
 
 # Synthesis, with the tile and the SRAMs as black boxes
@@ -91,8 +91,17 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.sha
 
 top-cts: $(TOP_BUILD)/6_cts.odb
 
-# Routing
-$(TOP_BUILD)/route.sha: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_BACK_END) top-force
+# Global routing, saved for the route stage and for analysis
+$(TOP_BUILD)/groute.sha: $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/groute.sha
+	$(call top_stage,groute)
+
+top-groute: $(TOP_BUILD)/7_groute.odb
+
+# Repair on the global routes and detailed routing
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl flow/top/fence.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
