@@ -21,6 +21,58 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 
+# Move each cell that shares a net with a stage cell and stands over a tile into the channel beside
+# it at its own height, so that the stage fence keeps it there. Repair puts a buffer on a stage
+# flop's scan-enable net at the Steiner point, often over a tile; legalized from there it went out
+# to the spine, and on the fifth top's repaired global route 137 scan-enable pins of the stage flops
+# reached 454 ps of slew at the end of that wire. Cells named in keep stay where they are. Returns
+# the number of cells moved.
+proc move_stage_neighbours_to_channels {{keep {}}} {
+    set block [ord::get_db_block]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dwln_tile"} {
+            lappend tiles [$inst getBBox]
+        }
+    }
+    set boxes [pass_channel_boxes]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $keep [$inst getName]] \
+                || [$inst getPlacementStatus] in {FIRM FIXED LOCKED} || ![stage_neighbour $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set over 0
+        foreach tile $tiles {
+            if {$x > [$tile xMin] && $x < [$tile xMax] && $y > [$tile yMin] && $y < [$tile yMax]} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            continue
+        }
+        set best ""
+        foreach channel $boxes {
+            lassign $channel x0 y0 x1 y1
+            if {$y < $y0 || $y > $y1} {
+                continue
+            }
+            set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [expr {($x0 + $x1) / 2 - [$box getDX] / 2}]]
+            }
+        }
+        if {$best ne ""} {
+            $inst setLocation [lindex $best 1] [$box yMin]
+            incr moved
+        }
+    }
+    return $moved
+}
+
 # Repair slew, capacitance and setup on the global routes, as the tree stage does on its placement
 # estimate (scan enable's case analysis off for the slew repair), then route the changed nets
 # again. The router reroutes each changed net at once, and global_route -start_incremental sets
@@ -31,27 +83,33 @@ set block [ord::get_db_block]
 # (GRT-0228, a negative edge usage). Hold is not repaired here: each delay cell rerouted globally
 # at once, with FastRoute's overflow count over the whole grid, and hold repair had not finished
 # its first ten endpoints of 2,360 after four minutes; the tree stage's hold repair stands.
-# TOP_ROUTE_REPAIR=0 leaves this repair out.
+# Cells on the stage flops' nets that repair put over a tile go into the channel first
+# (move_stage_neighbours_to_channels). TOP_ROUTE_REPAIR=0 leaves this repair out.
 if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
-    set channel_cells [pass_channel_cells]
-    global_route -start_incremental -allow_congestion -congestion_iterations 1
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20 -cap_margin 10
-    set_case_analysis 0 [get_ports scan_en]
-    puts "route: on the global routes after repair_design [sta::max_slew_violation_count] pins over their slew limit"
-    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
-    fence_pass_stages $channel_cells 1
-    detailed_placement -max_displacement {1000 170}
-    drop_pass_fence
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/route_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    report_wns -digits 1
-    report_tns -digits 1
-    report_worst_slack -min -digits 1
-    report_design_area
-    report_check_types -max_slew -max_capacitance -violators > $reports/route_repaired_electrical.rpt
-    puts "route: repaired on the global routes, [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
+    # Two rounds: the second repairs what the first round's rerouting left
+    for {set round 1} {$round <= 2} {incr round} {
+        set channel_cells [pass_channel_cells]
+        global_route -start_incremental -allow_congestion -congestion_iterations 1
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 20 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_en]
+        puts "route: round $round, after repair_design [sta::max_slew_violation_count] pins over their slew limit"
+        repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+        puts "route: round $round, [move_stage_neighbours_to_channels $channel_cells] cells on the stage flops' nets moved from over a tile into its channel"
+        fence_pass_stages $channel_cells 1
+        detailed_placement -max_displacement {1000 170}
+        drop_pass_fence
+        check_placement -verbose
+        global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+            -congestion_report_file $reports/route_congestion_repair_$round.rpt
+        estimate_parasitics -global_routing
+        report_wns -digits 1
+        report_tns -digits 1
+        report_worst_slack -min -digits 1
+        report_design_area
+        report_check_types -max_slew -max_capacitance -violators > $reports/route_repaired_electrical_$round.rpt
+        puts "route: round $round repaired on the global routes, [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
+    }
 } else {
     puts "route: repair on global routes left out"
 }
