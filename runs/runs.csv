@@ -57,3 +57,11 @@ top-route-fourth,cts (3a3c198; input port nets freed for hold),0.0,0.0,-6.8,,,10
 top-route-fourth,global route (3a3c198),-13.6,,-62.0,2347,,
 top-route-fourth,detailed route (five rounds; no repair),,,,2347,930,
 top-route-fourth,final (from the route; extracted; SS setup; hold worst of SS and FF),-84.6,-703.4,-40.0,,930,107479
+top-signoff-fourth,whole sign-off of the fourth top (SS setup; worst hold of every mode),-84.6,,-341.6,,921,
+top-route-fifth,place (repeaters between tiles 1 and 2; ideal clocks),-37.7,,3.1,,,106971
+top-route-fifth,cts (pass stage at the mean; reset taps),0.0,0.0,-10.4,,,107605
+top-route-fifth,global route,-68.1,,-71.2,2928,,
+top-route-fifth,global route after two rounds of repair,0.0,0.0,-59.8,,,107696
+top-route-fifth,detailed route (five rounds; no repair after it),,,,2928,2862,
+top-route-fifth,final (extracted; SS setup; hold worst of SS and FF),-74.1,-693.6,-45.3,,2862,
+top-route-fifth,whole sign-off (SS setup; worst hold of every mode),-74.1,,-49.9,,2826,
