@@ -9,12 +9,12 @@ core clock as eight identical tiles (`dwln_tile`, two channel lanes each)
 under a top (`dwln_top`) that holds the 14 SRAM macros, the statistics unit,
 the reorder buffer and the register-ring configuration.
 
-![routed top](runs/top_routed_fourth.png)
+![routed top](runs/top_routed_fifth.png)
 
-The fourth routed top, from its GDS. The placed top ([runs/top_placed.png](runs/top_placed.png)),
-and where the detailed router left its violations in the third and fourth routed tops
-([runs/top_route_violations_third.png](runs/top_route_violations_third.png),
-[runs/top_route_violations_fourth.png](runs/top_route_violations_fourth.png)).
+The fifth routed top, from its GDS. The placed top ([runs/top_placed.png](runs/top_placed.png)),
+and where the detailed router left its violations in the fourth and fifth routed tops
+([runs/top_route_violations_fourth.png](runs/top_route_violations_fourth.png),
+[runs/top_route_violations_fifth.png](runs/top_route_violations_fifth.png)).
 
 The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 
@@ -23,27 +23,28 @@ The routed tile, from its GDS ([runs/tile_routed.png](runs/tile_routed.png)):
 **Status: the tile is signed off; the top is routed but not clean.** The RTL
 and its testbench pass the sign-off command's function checks. The tile,
 routed to GDS and mended by an ECO stage on its extracted wires, passes a
-whole sign-off run (SIGNOFF PASS). The top, routed a third time from its
-spread placement, reaches GDS with 1,516 detailed-routing violations left
-(19,582 in the first routed top), in two columns at the edges of the reorder
-SRAMs. Its whole sign-off run ends SIGNOFF OPEN (22 checks pass): rtl, routing, drc, lvs,
-slack, clocks and electrical stand open in `signoff/pending` with their
-figures (setup -33.4 ps and hold -79.8 ps at SS, -282.7 ps in shift, 97
-shorts, 1,130 pins over the slew limit; `runs/top-route-third.rst`). The
-top's ECO stage repaired hold to its margin but its detailed route did not
-converge, so the final top is the route stage's, without repair after
-routing.
+whole sign-off run (SIGNOFF PASS, again on 2026-12-24 with every recorded
+figure within 2%).
 
-A fourth top was then built with `make signoff` from a new checkout and an
-empty build folder (`runs/top-route-fourth.rst`, flow and RTL of commit
-3a3c198): the tile came out as signed off (its whole run again SIGNOFF PASS,
-every recorded figure equal), and the top reached GDS with 930 detailed-route
-violations, hold -40.0 ps and setup -84.6 ps at SS in its final stage's own
-timing, and sign-off's rtl and equiv checks pass on it (its slack, clocks and
-electrical checks stay open: 959 slew pins, hold -39.2 ps at SS and -341.6 ps
-in shift). The run was stopped
-before the top's whole sign-off, so the other figures below and in
-`signoff/pending` are still the third routed top's.
+`make signoff` ran to its end for the first time on 2026-12-24, on the build
+folder that it had filled from an empty one the day before (no stage had to
+run again): function checks, both levels' sign-off runs and the own checks
+(`runs/top-signoff-fourth.rst`). The fourth routed top's whole run ended
+SIGNOFF FAIL (22 checks pass): its constraints had lost the bound on one
+crossing, and the record differed.
+
+The fifth routed top (`runs/top-route-fifth.rst`, flow of commits 464394f to
+2e3ef51, the fourth top's RTL) puts a repeater for each pass-through bit
+between tiles 1 and 2, fixes the clocks of the first pass-through stage, the
+core reset synchronizer and chain 0's lockup latch, bounds the crossings in
+both modes, and repairs slew and setup on the global route. Its whole
+sign-off run ends SIGNOFF FAIL with 23 checks passed, failing only on
+the record that it was then written into (`runs/signoff.csv`); routing, drc,
+lvs, slack, clocks and electrical stand open in `signoff/pending` with its
+figures (setup -74.1 ps and hold -49.9 ps at SS, 2 port registers over the
+skew limit, 260 slew pins, 170 shorts). Its detailed route left 2,862 violations (930 in
+the fourth top): the repeater channel's rows took area from the spine's
+crowded centre gap under the 52% rule.
 
 ## Targets and results
 
@@ -52,11 +53,10 @@ commit 7208156 (top) and the frozen tile RTL of commit 3365371, the top's
 mutant figures with the testbench of commit c590782. The tile's
 layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`: flow of commit adbc91f through routing, the
-ECO stage and final stage of commit 20db867). The top's layout figures come
-from its third routed pass (`runs/top-route-third.rst`): RTL of commit
-2960c39, placement with the flow of 931d6e1, tree stage and routing with the
-flow of 60d326f, the final stage reading the route stage's database, and the
-whole sign-off run recorded with the configuration of commit 9091d8e.
+ECO stage and final stage of commit 20db867); the rebuilt tile passed again on
+2026-12-24 with every recorded figure within 2%. The top's layout figures come
+from its fifth routed pass (`runs/top-route-fifth.rst`): the RTL of commit
+0049855 and the flow of commit 2e3ef51, with its whole sign-off run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -73,17 +73,17 @@ whole sign-off run recorded with the configuration of commit 9091d8e.
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
-| top placed WNS at SS | within 5% (-47 ps) | -51.0 ps, ideal clocks (0.0 ps with the flow of 647d00d) | runs/top-place-spread.rst (flow of 931d6e1) |
-| top WNS after its clock tree | none set | -33.2 ps, hold -35.7 ps | runs/top-route-third.rst |
-| top global routing | no overflow | 2,893 after five rounds (3,293 in the second routed pass, 8,058 in the first) | runs/top-route-third.rst |
-| top detailed routing | no violation | 1,516 after five rounds (19,582 in the first routed top); fourth routed top 930, not signed off | runs/top-route-third.rst, runs/top-route-fourth.rst |
-| top WNS at SS, routed | 0 | -33.4 ps (hold -79.8 ps at SS, -60.6 ps at FF, -282.7 ps in shift); fourth routed top, final stage's timing: -84.6 ps, hold -40.0 ps at SS and -29.6 ps at FF | whole sign-off run, runs/top-route-third.rst; runs/top-route-fourth.rst |
-| top flat timing, SS / FF | 0 | setup -168.4 / 0.0 ps, hold -88.2 / -46.5 ps | `make flat-timing` on the third routed top |
-| top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (third routed top) | `make scan-shift-top` |
+| top placed WNS at SS | within 5% (-47 ps) | -37.7 ps, ideal clocks | runs/top-route-fifth.rst |
+| top WNS after its clock tree | none set | 0.0 ps, hold -10.4 ps | runs/top-route-fifth.rst |
+| top global routing | no overflow | 2,928 after five rounds (2,347 in the fourth routed top) | runs/top-route-fifth.rst |
+| top detailed routing | no violation | 2,862 after five rounds (930 in the fourth routed top) | runs/top-route-fifth.rst |
+| top WNS at SS, routed | 0 | -74.1 ps (hold -49.9 ps at SS, -33.7 ps at FF, the same in shift) | whole sign-off run, runs/top-route-fifth.rst |
+| top flat timing, SS / FF | 0 | setup -80.5 / 0.0 ps, hold -70.2 / -25.7 ps | `make flat-timing` on the fifth routed top |
+| top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (fifth routed top) | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
-| top utilization of the free area | 52% | 52.4% of 11,798 um2 | `floorplan:` log of the top |
-| SLVT share | at most 35% of cells | tile 14.0%, top 14.1% (third routed top) | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN (22 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open) | runs/top-route-third.rst, runs/signoff.csv, `signoff/pending` |
+| top utilization of the free area | 52% | 52.7% of 11,986 um2 | `floorplan:` log of the top |
+| SLVT share | at most 35% of cells | tile 14.0%, top 14.1% (fifth routed top) | `make own-tile`, `make own-top` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL on the record it was written into, 23 checks pass; routing, drc, lvs, slack, clocks and electrical open | runs/top-route-fifth.rst, runs/signoff.csv, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -98,44 +98,32 @@ stage, and its eight scan chains flush on the routed netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (`runs/top-route-first.rst`, `runs/top-route-second.rst`,
-  `runs/top-place-spread.rst`, `runs/top-route-third.rst`). Five causes of
-  congestion were found and mended in turn: supply stacks over M6, SRAMs that
-  left M6 alone for the east-west buses, stream pins far from the feeder, the
-  feeder packed under those pins, and the Nesterov step's uneven gaps (now
-  spread evenly after it, `spread_in_gaps`). The third routed top's global
-  route leaves 2,893 overflow and its detailed route 1,516 violations after
-  five rounds in 1 h 49 min on 8 threads (42,509 after the first round). They
-  lie in two 10 um columns at the edges of the reorder SRAMs, mostly on M6,
-  where the buses over the SRAMs come down. Sign-off counts 1,510 rule markers,
-  295 shorted nets, 97 shorts in lvs and 290 drc markers in the windows drawn.
-- The top's timing after routing, without repair: setup -33.4 ps at SS on the
-  lockup latch ahead of tile 4's scan input (half a period for a long wire;
-  since commit 186a2c6 functional mode times no setup through the tiles' scan
-  inputs, whose arc only the tile's timing view keeps, `doc/integration.rst`),
-  `act_ready` -4.1 ps; hold -79.8 ps at SS (the feeder's skid registers) and
-  -60.6 ps at FF (the first pass-through stage), -282.7 ps in shift between
-  the two clocks; 1,130 pins over the slew limit, the worst on pass-through
-  nets across a tile (951.5 ps); port skew 72.5 ps against 46.9. Flat timing
-  reads setup -168.4 ps at SS into the tiles' `u_stat_table` registers, and
-  the staging bank of tile 7 leads its write register by 54.4 ps against at
-  least 60.
+- The top's routing (`runs/top-route-first.rst` to `runs/top-route-fifth.rst`).
+  Five causes of congestion were found and mended in turn: supply stacks over
+  M6, SRAMs that left M6 alone for the east-west buses, stream pins far from
+  the feeder, the feeder packed under those pins, and the Nesterov step's
+  uneven gaps. The fourth routed top's detailed route left 930 violations; the
+  fifth's 2,862 (2,826 router markers in sign-off, 667 shorts, 346 drc markers,
+  170 shorts in lvs), at the reorder SRAMs' west pin edge and at the top of
+  centre_west, whose rows the repeater channel took under the 52% rule. The
+  next floorplan should give the repeaters narrow rows or move units out of
+  centre_west (`runs/top-route-fifth.rst`).
+- The top's timing after routing: setup -74.1 ps at SS (a reorder gather into
+  distributor 1, 27 endpoints), hold -49.9 ps at SS (the feeder's skid
+  registers) and -33.7 ps at FF (the first pass-through stage). The route stage
+  repairs slew and setup on the global route (setup 0.0 ps there), but hold
+  repair there was too slow with the incremental router and is left to the tree
+  stage, and there is no repair after routing. 260 pins stay over the slew limit
+  at SS, 475 input ports meet logic without a buffer, and 2 port registers are
+  over the skew limit (65.2 ps against 46.9); one lockup latch's clock pin has
+  99.2 ps of slew at TT (limit 60). Flat timing reads setup -80.5 ps and hold
+  -70.2 ps at SS; the staging banks now lead their tiles by 96.7 to 138.6 ps.
 - The top's ECO stage (`flow/top/eco.tcl`, `make top-eco`) repaired slew, setup
-  and hold on the extracted routes (hold to +10 ps, with the input ports' nets
-  freed, `flow/top/hold.tcl`), but its detailed route counted 1,189,363
-  violations at 40% of its first round and was stopped; the cause is not
-  found. The final stage reads the route stage's database by default
+  and hold on the extracted routes of the third routed top, but its detailed
+  route counted 1,189,363 violations at 40% of its first round and was stopped;
+  it has not been run since its incremental global route was given one
+  congestion round an update. The final stage reads the route stage's database
   (`TOP_FINISH_FROM=7_route`, `flow/top/top.mk`).
-- rtl: in the third routed top, 12 registers of the reciprocal square root's
-  Newton step (`newton_operand[16:11]`, `newton_sum[0][54:49]`) differed from
-  the RTL in the register-by-register proof. The six sum bits are 0 after any
-  clock, so synthesis made them constants while the proof starts from any
-  register values. Commit 0049855 gives that sum its 49 bits, and on the
-  fourth routed top `signoff run --only rtl` passes (14 of 30,745 compare
-  points rest on random simulation, as its note says); its pending row is
-  gone. The `exponent` register and the tiles' scan
-  inputs now match (the tiles' scan inputs are held at their RTL value 0 in
-  the comparisons, `signoff/dwln_top.toml`), and equiv passes.
 - The top's mutant run passes with four survivors, none of which changes a
   transfer at the ports under the interface's rules (`doc/verification.rst`,
   `signoff/pending`, `mutant_survivors`).
@@ -146,17 +134,19 @@ Open, each with its figure in `signoff/pending`:
   (`doc/plan.rst`, "RTL freeze"). The interface asks for resets of at least
   two edges, since the frozen RTL misbehaves on a core reset sampled at one
   edge only.
-- `make signoff` has not run to its end from a clean checkout. Started in a
-  new checkout with an empty build folder, it ran the function checks, built
-  the tile and the top to GDS, and was stopped in the tile's sign-off run, 5 h
-  23 min after its start, for lack of time (`runs/top-route-fourth.rst`). An
-  earlier fresh clone rebuilt the tile byte for byte
-  (`runs/top-route-third.rst`).
+- `make signoff` has run to its end only on a build folder that an earlier
+  `make signoff` had filled from an empty one (`runs/top-route-fourth.rst`,
+  `runs/top-signoff-fourth.rst`); from an empty folder in one go it takes
+  longer than one working session (about 2 h 45 min for the tile and 2 h 40 min
+  for the top to GDS, then the sign-off runs). The fifth routed top was built
+  stage by stage with `make top-final`.
+- The outline changed after the freeze with the repeater channel: the die is
+  481.302 x 254.880 um = 122,674.3 um2 (`doc/plan.rst`, "Outline").
 
 CI also runs the early sign-off checks on the top's synthesized netlist,
-against views of the placed tile. `.ci/run` passed on commit 0049855 from a
-fresh clone with an empty HOME in 21 minutes 27 s (JOBS=4, beside the tile's
-flow on 8 threads).
+against views of the placed tile. `.ci/run` passed on commit 2e3ef51 from a
+fresh clone with an empty HOME in 23 minutes 7 s (JOBS=4, beside the top's
+detailed route on 8 threads).
 
 ## Tools
 
@@ -178,6 +168,7 @@ The project needs these installed tools and nothing else:
 | `make bench` | lock, design and bench at the top |
 | `make tile-route`, `make tile-final` | the tile through routing and GDS |
 | `make top-place` | the top through placement |
+| `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
 | `make xcheck` | the four-state reset simulation |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
 | `make own-tile`, `make scan-shift` | bit slices, SLVT share and clock report of the routed tile; its scan shift |
@@ -186,7 +177,10 @@ The project needs these installed tools and nothing else:
 
 `build/` may be a link to a cache folder; every stage reruns only when the
 content of its inputs changed. `.ci/run` installs what CI needs and calls
-`make ci`.
+`make ci`. After a whole sign-off run that is to stand,
+`python3 scripts/record_figures.py build/signoff/LEVEL/report.json` rewrites
+that level's rows of `runs/signoff.csv`, which the `record` check compares
+with.
 
 ## Layout of the repository
 
