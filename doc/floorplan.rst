@@ -87,7 +87,7 @@ Halos beside a gap shorten its rows, so the stage measures the rows it has
 cut and sizes the gaps again if the result is more than 0.3% off. If the
 strip comes out under 3 um, the top has more cells than the outline holds at
 52%, and the stage stops: you then widen the channels. Repair grows the
-placed cells to 58.0% of the free rows.
+placed cells to 60.8% of the free rows (fifth routed top, placement stage).
 
 Tiles and channels
 ------------------
