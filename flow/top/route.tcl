@@ -127,9 +127,13 @@ global_connect
 check_placement -verbose
 puts "route: rows filled"
 
-# Route in detail, in five rounds: each took 25 to 39 minutes here, and the ECO stage's router
-# goes on from the violations left (TOP_ROUTE_ITERATIONS sets -droute_end_iter)
-set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 4}]
+# Route in detail, in twelve rounds (TOP_ROUTE_ITERATIONS sets -droute_end_iter, the last round's
+# number). The fifth routed top stopped after five, 1 h 54 min, with 2,862 violations, its last
+# round still taking 29% off (4,055 to 2,862 in 9 minutes). The router cannot go on later from a
+# routed database: run on the fifth top's routed database, its first round routed every net again
+# and was slower than from the global route (not finished after 15 minutes at 10%), so the rounds
+# are all run here.
+set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 11}]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
 puts "route: detailed route done"
 
