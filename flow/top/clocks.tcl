@@ -170,8 +170,8 @@ proc tap_clock_pins {sinks} {
     return [array get stages]
 }
 
-# Move each chain of delay cells that hold repair put on an input port's net (named hold*, one
-# after another, each the only load of the net before it) to the cells that the chain drives, so that the port's own driver takes the long wire from the die's
+# Move each chain of delay cells that hold repair put on an input port's net, with the port's own
+# buffer (named hold* and port_buffer*, one after another, each the only load of the net before it) to the cells that the chain drives, so that the port's own driver takes the long wire from the die's
 # edge and the delay cells drive only a short one, to the load nearest the pin
 proc move_port_delay_cells {} {
     set block [ord::get_db_block]
@@ -184,7 +184,7 @@ proc move_port_delay_cells {} {
         set chain {}
         while {1} {
             set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-            if {[llength $sinks] != 1 || ![string match hold* [[lindex $sinks 0] getName]]} {
+            if {[llength $sinks] != 1 || !([string match hold* [[lindex $sinks 0] getName]] || [string match port_buffer* [[lindex $sinks 0] getName]])} {
                 break
             }
             set delay [lindex $sinks 0]

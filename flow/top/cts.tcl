@@ -213,17 +213,42 @@ report_worst_slack -min -digits 1
 set channel_cells [pass_channel_cells]
 repair_timing -setup -skip_pin_swap
 free_delay_cells
+# Every switching input gets a buffer at its load (sign-off's electrical check wants a buffer or
+# pad at each port; 475 inputs of the fifth routed top met logic directly). The input ports' nets,
+# freed for the insertion, are kept again at once: each now runs from its pin to its buffer, and
+# hold repair puts its delay cells behind the buffer, at the load, instead of on the wire from the
+# pin (flow/top/hold.tcl); they are freed again after hold repair, and the stage's inputs kept as
+# before. repair_design then sizes the new buffers, with scan enable's case
+# analysis off as at placement.
+set freed [free_input_port_nets]
+buffer_input_ports BUFx2_ASAP7_75t_L
+set port_nets [keep_buffered_port_nets]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair hold without margin here: with 10 ps, 4,229 delay cells (429 um2) went in, most on scan hops
 # inside the reorder gathers in centre_west, and the ECO stage repairs with a margin on the
 # extracted wires
-# The input ports' nets are freed for it, as in the ECO stage (flow/top/hold.tcl): kept, they left
-# the feeder's skid registers and the first pass-through stage 36 ps short at the tree stage and
-# 80 ps short at SS in the final top (runs/top-route-third.rst).
-set freed [free_input_port_nets]
 repair_timing -hold -hold_margin 0
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 0
 set mended [mend_hold_endpoints 2 -placement]
 puts "cts: $mended delay cells put in by hand where repair left hold misses"
+
+# The streams' input paths get a hold margin of their own. On the fifth routed top, the activation
+# stream's paths into the feeder's skid registers met hold here (0.0 ps at SS) and missed by 50 ps
+# in sign-off: the placement estimate gave the port's wire 77 ps where the routed wire has 62, and
+# the skid registers' gated clock branch 580 ps where the routed tree has 630, against 528 ps at
+# the port delays' reference register. For this repair only, the flow's minimum input delays of
+# the streams sit hold_port_margin below the specification's, then the constraints are read again.
+# The pass-through inputs get none: their paths cross a tile, and delay cells there cost setup.
+set hold_ports [get_ports {act_valid act_data[*] wgt_valid wgt_data[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -$hold_port_margin $hold_ports
+repair_timing -hold -hold_margin 0
+set mended [mend_hold_endpoints 2 -placement]
+read_sdc_strict constraints/dwln_top_func.sdc
+set_propagated_clock [all_clocks]
+puts "cts: the streams' paths repaired for hold with a $hold_port_margin ps margin, $mended delay cells by hand"
 
 # Hold repair puts an input's delay cells at its pin, on the die's edge over a tile, and the
 # legalizer then took them to the nearest rows, in a stage channel up to 60 um from both the pin
@@ -233,6 +258,12 @@ puts "cts: $mended delay cells put in by hand where repair left hold misses"
 # since the distributors' narrow gaps have no room for them nearby, and so do new cells on the
 # stage flops' nets (runs/top-route-second.rst).
 move_port_delay_cells
+# The cells just moved to a pass-through stage flop (its input's buffer and delay cells) stay in
+# the channel with it
+set channel_cells [dict merge $channel_cells [pass_channel_cells]]
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 keep_input_port_nets $freed
 fence_pass_stages $channel_cells 1
 detailed_placement -max_displacement {1000 170}

@@ -81,3 +81,68 @@ proc mend_hold_endpoints {rounds estimate} {
     }
     return $added
 }
+
+# Put a buffer between each switching input port and its logic (sign-off's electrical check wants
+# a buffer or pad at every port that switches; 475 inputs of the fifth routed top met logic
+# directly). A port whose only load is already a buffer or a delay cell keeps it. The new buffer
+# stands at the load nearest the pin, as move_port_delay_cells places delay cells, since the pins
+# lie over the tiles. Clock ports are left to the clock trees. Returns the number of buffers.
+proc buffer_input_ports {cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk cfg_clk}} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![llength $loads]} {
+            continue
+        }
+        if {[llength $loads] == 1} {
+            set master [[[lindex $loads 0] getInst] getMaster]
+            if {[string match {BUF*} [$master getName]] || [string match {HB*} [$master getName]]} {
+                continue
+            }
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set best ""
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+            if {$best eq "" || $distance < $best} {
+                lassign [list $distance $load_x $load_y] best x y
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_buffer_$added
+        incr added
+    }
+    puts "cts: $added input ports given a buffer"
+    return $added
+}
+
+# Keep every input port's net that runs to a port buffer, so that hold repair works behind the
+# buffer, and return the nets that were not kept before
+proc keep_buffered_port_nets {} {
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $sinks] == 1 && [string match port_buffer* [[lindex $sinks 0] getName]]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    puts "cts: [llength $kept] buffered input port nets kept for hold repair"
+    return $kept
+}

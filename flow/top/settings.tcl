@@ -80,3 +80,7 @@ set place_density 0.70
 # After the Nesterov step each gap takes cells up to this share of its rows (ahead of repair and
 # the tree stage, which added 10 and 9 points in centre_west)
 set gap_fill 0.62
+
+# Hold margin on the activation and weight streams' input paths at the tree stage, against the
+# routed wires and tree (flow/top/cts.tcl)
+set hold_port_margin 50
