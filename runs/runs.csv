@@ -65,3 +65,7 @@ top-route-fifth,global route after two rounds of repair,0.0,0.0,-59.8,,,107696
 top-route-fifth,detailed route (five rounds; no repair after it),,,,2928,2862,
 top-route-fifth,final (extracted; SS setup; hold worst of SS and FF),-74.1,-693.6,-45.3,,2862,
 top-route-fifth,whole sign-off (SS setup; worst hold of every mode),-74.1,,-49.9,,2826,
+top-route-sixth,detailed route (twelve rounds; from the fifth top's global route; 649ef6e),,,,2928,973,
+top-route-sixth,final (extracted; SS setup; hold worst of SS and FF),-73.9,-682.0,-45.7,,973,
+top-cts-trial,cts (port buffers; 50 ps hold margin on the streams; 40bc7b2; 4 threads),-6.8,-27.2,-10.4,,,107703
+top-cts-trial,global route (4 threads),-14.5,,-65.8,2594,,

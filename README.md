@@ -76,7 +76,7 @@ from its fifth routed pass (`runs/top-route-fifth.rst`): the RTL of commit
 | top placed WNS at SS | within 5% (-47 ps) | -37.7 ps, ideal clocks | runs/top-route-fifth.rst |
 | top WNS after its clock tree | none set | 0.0 ps, hold -10.4 ps | runs/top-route-fifth.rst |
 | top global routing | no overflow | 2,928 after five rounds (2,347 in the fourth routed top) | runs/top-route-fifth.rst |
-| top detailed routing | no violation | 2,862 after five rounds (930 in the fourth routed top) | runs/top-route-fifth.rst |
+| top detailed routing | no violation | 973 after twelve rounds, sixth top, not yet signed off (2,862 after five in the fifth) | runs/top-route-sixth.rst |
 | top WNS at SS, routed | 0 | -74.1 ps (hold -49.9 ps at SS, -33.7 ps at FF, the same in shift) | whole sign-off run, runs/top-route-fifth.rst |
 | top flat timing, SS / FF | 0 | setup -80.5 / 0.0 ps, hold -70.2 / -25.7 ps | `make flat-timing` on the fifth routed top |
 | top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (fifth routed top) | `make scan-shift-top` |
@@ -106,8 +106,18 @@ Open, each with its figure in `signoff/pending`:
   fifth's 2,862 (2,826 router markers in sign-off, 667 shorts, 346 drc markers,
   170 shorts in lvs), at the reorder SRAMs' west pin edge and at the top of
   centre_west, whose rows the repeater channel took under the 52% rule. The
-  next floorplan should give the repeaters narrow rows or move units out of
-  centre_west (`runs/top-route-fifth.rst`).
+  sixth top (the fifth's global route, twelve router rounds, commit 649ef6e)
+  ends at 973 violations, 655 of them at the reorder SRAMs' west edge, where
+  1,226 nets cross the SRAM pair on M6 alone; setup -73.9 ps and hold -45.7 ps
+  at SS in its final stage. No sign-off run has been made on it yet, so the
+  figures below and in `signoff/pending` are still the fifth top's
+  (`runs/top-route-sixth.rst`).
+- The tree stage of commit 40bc7b2 (a buffer at every switching input, hold
+  margins on the streams' inputs) was tried only as far as the global route:
+  overflow 2,594, setup -14.5 ps, streams' hold met, pass-through inputs' hold
+  -29.3 ps at FF (`runs/top-route-sixth.rst`). The build folder's top stages
+  are older than this commit, so `make top-final` starts again from the
+  floorplan.
 - The top's timing after routing: setup -74.1 ps at SS (a reorder gather into
   distributor 1, 27 endpoints), hold -49.9 ps at SS (the feeder's skid
   registers) and -33.7 ps at FF (the first pass-through stage). The route stage
@@ -120,7 +130,9 @@ Open, each with its figure in `signoff/pending`:
   -70.2 ps at SS; the staging banks now lead their tiles by 96.7 to 138.6 ps.
 - The top's ECO stage (`flow/top/eco.tcl`, `make top-eco`) repaired slew, setup
   and hold on the extracted routes of the third routed top, but its detailed
-  route counted 1,189,363 violations at 40% of its first round and was stopped;
+  route counted 1,189,363 violations at 40% of its first round and was stopped.
+  The detailed router routes every net again on a routed database (tried on the
+  fifth top), so an ECO round costs a whole detailed route;
   it has not been run since its incremental global route was given one
   congestion round an update. The final stage reads the route stage's database
   (`TOP_FINISH_FROM=7_route`, `flow/top/top.mk`).
