@@ -1,11 +1,11 @@
 # Top ECO on the routed database: slew, capacitance, setup and hold repair on the extracted wires,
 # then an incremental route of the nets that the repair touched
 #
-# The routing stage does not repair on its global routes (repair_design there ran over 56,420
-# nets without a progress line in 17 minutes, runs/top-route-first.rst), and on the first routed
-# top the extracted wires showed 1,705 pins over the slew limit and setup and hold misses that the
-# tree stage had not seen (runs/top-route-second.rst). This stage times the routed top on its extracted wires, as the
-# final stage does, and repairs what it finds. Untouched nets keep their wires.
+# The routing stage repairs on the global routes with margins (flow/top/route.tcl), and the detailed
+# route's detours then leave what the extracted wires show: on the first routed top 1,705 pins over
+# the slew limit and setup and hold misses that the tree stage had not seen (runs/top-route-second.rst).
+# This stage times the routed top on its extracted wires, as the final stage does, and repairs what
+# it finds. Untouched nets keep their wires.
 
 source flow/common/asap7.tcl
 source flow/common/routed.tcl
@@ -17,6 +17,7 @@ source flow/top/timing.tcl
 source flow/top/fence.tcl
 source flow/top/clocks.tcl
 source flow/top/hold.tcl
+source flow/top/legalize.tcl
 set build build/top
 set reports $build/reports
 file mkdir $reports
@@ -39,22 +40,9 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 puts "eco: timed on extracted wires"
 
-# Record each cell's master, place and nets, to find what the repair touches
-proc cell_state {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets [$net getName]
-        }
-    }
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
+# Record each cell's master, place and nets (flow/top/legalize.tcl), to find what the repair touches
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
+set before [record_cells]
 set channel_cells [pass_channel_cells]
 # One congestion round an update: without it the router's default of 50 runs at every change
 # while overflow is left (flow/top/route.tcl)
@@ -71,36 +59,27 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal
 puts "eco: setup repaired"
 free_delay_cells
 set freed [free_input_port_nets]
+# The input ports' nets that run to a port buffer are kept, so that the delay cells go in behind
+# the buffer, at the load, and not on the wire from the pin over a tile (flow/top/route.tcl)
+set port_nets [keep_buffered_port_nets]
 repair_timing -hold -hold_margin 10
 repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc 10
 set mended [mend_hold_endpoints 3 -global_routing]
 puts "eco: $mended delay cells put in by hand where repair left hold misses"
-move_port_delay_cells
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 keep_input_port_nets $freed
 report_worst_slack -min -digits 1
 puts "eco: hold repaired"
 
 # Legalize new, resized and moved cells only, out of the stage channels, as in the tree stage.
-# move_port_delay_cells also moves the tree stage's delay cells on input ports again, off their
-# sites: 170 of them stayed so when only new and resized cells were legalized (DPL-0033).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# Keep the legalizer's reach short, so that a new cell stays near the nets it repairs. The
-# placement stages' reach of 1,000 by 170 um lets a cell move far, and each net it moves with is
-# routed again from end to end. 80 um in y still takes a cell from over a tile to the spine.
+# The tree stage's delay cells on the input ports stay where they are: moved to their loads again
+# (move_port_delay_cells), 2,209 of them were legalized again on the centre floorplan's route
+# stage, some 110 um away.
 fence_pass_stages $channel_cells 1
-detailed_placement -max_displacement {40 80}
+puts "eco: [legalize_changed $before {40 80}]"
 drop_pass_fence
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 global_connect
 check_placement -verbose
 

@@ -9,6 +9,7 @@ source flow/top/timing.tcl
 source flow/top/fence.tcl
 source flow/top/clocks.tcl
 source flow/top/hold.tcl
+source flow/top/legalize.tcl
 set build build/top
 set reports $build/reports
 set_thread_count 8
@@ -99,13 +100,19 @@ set route_setup_margin 40
 # at most 10.4 ps worse than on its global routes, and 3.8 ps better on average, hence the 10 ps
 # margin. The tree stage's delay cells on the input ports stay where they are: moved to their loads
 # again in each round (move_port_delay_cells), 2,209 of them were legalized again, some up to 110 um
-# away. TOP_ROUTE_HOLD=0 leaves it out.
+# away. The input ports' nets that run to a port buffer are kept while hold is repaired, as in the
+# tree stage, so that the delay cells go in behind the buffer, at the load: left free, the first
+# repair round of the centre floorplan put HB4 delay cells on the pass-through inputs' wires from
+# the west edge across tile 0, the legalizer took them some 90 um into other rows, and an HB4 there
+# drove 26 fF at a 507 ps slew, which took setup from -10.9 to -124.7 ps (runs/top-route-centre.rst).
+# TOP_ROUTE_HOLD=0 leaves it out.
 set route_hold [expr {[info exists ::env(TOP_ROUTE_HOLD)] ? $::env(TOP_ROUTE_HOLD) : 1}]
 set route_hold_margin 10
 if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
     # Two rounds: the second repairs what the first round's rerouting left
     for {set round 1} {$round <= 2} {incr round} {
         set channel_cells [pass_channel_cells]
+        set before [record_cells]
         global_route -start_incremental -allow_congestion -congestion_iterations 1
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 20 -cap_margin 10
@@ -115,14 +122,20 @@ if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
         if {$route_hold} {
             free_delay_cells
             set freed [free_input_port_nets]
+            set port_nets [keep_buffered_port_nets]
             repair_timing -hold -hold_margin $route_hold_margin
             repair_shift_hold constraints/dwln_top_shift.sdc constraints/dwln_top_func.sdc $route_hold_margin
             puts "route: round $round, [mend_hold_endpoints 2 -global_routing] delay cells put in by hand where repair left hold misses"
+            foreach net $port_nets {
+                $net setDoNotTouch 0
+            }
             keep_input_port_nets $freed
         }
         puts "route: round $round, [move_stage_neighbours_to_channels $channel_cells] cells on the stage flops' nets moved from over a tile into its channel"
+        # Only new, resized and moved cells are legalized, within 40 by 80 um (flow/top/legalize.tcl);
+        # 80 um in y takes a cell from over a tile to the rows beside it
         fence_pass_stages $channel_cells 1
-        detailed_placement -max_displacement {1000 170}
+        puts "route: round $round, [legalize_changed $before {40 80}]"
         drop_pass_fence
         check_placement -verbose
         global_route -end_incremental -allow_congestion -congestion_iterations 5 \

@@ -101,7 +101,7 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/groute.sha
 top-groute: $(TOP_BUILD)/7_groute.odb
 
 # Repair on the global routes and detailed routing
-$(TOP_BUILD)/route.sha: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl flow/top/fence.tcl flow/top/clocks.tcl flow/top/hold.tcl $(TOP_BACK_END) top-force
+$(TOP_BUILD)/route.sha: $(TOP_BUILD)/7_groute.odb flow/top/route.tcl flow/top/legalize.tcl flow/top/fence.tcl flow/top/clocks.tcl flow/top/hold.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
@@ -110,7 +110,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 top-route: $(TOP_BUILD)/7_route.odb
 
 # ECO on the routed database: repair on the extracted wires and an incremental route
-$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/fence.tcl flow/top/clocks.tcl flow/top/hold.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/legalize.tcl flow/top/fence.tcl flow/top/clocks.tcl flow/top/hold.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha

@@ -1,0 +1,124 @@
+Centre floorplan: the route stage's repair and the routed top
+==============================================================
+
+The centre floorplan (commit eebd575, ``runs/top-route-ninth.rst``, "The centre floorplan, to the
+global route") came out of its global route with 674 tracks of overflow, setup -27.2 ps and hold
+-37.2 ps at SS. Its first route-stage run took setup to -124.7 ps in the repair's first round, and
+the cause was not found in that session. This record finds it, gives the fix, and follows the
+route stage of the fixed flow.
+
+Setup loss in the first repair round
+------------------------------------
+
+``build/scratch/diag_round1.tcl`` (not committed; a copy of the route stage's first round with
+``report_worst_slack`` after each step, on 4 threads, from the same ``7_groute.odb``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS at SS
+     - hold WNS at SS
+   * - the global route
+     - -27.2 ps
+     - -37.2 ps
+   * - ``repair_design``
+     - -27.2 ps
+     - -37.2 ps
+   * - ``repair_timing -setup`` (42 endpoints)
+     - +28.6 ps
+     - -37.2 ps
+   * - ``repair_timing -hold`` (1,710 endpoints)
+     - +1.2 ps
+     - +10.0 ps
+   * - the shift-mode hold repair
+     - -10.9 ps
+     - +10.0 ps
+   * - ``detailed_placement -max_displacement {1000 170}``, estimate on the old routes
+     - -10.9 ps
+     - +10.0 ps
+   * - ``global_route -end_incremental``
+     - -124.7 ps
+     - +1.8 ps
+
+The worst path after the incremental route:
+
+.. code-block:: text
+
+   pt_in_data[492] (in)                      slew   70.8                  1069.5
+   hold12062/Y (HB4xp67_ASAP7_75t_L)          cap 26.0 fF  slew 506.7  +255.3  1324.8
+   port_buffer_8865701/A (BUFx2_ASAP7_75t_L)              slew 551.7   +83.8  1408.6
+   ...
+   u_pass_stage1/out_data[492]$_DFF_P_/D                                       1536.7
+   slack (VIOLATED)                                                            -124.7
+
+The pass-through input ``pt_in_data[492]`` enters at the west edge (x 0 um, y 248.3 um) and runs
+across tile 0 to its port buffer in the first stage channel (x 119.6 um). The tree stage keeps
+the nets from an input pin to its port buffer while it repairs hold, so that the delay cells go in
+behind the buffer, at the load (``flow/top/cts.tcl``, ``keep_buffered_port_nets``). The route
+stage did not: the 0 nets that ``free_input_port_nets`` found kept were all it handled, and hold
+repair put HB4 delay cells on the wire from the pin, at x 59.9 um, over tile 0, where no row
+is. The legalizer, with a reach of 1,000 by 170 um, took four of them 89.8 to 92.9 um away
+(``hold12062`` to x 43.7 um, y 173.3 um), and an HB4 cell there drove 26 fF of wire at a 507 ps
+slew. The estimate before the incremental route still read the old wire, so the loss showed only
+after it.
+
+The same legalization moved 664 cells by more than 10 um: 322 of the 2,225 cells the round had
+added and 342 that it had not touched, up to 53.6 um (cells of distributor 2 and their wire
+buffers), pushed out of full rows by the new ones.
+
+Fix (this commit): the route stage keeps the buffered input port nets while it repairs hold, as
+the tree stage does, and frees them again after (``flow/top/route.tcl``). The legalization after
+each round goes through ``legalize_changed`` (``flow/top/legalize.tcl``): cells that the round did
+not change (master, place, orientation) are locked, PLACED and FIRM alike, and the reach is 40 by
+80 um; if that fails, the legalizer runs with every cell free within 40 by 80 um, then within
+1,000 by 170 um, and the stage's log says which one placed the cells. The ECO stage uses the same
+procedure and the same port-net rule.
+
+The route stage with the fix
+----------------------------
+
+``make top-route`` on 8 threads, from the same ``7_groute.odb``:
+
+.. code-block:: text
+
+   cts: 1067 buffered input port nets kept for hold repair
+   [INFO RSZ-0032] Inserted 856 hold buffers.
+   [ERROR DPL-0017] cannot place instance u_pass_stage1/out_data\[3\]$_DFF_P_.
+   legalize: within 40 80 um with 54171 unchanged cells locked failed: DPL-0017
+   [ERROR DPL-0036] Detailed placement failed.
+   legalize: within 40 80 um with every cell free failed: DPL-0036
+   route: round 1, legalized within 1000 170 um with every cell free, after the locked run failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (port nets free)
+     - with the fix
+   * - after round 1: setup WNS (TNS), hold at SS
+     - -124.7 ps (-764.9 ps), +1.8 ps
+     - -35.6 ps (-196.0 ps), +0.7 ps
+   * - after round 1: slew pins
+     - not recorded
+     - 170
+   * - after round 2: setup WNS (TNS), hold at SS
+     - -92.7 ps (-633.3 ps), +8.3 ps
+     - -32.8 ps (-89.3 ps), +3.3 ps
+   * - after round 2: slew pins
+     - 90
+     - 98
+
+Neither short-reach legalization placed the cells, in either round, and the wide one did. The
+likely reason is in the legalizer's fence pass. In a public copy of OpenROAD's legalizer source
+(``Opendp::placeGroups2`` and ``brickPlace2``; not checked against the installed build), a cell of
+a fenced group that finds no site within its reach makes the legalizer take every cell of the
+group off and place the group again from the corners of its region boxes, and with a short reach
+the stage flop ``u_pass_stage1/out_data[3]``, at the south end of its channel, had no
+site near its box's corner. What set it off is the stage channels at x 117.6 to 121.6 um, between
+tiles 0 and 1 and tiles 4 and 5, which hold the first pass-through stage: their cells fill 88.2%
+and 89.7% of their rows on the global route (the other four channels 42 to 65%), and the delay
+cells that hold repair now puts behind the port buffers, at the stage flops, belong to the group
+and have to find sites there. The comment in ``flow/top/legalize.tcl`` that blames a new cell
+taking the flop's site is not borne out by this reading. With the wide reach the regrouped stage
+cells may have been placed away from where they were; the routed database shows how far (below).
