@@ -122,3 +122,53 @@ cells that hold repair now puts behind the port buffers, at the stage flops, bel
 and have to find sites there. The comment in ``flow/top/legalize.tcl`` that blames a new cell
 taking the flop's site is not borne out by this reading. With the wide reach the regrouped stage
 cells may have been placed away from where they were; the routed database shows how far (below).
+
+Detailed route after the repair
+-------------------------------
+
+The detailed route started from the repaired global routes at 08:20 and converged more slowly
+than the run without the repair, which had started from the global route stage's database
+directly (``TOP_ROUTE_REPAIR=0``, stopped after two rounds, and again this session as a hedge,
+with the same counts):
+
+.. list-table:: Detailed-route violations by round
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - eighth top
+     - 45,963
+     - 13,426
+     - 11,429
+     - 1,894
+     - 1,103
+   * - centre floorplan, no repair on the global routes
+     - 35,728
+     - 10,398
+     -
+     -
+     -
+   * - centre floorplan, with the repair
+     - 64,031
+     - 26,988
+     - 23,316
+     - 13,066
+     - 11,063
+
+Its fifth round left 10,063. At about 9% a round it would have ended its twelve rounds with
+several thousand violations, after 12:00, so it was stopped at 10:39, at the start of its sixth
+round, and wrote no database. The rounds took 29.6, 31.1, 16.8, 23.6 and 21.8 minutes, with a
+peak of 24.9 GB.
+
+Round 0 counted more of every kind on every layer (shorts on M2 5,102 against 2,436, on M6 4,927
+against 2,172), and the wires were 2.7% longer (1,418,251 against 1,381,295 um), so the repair's
+changes spread over the die rather than at one place. The likely cause is in the route stage
+itself. ``flow/top/groute.tcl`` gives the global router an adjustment of 0.25 on M2 to M5 and
+takes M3 out of the staging banks' pin strips, and those settings live in the router's session,
+not in the database. The route stage's incremental global routes ran without them, so every net
+that the repair or the legalizer touched was routed again against the full capacity of M2 to M5,
+with M3 open in the strips. The ECO stage's incremental route has the same gap.

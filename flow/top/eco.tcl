@@ -43,7 +43,6 @@ puts "eco: timed on extracted wires"
 # Record each cell's master, place and nets (flow/top/legalize.tcl), to find what the repair touches
 remove_fillers
 set before [record_cells]
-set channel_cells [pass_channel_cells]
 # One congestion round an update: without it the router's default of 50 runs at every change
 # while overflow is left (flow/top/route.tcl)
 global_route -start_incremental -allow_congestion -congestion_iterations 1
@@ -73,13 +72,15 @@ keep_input_port_nets $freed
 report_worst_slack -min -digits 1
 puts "eco: hold repaired"
 
-# Legalize new, resized and moved cells only, out of the stage channels, as in the tree stage.
+# Legalize new, resized and moved cells only, with the others locked (flow/top/legalize.tcl).
+# The stage channels are not fenced here: every cell already in them is locked, so no other cell
+# can take their place, and a fenced group whose new cell finds no site is placed again as a whole
+# from its region's corners. On the centre floorplan's route stage, with the first stage's channels
+# 88 to 90% full, that made both short-reach legalizations fail (runs/top-route-centre.rst).
 # The tree stage's delay cells on the input ports stay where they are: moved to their loads again
 # (move_port_delay_cells), 2,209 of them were legalized again on the centre floorplan's route
 # stage, some 110 um away.
-fence_pass_stages $channel_cells 1
 puts "eco: [legalize_changed $before {40 80}]"
-drop_pass_fence
 global_connect
 check_placement -verbose
 
