@@ -27,6 +27,7 @@ read_kit_corners
 read_top_corners
 read_db $build/7_route.odb
 kit_settings $max_routing_layer
+global_route_settings
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 

@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
     if {[string match {u_pass_stage[12]/*} [$inst getName]]} {
         set pass_area [expr {$pass_area + $area}]
     } else {
-        set gap [gap_of [$inst getName]]
+        set gap [gap_of_cell $inst]
         dict set gap_area $gap [expr {[dict get $gap_area $gap] + $area}]
     }
 }

@@ -30,11 +30,12 @@ proc record_cells {} {
 
 # Legalize the cells that differ from `before` in master, place or orientation, with the others
 # locked, within `reach` ({x y} in um). FIRM cells (the pass-through stages, placed by the
-# floorplan) are locked as well when unchanged: the legalizer moves FIRM cells, and on the centre
-# floorplan's first round with only PLACED cells locked it found no place for a stage flop in its
-# 3.6 um row segment once a new cell had taken it (DPL-0017). If that fails, the legalizer runs
-# again with every cell free, first within `reach`, then within `fallback`; the returned line says
-# which one placed the cells, and an error is raised when none does.
+# floorplan) are locked as well when unchanged, since the legalizer moves FIRM cells. Run it
+# without a fence: a fenced group whose new cell finds no site within reach is placed again as a
+# whole from its region's corners, which failed on a stage flop (DPL-0017) in the centre
+# floorplan's full first-stage channels (runs/top-route-centre.rst). If the locked run fails, the
+# legalizer runs again with every cell free, first within `reach`, then within `fallback`; the
+# returned line says which one placed the cells, and an error is raised when none does.
 proc legalize_changed {before reach {fallback {1000 170}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    dict lappend members [gap_of [$inst getName]] [list $x $y $inst [[$inst getMaster] getArea]]
+    dict lappend members [gap_of_cell $inst] [list $x $y $inst [[$inst getMaster] getArea]]
 }
 
 # Within a gap, rank the cells by x and by y and spread both ranks over the gap

@@ -18,6 +18,7 @@ read_kit_corners
 read_top_corners
 read_db $build/7_groute.odb
 kit_settings $max_routing_layer
+global_route_settings
 set ::clock_tree_built 1
 read_sdc_strict constraints/dwln_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -133,10 +134,12 @@ if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
         }
         puts "route: round $round, [move_stage_neighbours_to_channels $channel_cells] cells on the stage flops' nets moved from over a tile into its channel"
         # Only new, resized and moved cells are legalized, within 40 by 80 um (flow/top/legalize.tcl);
-        # 80 um in y takes a cell from over a tile to the rows beside it
-        fence_pass_stages $channel_cells 1
+        # 80 um in y takes a cell from over a tile to the rows beside it. The stage channels are not
+        # fenced, since their cells are locked: fenced, the first stage's channels (88 to 90% full)
+        # left the repair's new cells there no site, and the legalizer then placed the whole group
+        # again (runs/top-route-centre.rst).
         puts "route: round $round, [legalize_changed $before {40 80}]"
-        drop_pass_fence
+
         check_placement -verbose
         global_route -end_incremental -allow_congestion -congestion_iterations 5 \
             -congestion_report_file $reports/route_congestion_repair_$round.rpt

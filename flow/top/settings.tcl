@@ -65,6 +65,29 @@ proc gap_of {name} {
     return $best
 }
 
+# The gap of a placed cell. The parameter store copies each distributor's 64 bits to the south tile
+# of its column through a buffer at the store's own level, which the unit table would put in
+# centre_west: on the centre floorplan every parameter bit for tiles 4 to 7 then ran from its
+# distributor to the centre and back, 115 crossings at distributor 1's gap (runs/top-overflow-map.rst).
+# A buffer there that a distributor drives goes to that distributor's gap.
+proc gap_of_cell {inst} {
+    set name [$inst getName]
+    if {[regexp {^u_param_store/[^/]+$} $name] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [regexp {^u_param_store/u_distributor_([0-3])/} [[$other getInst] getName] - column]} {
+                    return distributor_$column
+                }
+            }
+        }
+    }
+    return [gap_of $name]
+}
+
 # Pins: streams three M7 tracks apart, the activation and weight streams two, the ring four M6
 # tracks apart
 set stream_pitch 0.192
@@ -89,3 +112,42 @@ set hold_port_margin 50
 
 # Hold margin on the pass-through inputs' paths at the tree stage (flow/top/cts.tcl)
 set hold_pass_margin 35
+
+# Global routing. Signals use M2 to M7 and clocks M3 to M7; over a tile only M6 and M7 are free,
+# since its abstract blocks M1 to M5, and M8 and M9 carry the supply alone. Over the SRAMs, which
+# fill the spine's height and block M1 to M4, M6 is the only horizontal layer left, so M6 and M7,
+# which carry few pins, keep all their tracks (runs/top-route-congestion.rst). The adjustments live
+# in the router's session, so every stage that routes globally sets them: the route stage's
+# incremental routes once ran without them, and its detailed route then started from 64,031
+# violations against 35,728 without the repair (runs/top-route-centre.rst). Returns the number of
+# strips.
+proc global_route_settings {} {
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.0
+
+    # Take M3 out of the staging banks' pin-access strips. A staging net runs from a bank pin on M4 to
+    # a tile pin on M5, and the router keeps a net on and above its lowest pin layer, so these nets
+    # cannot use M3, while the 2-D plan counted M3's tracks in the strips and packed them there. On
+    # the eighth top that left 1,049 of the 1,050 M5 and all 848 M7 overflow within 0.6 um of the
+    # eight banks' pin edges, at a vertical 2-D overflow of zero (runs/top-overflow-map.rst).
+    set block [ord::get_db_block]
+    set strips 0
+    set strip_width [ord::microns_to_dbu 4.968]
+    foreach bank [$block getInsts] {
+        if {![string match *u_stage_bank/u_macro [$bank getName]]} {
+            continue
+        }
+        set box [$bank getBBox]
+        set pin_x [[[$bank findITerm ce_in] getBBox] xMin]
+        set west [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
+        set x0 [expr {$west ? [$box xMin] - $strip_width : [$box xMax]}]
+        set x1 [expr {$west ? [$box xMin] : [$box xMax] + $strip_width}]
+        set_global_routing_region_adjustment [lmap value [list $x0 [$box yMin] $x1 [$box yMax]] {ord::dbu_to_microns $value}] \
+            -layer M3 -adjustment 0.9
+        incr strips
+    }
+    if {$strips != 8} {
+        utl::error FLW 60 "found $strips staging banks' pin strips, expected 8"
+    }
+    return $strips
+}
