@@ -86,10 +86,17 @@ pass fixed the cause that the one before it showed.
      - 839
      - stopped after four rounds at 31,996
      - not routed to the end
-   * - centre floorplan (``top-route-ninth.rst``)
-     - reorder SRAMs on either side of the eighth top's centre gap
+   * - centre floorplan (``top-route-ninth.rst``, ``top-route-centre.rst``)
+     - reorder SRAMs on either side of the eighth top's centre gap; hold repair on the global
+       routes behind the port buffers
      - 674
-     - stopped after two rounds at 10,398
+     - without the repair stopped after two rounds at 10,398; with it stopped after six at
+       10,063
+     - not routed to the end
+   * - parameter copies trial (``top-route-centre.rst``)
+     - copy buffers in their distributors' gaps, the same global-route settings in every stage
+     - 455
+     - detailed route started
      - not routed to the end
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,

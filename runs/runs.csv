@@ -100,3 +100,7 @@ top-centre-floorplan,cts,-29.2,-214.9,-0.7,,,108063
 top-centre-floorplan,global route,-27.2,,-37.2,674,,
 top-centre-floorplan,detailed route (no repair on the global routes; stopped after two rounds),,,,674,10398,
 top-centre-floorplan,route stage repair on the global routes (after its second round; not routed),-92.7,-633.3,8.3,,,
+top-centre-floorplan,route stage repair round 1 with the input port nets free (diagnostic copy of the stage),-124.7,-764.9,1.8,,,108310
+top-centre-floorplan,route stage repair round 1 with the buffered input port nets kept (d9c750a),-35.6,-196.0,0.7,,,108310
+top-centre-floorplan,route stage repair round 2 (d9c750a),-32.8,-89.3,3.3,,,108338
+top-centre-floorplan,detailed route after the repair (d9c750a; stopped after round 5 as not converging),,,,,10063,

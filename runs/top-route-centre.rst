@@ -172,3 +172,88 @@ takes M3 out of the staging banks' pin strips, and those settings live in the ro
 not in the database. The route stage's incremental global routes ran without them, so every net
 that the repair or the legalizer touched was routed again against the full capacity of M2 to M5,
 with M3 open in the strips. The ECO stage's incremental route has the same gap.
+
+Parameter copies in their distributors' gaps
+--------------------------------------------
+
+The overflow map of the centre floorplan's global route (``runs/top-overflow-map.rst``, "Centre
+floorplan") put 409 of its 674 tracks in two columns, and at distributor 1's corner (x 120 to
+130 um, y 70 to 90 um) it found the parameter store's 64 copy buffers a distributor, which drive
+the south tile's parameter pins. The unit table put them in ``centre_west`` by their name, so
+every parameter bit for tiles 4 to 7 ran from its distributor to the centre and back. The flow now
+places a buffer at the parameter store's own level that a distributor drives in that
+distributor's gap (``gap_of_cell`` in ``flow/top/settings.tcl``), both when the floorplan sizes
+the gaps and when placement starts the cells. Each distributor gap then holds 110.2 um2 of cells
+in its 277 to 289 um2 of rows (105.5 before), and the gap widths stay at 3 um.
+
+This was built as a trial in a separate build folder, from the centre floorplan's synthesized
+netlist through the global route, on 4 threads in place of the flow's 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - centre floorplan (8 threads)
+     - with the copies in their gaps (4 threads)
+   * - after the tree: WNS (TNS), worst hold at SS
+     - -29.2 (-214.9), -0.7 ps
+     - -60.1 (-655.8), -2.5 ps
+   * - global-route overflow (M2, M4, M5, M6, M7)
+     - 674 (38, 147, 44, 425, 17)
+     - 455 (2, 66, 130, 209, 48)
+   * - on the global routes: WNS, worst hold at SS
+     - -27.2, -37.2 ps
+     - -73.4, -27.8 ps
+   * - slew pins on the global routes
+     - 410
+     - 483
+
+Both hotspots of the map are gone: no 10 um column between x 110 and 140 um or between 410 and
+420 um holds 10 tracks, and 420 to 430 um holds 18 (M6 17). The worst windows are now at x 310
+to 330 um, y 70 to 80 um (40 and 65 tracks, mostly M6, above tiles 5 and 6 at the spine's south
+edge), at x 40 to 50 um (M5 and M7, distributor 0's gap) and at x 170 to 180 um, y 110 to 130 um
+(M5, staging bank 5's pin strip), none of them studied yet. The setup loss after the tree is on
+the activation stream's paths into the feeder's skid registers (``act_data[71]`` to
+``u_feeder/skid_data[63]``, -60.1 ps): the port buffer and three HB4 delay cells that the stream
+ports' 50 ps hold margin put in, into a register whose gated clock arrives 68 ps before the
+stream's reference. Those paths do not touch the parameter store, and placement at 4 threads is
+not the flow's, so the trial does not tell whether the change costs setup; the flow's own build
+at 8 threads will.
+
+The route stage with consistent global-route settings
+-----------------------------------------------------
+
+The route stage, the ECO stage and the global-route stage now call one procedure for the global
+router's settings (``global_route_settings`` in ``flow/top/settings.tcl``), and the route stage
+legalizes without the stage-channel fence, as the ECO stage does. On the trial's global route:
+
+.. code-block:: text
+
+   legalize: within 40 80 um with 54553 unchanged cells locked failed: DPL-0036
+   route: round 1, legalized within 40 80 um with every cell free, after the locked run failed
+   route: round 1 repaired on the global routes, 132 pins over their slew limit and 0 over their capacitance limit
+   route: round 2, legalized within 40 80 um with 56664 unchanged cells locked
+   route: round 2 repaired on the global routes, 38 pins over their slew limit and 0 over their capacitance limit
+
+In round 1 one new buffer (``wire10924``) found no site with its neighbours locked, and the free
+legalization within 40 by 80 um placed every cell. In round 2 the locked legalization sufficed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS (TNS) at SS
+     - hold WNS at SS
+   * - the trial's global route
+     - -73.4 ps
+     - -27.8 ps
+   * - round 1
+     - -33.7 (-171.0) ps
+     - -0.7 ps
+   * - round 2
+     - -28.6 (-39.7) ps
+     - -9.7 ps
+
+A diagnostic copy of the route stage's repair rounds (not committed), with the same settings and
+the old fenced legalization, wrote its repaired database, whose gcell grid reads 324 tracks of overflow (M3 42, M5 182, M6 42, M7 58) under the
+global route's own capacity model, against 455 before the repair.

@@ -29,7 +29,7 @@ pin_access
 # off one clock net and starts its rounds again, which took another ten minutes a net, so the
 # rules of the tree's nets come off before routing.
 set cleared 0
-foreach net [$block getNets] {
+foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         incr cleared

@@ -36,12 +36,21 @@ slack, clocks and electrical open. Two floorplans followed it:
   stopped after four rounds at 31,996 violations (`runs/top-route-ninth.rst`).
 - The centre floorplan keeps the eighth top's 40.5 um `centre_west`, reorder
   unit included, and stands the two reorder SRAMs on either side of it, pins
-  inward. Built to the global route it gives 674 tracks of overflow, the
-  least so far, with setup -27.2 ps and hold -37.2 ps on the global routes
-  (`runs/top-route-ninth.rst`). This is the flow of the current commit. Its
-  detailed route, tried without the repair on the global routes, left 10,398
-  violations after two rounds against the eighth top's 13,426, and was
-  stopped there at the end of the working session.
+  inward (`runs/top-route-ninth.rst`). Its global route gave 674 tracks of
+  overflow, with setup -27.2 ps and hold -37.2 ps. Its route stage, once the
+  hold repair kept the buffered input port nets (commit d9c750a), repaired the
+  global routes to setup -32.8 ps and hold +3.3 ps, but its detailed route
+  started from 64,031 violations and was stopped after six rounds at 10,063
+  (`runs/top-route-centre.rst`). The route stage's incremental global routes
+  had run without the global-route stage's layer and strip adjustments.
+- The flow of the current commit gives every stage the same global-route
+  settings and places the parameter store's copy buffers in their
+  distributors' gaps. Built to the global route, that took the overflow from
+  674 to 455 tracks and cleared both hotspots of the overflow map, with setup
+  -73.4 ps and hold -27.8 ps on the global routes; the route stage's repair
+  brought them to -28.6 ps and -9.7 ps, and its first detailed-route round
+  (4-thread trial) is recorded in `runs/top-route-centre.rst`. No top has
+  been routed to the end with it.
 
 ## Targets and results
 
@@ -71,8 +80,8 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
 | top placed WNS at SS | within 5% (-47 ps) | -37.7 ps, ideal clocks | runs/top-route-eighth.rst |
 | top WNS after its clock tree | none set | -6.8 ps, hold -10.4 ps | runs/top-route-eighth.rst |
-| top global routing | no overflow | 2,489 (eighth routed top); 839 (ninth); 674 (centre floorplan, flow of the current commit) | runs/top-route-eighth.rst, runs/top-route-ninth.rst |
-| top detailed routing | no violation | 390 after twelve rounds (eighth routed top); ninth stopped after four rounds at 31,996 | runs/top-route-eighth.rst, runs/top-route-ninth.rst |
+| top global routing | no overflow | 2,489 (eighth routed top); 839 (ninth); 674 (centre floorplan); 455 (flow of the current commit, 4-thread trial) | runs/top-route-eighth.rst, runs/top-route-ninth.rst, runs/top-route-centre.rst |
+| top detailed routing | no violation | 390 after twelve rounds (eighth routed top); ninth stopped after four rounds at 31,996; centre floorplan stopped after six at 10,063 | runs/top-route-eighth.rst, runs/top-route-ninth.rst, runs/top-route-centre.rst |
 | top WNS at SS, routed | 0 | -53.9 ps (hold -32.8 ps at SS, -27.1 ps at FF, the same in shift) | whole sign-off run, runs/top-route-eighth.rst |
 | top flat timing, SS / FF | 0 | setup -105.1 / +13.4 ps, hold -50.7 / -34.9 ps | `make flat-timing` on the eighth routed top |
 | top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (eighth routed top) | `make scan-shift-top` |
@@ -121,7 +130,9 @@ Open, each with its figure in `signoff/pending`:
   the eighth top. A trunk along the spine (`flow/top/trunk.tcl`) cut the
   spread of the top's registers at the tree stage from 100.6 to 35.6 ps, but
   it is not part of the flow yet (`runs/top-clock-trunk.rst`).
-- The ECO stage's detailed route did not converge on the eighth top.
+- The ECO stage's detailed route did not converge on the eighth top. It now
+  legalizes only the cells it changes, within 40 by 80 um, and routes
+  globally with the global-route stage's settings; it has not run since.
 - Mutants 12 and 19 of the top's run survive without a test or proof
   (`doc/verification.rst`).
 - `make signoff` has not yet run from an empty folder in one working session.
@@ -133,9 +144,8 @@ The history of the routed tops and every run record are in `runs/index.rst`.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit eebd575 from a fresh clone with an empty
-HOME in 19 min 31 s (JOBS=4). The commits after it change the route stage,
-run records and documents only.
+placed tile. It passed on commit d9c750a from a fresh clone with an empty
+HOME in 20 min 3 s (JOBS=4).
 
 ## Tools
 
