@@ -104,3 +104,9 @@ top-centre-floorplan,route stage repair round 1 with the input port nets free (d
 top-centre-floorplan,route stage repair round 1 with the buffered input port nets kept (d9c750a),-35.6,-196.0,0.7,,,108310
 top-centre-floorplan,route stage repair round 2 (d9c750a),-32.8,-89.3,3.3,,,108338
 top-centre-floorplan,detailed route after the repair (d9c750a; stopped after round 5 as not converging),,,,,10063,
+top-parameter-copies,place (copy buffers in their distributors' gaps; be7513f),-25.5,-68.2,-1.0,,,
+top-parameter-copies,cts (be7513f),-60.1,-655.8,-2.5,,,108078
+top-parameter-copies,global route (be7513f),-73.4,,-27.8,455,,
+top-parameter-copies,route stage repair round 1 (same global-route settings; unfenced legalization),-33.7,-171.0,-0.7,,,108304
+top-parameter-copies,route stage repair round 2,-28.6,-39.7,-9.7,,,108315
+top-parameter-copies,detailed route after the repair (stopped in round 2; 52568 after round 0),,,,,21819,

@@ -216,9 +216,13 @@ edge), at x 40 to 50 um (M5 and M7, distributor 0's gap) and at x 170 to 180 um,
 the activation stream's paths into the feeder's skid registers (``act_data[71]`` to
 ``u_feeder/skid_data[63]``, -60.1 ps): the port buffer and three HB4 delay cells that the stream
 ports' 50 ps hold margin put in, into a register whose gated clock arrives 68 ps before the
-stream's reference. Those paths do not touch the parameter store, and placement at 4 threads is
-not the flow's, so the trial does not tell whether the change costs setup; the flow's own build
-at 8 threads will.
+stream's reference. The flow's own build of the current commit on 8 threads (``make top-groute``)
+gave the same figures to the digit (placed WNS -25.5 ps against -23.8 ps, after the tree -60.1 ps,
+global route 455 tracks, -73.4 and -27.8 ps), so the loss after the tree comes with the change.
+Its paths do not touch the parameter store, and what links them to it is not found: the copies
+leaving ``centre_west`` narrowed that gap from 40.50 to 40.34 um and moved the odd reorder SRAM
+and ``centre_east`` 0.17 um west, and the feeder's skid registers, their gated clock and the
+stream ports' delay cells all sit in ``centre_west``.
 
 The route stage with consistent global-route settings
 -----------------------------------------------------
@@ -257,3 +261,43 @@ legalization within 40 by 80 um placed every cell. In round 2 the locked legaliz
 A diagnostic copy of the route stage's repair rounds (not committed), with the same settings and
 the old fenced legalization, wrote its repaired database, whose gcell grid reads 324 tracks of overflow (M3 42, M5 182, M6 42, M7 58) under the
 global route's own capacity model, against 455 before the repair.
+
+The flow's route stage, started at 10:54 on the trial's global route (the same figures as the
+flow's own build, above), then routed in detail:
+
+.. list-table:: Detailed-route violations by round
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+   * - centre floorplan, no repair on the global routes (674 tracks)
+     - 35,728
+     - 10,398
+   * - centre floorplan, repair with the incremental routes unadjusted
+     - 64,031
+     - 26,988
+   * - copies in their gaps, repair with the same settings (455 tracks)
+     - 52,568
+     - 21,819
+
+The consistent settings took round 0 down by 18%, but a detailed route after the repair still
+starts from half again as many violations as one without it, and falls by the same ratio in
+round 1 (0.42 against 0.29), so this route would not have converged either. It was stopped in
+its round 2, at the end of the working session, and wrote no database. What the repair does to
+the routes beyond the settings is not yet known. Two things differ from the global-route stage's
+own route and are the next to try, each judged at the detailed route's round 0: the incremental
+routes give each update one congestion round and the last one five, where the stage's full route
+also runs its extra rounds to remove overflow, so a full global route after the repair would
+show whether the routes or the cells make the difference. The delay cells are less likely: this
+run's hold repair put in 72 (60 and 12 in its two rounds, against 856 in the first run) and its
+round 0 still counted 52,568. Its new and resized cells still go into gaps that are already full
+(the first stage's channels at 88 to 90%, distributor 1's gap, whose cells failed the short-reach
+legalization).
+
+What was not run
+----------------
+
+No top of this record was routed to the end, so there is no final stage, sign-off run or own
+check of it, and the eighth routed top's figures stand in ``signoff/pending``. The ECO stage's
+changes (legalization of changed cells only, no fence, the global-route settings) have not run.

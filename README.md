@@ -47,10 +47,11 @@ slack, clocks and electrical open. Two floorplans followed it:
   settings and places the parameter store's copy buffers in their
   distributors' gaps. Built to the global route, that took the overflow from
   674 to 455 tracks and cleared both hotspots of the overflow map, with setup
-  -73.4 ps and hold -27.8 ps on the global routes; the route stage's repair
-  brought them to -28.6 ps and -9.7 ps, and its first detailed-route round
-  (4-thread trial) is recorded in `runs/top-route-centre.rst`. No top has
-  been routed to the end with it.
+  -73.4 ps and hold -27.8 ps on the global routes (commit be7513f). The route
+  stage's repair brought them to -28.6 ps and -9.7 ps, but its detailed route
+  still started from 52,568 violations and left 21,819 after round 1, against
+  35,728 and 10,398 without the repair, and was stopped. No top has been
+  routed to the end with this flow.
 
 ## Targets and results
 
@@ -130,6 +131,10 @@ Open, each with its figure in `signoff/pending`:
   the eighth top. A trunk along the spine (`flow/top/trunk.tcl`) cut the
   spread of the top's registers at the tree stage from 100.6 to 35.6 ps, but
   it is not part of the flow yet (`runs/top-clock-trunk.rst`).
+- The route stage's repair on the global routes leaves a detailed route that
+  starts from about half again as many violations as one without the repair
+  and converges more slowly; the cause is not yet found
+  (`runs/top-route-centre.rst`).
 - The ECO stage's detailed route did not converge on the eighth top. It now
   legalizes only the cells it changes, within 40 by 80 um, and routes
   globally with the global-route stage's settings; it has not run since.
@@ -144,8 +149,10 @@ The history of the routed tops and every run record are in `runs/index.rst`.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit d9c750a from a fresh clone with an empty
-HOME in 20 min 3 s (JOBS=4).
+placed tile. It passed on commit be7513f from a fresh clone with an empty
+HOME in 22 min 36 s (JOBS=4, beside a detailed route on 8 threads), and on
+d9c750a in 20 min 3 s. The commits after be7513f change run records and
+documents only.
 
 ## Tools
 
