@@ -110,3 +110,4 @@ top-parameter-copies,global route (be7513f),-73.4,,-27.8,455,,
 top-parameter-copies,route stage repair round 1 (same global-route settings; unfenced legalization),-33.7,-171.0,-0.7,,,108304
 top-parameter-copies,route stage repair round 2,-28.6,-39.7,-9.7,,,108315
 top-parameter-copies,detailed route after the repair (stopped in round 2; 52568 after round 0),,,,,21819,
+top-parameter-copies,detailed route round 0 after the repair and a full global route (368 tracks; diagnostic),,,,368,39567,

@@ -301,3 +301,40 @@ What was not run
 No top of this record was routed to the end, so there is no final stage, sign-off run or own
 check of it, and the eighth routed top's figures stand in ``signoff/pending``. The ECO stage's
 changes (legalization of changed cells only, no fence, the global-route settings) have not run.
+
+A full global route after the repair
+------------------------------------
+
+The diagnostic's repaired database (the flow's repair with the same settings, fenced
+legalization) was routed globally again in full, with the global-route stage's settings, pin
+access and five congestion rounds, and then routed in detail for round 0 alone
+(``detailed_route -droute_end_iter 0``), on 8 threads, at 12:04 after the flow's route was stopped:
+
+.. code-block:: text
+
+   M4              619845        270264           43.60%             2 /  0 / 139
+   M5              766591        342755           44.71%             0 /  3 / 31
+   M6             2143004        948252           44.25%             3 /  0 / 157
+   M7             3341217        321157            9.61%             0 /  3 / 39
+   Total          8234524       2436331           29.59%             6 /  6 / 368
+   [INFO DRT-0199]   Number of violations = 39567.
+
+.. list-table:: Round 0 of the detailed route
+   :header-rows: 1
+
+   * - start
+     - violations
+   * - centre floorplan's global route, no repair (674 tracks)
+     - 35,728
+   * - repaired, incremental routes (the route stage as committed in be7513f)
+     - 52,568
+   * - repaired, then routed globally again in full (368 tracks)
+     - 39,567
+
+The full route took a quarter off round 0, to within 11% of the unrepaired route's count, so
+the incremental routes are the larger part of what the repair cost the detailed route. The two
+repaired databases differ in their legalization (fenced in the diagnostic, unfenced in the flow),
+so the comparison is close, not exact. The route stage now routes every net globally again after
+its repair rounds, with the same settings, before it fills the rows (``flow/top/route.tcl``).
+That step has not yet run inside the stage, and round 1 and later of a route from it have not
+been seen.

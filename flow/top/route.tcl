@@ -151,6 +151,17 @@ if {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR)} {
         report_check_types -max_slew -max_capacitance -violators > $reports/route_repaired_electrical_$round.rpt
         puts "route: round $round repaired on the global routes, [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit"
     }
+
+    # Route every net globally again before the detailed route. The incremental routes give each
+    # update one congestion round, and the detailed route that started from them counted 52,568
+    # violations in round 0, against 39,567 from a full route of the repaired cells
+    # (runs/top-route-centre.rst).
+    pin_access
+    global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
+    estimate_parasitics -global_routing
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+    puts "route: repaired cells routed globally again, [sta::max_slew_violation_count] pins over their slew limit"
 } else {
     puts "route: repair on global routes left out"
 }

@@ -50,8 +50,10 @@ slack, clocks and electrical open. Two floorplans followed it:
   -73.4 ps and hold -27.8 ps on the global routes (commit be7513f). The route
   stage's repair brought them to -28.6 ps and -9.7 ps, but its detailed route
   still started from 52,568 violations and left 21,819 after round 1, against
-  35,728 and 10,398 without the repair, and was stopped. No top has been
-  routed to the end with this flow.
+  35,728 and 10,398 without the repair, and was stopped. Routed globally
+  again in full after the repair, the same cells started the detailed route
+  at 39,567, so the route stage now does that. No top has been routed to the
+  end with this flow.
 
 ## Targets and results
 
@@ -131,9 +133,11 @@ Open, each with its figure in `signoff/pending`:
   the eighth top. A trunk along the spine (`flow/top/trunk.tcl`) cut the
   spread of the top's registers at the tree stage from 100.6 to 35.6 ps, but
   it is not part of the flow yet (`runs/top-clock-trunk.rst`).
-- The route stage's repair on the global routes leaves a detailed route that
-  starts from about half again as many violations as one without the repair
-  and converges more slowly; the cause is not yet found
+- The route stage's repair on the global routes left a detailed route that
+  started from about half again as many violations as one without the
+  repair and converged more slowly. Most of it came from the incremental
+  global routes, which the stage now replaces by a full route after the
+  repair; that step has not yet run inside the stage
   (`runs/top-route-centre.rst`).
 - The ECO stage's detailed route did not converge on the eighth top. It now
   legalizes only the cells it changes, within 40 by 80 um, and routes
