@@ -336,5 +336,7 @@ the incremental routes are the larger part of what the repair cost the detailed 
 repaired databases differ in their legalization (fenced in the diagnostic, unfenced in the flow),
 so the comparison is close, not exact. The route stage now routes every net globally again after
 its repair rounds, with the same settings, before it fills the rows (``flow/top/route.tcl``).
-That step has not yet run inside the stage, and round 1 and later of a route from it have not
-been seen.
+That step has not yet run inside the stage. A short test of the sequence in one session, an
+incremental route and then a full one on the flow's global route (``build/top/7_groute.odb`` of
+be7513f), ran through and gave 445 tracks. Round 1 and later of a detailed route from a full
+route after the repair have not been seen.
