@@ -155,7 +155,7 @@ function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
 placed tile. It passed on commit be7513f from a fresh clone with an empty
 HOME in 22 min 36 s (JOBS=4, beside a detailed route on 8 threads), and on
-d9c750a in 20 min 3 s. The commits after be7513f change run records and
+d9c750a in 20 min 3 s. The commits after be7513f change the route stage, run records and
 documents only.
 
 ## Tools
