@@ -7,12 +7,12 @@ module dwln_config (
     input  wire [31:0] ring_in_data,
     output reg         ring_out_valid,
     output reg  [31:0] ring_out_data,
-    output reg         request,
+    output wire        request,
     output reg  [8:0]  request_channels,
     output reg  [3:0]  request_shift,
     output reg  [4:0]  request_groups,
     input  wire        acknowledge,
-    output reg         snapshot_request,
+    output wire        snapshot_request,
     input  wire        snapshot_acknowledge,
     input  wire        snapshot_configured,
     input  wire [7:0]  snapshot_loop,
@@ -76,7 +76,10 @@ module dwln_config (
     reg [7:0] stats_loop;
     reg [8:0] applied;
 
-    wire busy = request | acknowledge_synced;
+    reg request_raised;
+    reg snapshot_raised;
+
+    wire busy = request_raised | acknowledge_synced;
 
     // Frame fields
     wire [3:0]  hop = ring_in_data[31:28];
@@ -183,11 +186,11 @@ module dwln_config (
     // Apply request
     always @(posedge clk) begin
         if (!active) begin
-            request <= 1'b0;
+            request_raised <= 1'b0;
         end else if (apply_accept) begin
-            request <= 1'b1;
+            request_raised <= 1'b1;
         end else if (acknowledge_synced) begin
-            request <= 1'b0;
+            request_raised <= 1'b0;
         end
     end
 
@@ -203,11 +206,17 @@ module dwln_config (
     // Repeat the status snapshot handshake
     always @(posedge clk) begin
         if (!active) begin
-            snapshot_request <= 1'b0;
+            snapshot_raised <= 1'b0;
         end else begin
-            snapshot_request <= ~snapshot_acknowledge_synced;
+            snapshot_raised <= ~snapshot_acknowledge_synced;
         end
     end
+
+    // Show the core no request until the reset has cleared it. The flops hold their power-up values
+    // until the synchronized reset reaches them, and for as long as cfg_clk is stopped, so the raw
+    // reset masks them from the moment it is asserted.
+    assign request = request_raised & active & rst_n;
+    assign snapshot_request = snapshot_raised & active & rst_n;
 
     // Copy the snapshot
     always @(posedge clk) begin
@@ -215,7 +224,7 @@ module dwln_config (
             configured <= 1'b0;
             stats_loop <= 8'd0;
             applied <= 9'd0;
-        end else if (snapshot_request & snapshot_acknowledge_synced) begin
+        end else if (snapshot_raised & snapshot_acknowledge_synced) begin
             configured <= snapshot_configured;
             stats_loop <= snapshot_loop;
             applied <= snapshot_applied;

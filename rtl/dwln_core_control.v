@@ -53,6 +53,7 @@ module dwln_core_control (
     );
 
     reg [1:0] state;
+    reg       captured;
     reg       pending;
     reg [8:0] pending_channels;
     reg [3:0] pending_shift;
@@ -60,19 +61,30 @@ module dwln_core_control (
     reg [3:0] runs_in_flight;
 
     wire configured = state != UNCONFIGURED;
-    wire capture = request_synced & ~acknowledge;
+    wire capture = request_synced & ~captured;
     wire idle = (runs_in_flight == 4'd0) & reorder_empty;
 
     assign apply = pending & idle & ((state == UNCONFIGURED) | (state == DRAINING));
     assign hold_next = capture | (pending & ~apply);
     assign act_open = state == RUNNING;
 
-    // Acknowledge one cycle after the synchronized request
+    // Acknowledge one cycle after the synchronized request. A core reset lets the acknowledge fall
+    // with the request but never drops it by itself, because the configuration side would take that
+    // as the end of the handshake while a request still raised is captured again after the reset.
     always @(posedge clk) begin
         if (!rst_n) begin
-            acknowledge <= 1'b0;
+            acknowledge <= acknowledge & request_synced;
         end else begin
             acknowledge <= request_synced;
+        end
+    end
+
+    // Capture each request once, and again after a core reset
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            captured <= 1'b0;
+        end else begin
+            captured <= request_synced;
         end
     end
 

@@ -77,8 +77,9 @@ reason = "asynchronous resets, each sampled by a two-stage synchronizer on its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.request", "u_core_control.acknowledge", "u_config.snapshot_request", "u_core_control.snapshot_acknowledge"]
-reason = "four-phase handshakes of the configuration apply and of the status snapshot"
+from = ["u_config.request_raised", "u_core_control.acknowledge", "u_config.snapshot_raised", "u_core_control.snapshot_acknowledge"]
+gated_by = ["u_config.u_reset_sync"]
+reason = "four-phase handshakes of the configuration apply and of the status snapshot; the configuration side masks its requests with its synchronized reset and with cfg_rst_n itself, so that the core never sees a request from flops that the reset has not yet cleared"
 
 [[crossing]]
 scheme = "qualified"
