@@ -30,10 +30,12 @@ Findings on the first plan
      - A ready that is a bare register accepts a beat in the first cycle of
        a reset.
      - serious
-     - Each ready is its register ANDed with the synchronized reset. Each
-       reset must stay low for at least two edges of its clock, because a
-       core reset sampled at one edge leaves ``act_ready`` at 1 one cycle
-       into the reset window.
+     - Each ready is its register ANDed with the synchronized reset.
+       ``rst_n`` must stay low for at least three periods of ``clk``, so
+       that it is sampled low at two edges at least, because a core reset
+       sampled at one edge leaves ``act_ready`` at 1 one cycle into the reset
+       window. ``cfg_rst_n`` must stay low for at least two periods of
+       ``cfg_clk``.
      - Assertion in every bench run; ``test=reset_core``,
        ``test=reset_pulse``.
    * - R3

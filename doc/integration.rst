@@ -332,19 +332,24 @@ Resets
    * - ``rst_n``
      - ``clk``
      - low
-     - two rising edges of ``clk``
+     - three periods of ``clk``
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - low
-     - two rising edges of ``cfg_clk``
+     - two periods of ``cfg_clk``
 
 Both resets are asynchronous and are sampled by a two-stage synchronizer on
 their own clock, so you may assert and release each at any time and
-independently of the other. Hold each low for at least two rising edges of its
-clock. The frozen RTL misbehaves on a core reset that is sampled low at one
-edge only. The constraints keep a 900 ps bound from each reset pin to its
-synchronizer and no hold check. What each reset does at the ports, cycle by
-cycle, is given in the interface specification, section "Resets at the ports".
+independently of the other. At power-up, ``cfg_rst_n`` must be low by the
+time ``rst_n`` is released, because the configuration registers hold no
+defined value before their reset. Hold ``rst_n`` low for at least three
+periods of ``clk`` and ``cfg_rst_n`` for at least two periods of ``cfg_clk``.
+A pulse whose edges land in the synchronizer's setup or hold window is sampled
+low at one edge fewer than it spans, and the RTL misbehaves on a
+core reset that is sampled low at one edge only. The constraints keep a
+900 ps bound from each reset pin to the synchronizers that it reaches and no
+hold check. What each reset does at the ports, cycle by cycle, is given in the
+interface specification, section "Resets at the ports".
 The pass-through stages and the ring's forwarding register have no reset.
 
 Programming a layer
@@ -361,9 +366,11 @@ Every layer follows the same sequence:
 3. Send the layer's activation beats, run by run, in the order of the
    specification. The results stream out on the output port, C words a run.
 
-You may write the next layer's ``APPLY`` while runs are still being sent. The
-block finishes the run in progress, stops taking activations, drains, and
-then raises ``wgt_ready`` for the new weights. A run that you have begun must
+Write the next layer's ``APPLY`` only after every weight beat of the previous
+layer and the first beat of its last run have transferred, or after a core
+reset. A run that begins later belongs to the new layer. The block finishes
+the run in progress, stops taking activations, drains, and then raises
+``wgt_ready`` for the new weights. A run that you have begun must
 be sent to its last beat, or the block waits for it.
 
 Pass-through bus

@@ -242,8 +242,9 @@ ignored on write.
 ``CONFIGURED`` is 1 while the core has an applied configuration, from the
 apply until the next core reset. ``ILLEGAL`` is set by an apply refused for
 its channel count and cleared by the next accepted one. ``CONFIGURED``,
-``STATS_LOOP`` and ``APPLIED`` are copied from the core domain a few cycles
-late.
+``STATS_LOOP`` and ``APPLIED`` are copied from the core domain. A read of
+them returns a value that the core held at most ten ``cfg_clk`` cycles
+earlier.
 
 .. list-table:: Ring accesses
    :header-rows: 1
@@ -278,8 +279,11 @@ Where requests meet
 
    * - case
      - outcome
-   * - a ring write while an apply is pending
+   * - a write of ``CHANNELS``, ``SHIFT`` or ``APPLY`` while ``BUSY`` is 1
      - refused with status 2; the pending values are the ones captured
+   * - an ``APPLY`` before the previous layer's weights have all transferred,
+       or before the first beat of its last run
+     - forbidden
    * - an apply during a run
      - captured at once; the run in progress still receives all its beats and
        completes with the old configuration, then ``act_ready`` stays 0 until
@@ -289,7 +293,8 @@ Where requests meet
    * - a core reset during an apply
      - if the request is still raised when the core leaves reset, it is
        captured again and completes; otherwise the core stays unconfigured
-       until the next apply
+       until the next apply. ``BUSY`` reads 1 until the handshake, that
+       capture included, has ended
    * - a configuration reset during an apply
      - captured before the reset: completes. Not yet captured: dropped.
        ``BUSY`` reads 1 until the handshake is over, and writes are refused
@@ -305,9 +310,9 @@ Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is sampled at each rising edge of ``clk`` by a two-stage
-synchronizer, and must stay low for at least two rising edges of ``clk``.
-``cfg_rst_n`` must likewise stay low for at least two rising edges of
-``cfg_clk``. Let edge F be the first edge at which ``rst_n`` is sampled 0
+synchronizer, and must stay low for at least three periods of ``clk``, so
+that it is sampled low at two edges at least. ``cfg_rst_n`` must stay low for
+at least two periods of ``cfg_clk``. Let edge F be the first edge at which ``rst_n`` is sampled 0
 and edge R the first later edge at which it is sampled 1. The core is in
 reset in the cycles that follow edges F + 1 to R + 1. ``act_ready``,
 ``wgt_ready`` and ``out_valid`` are 0 in all of these cycles, so no handshake

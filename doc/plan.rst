@@ -404,6 +404,11 @@ the register values into the core by a four-phase request and acknowledge:
    the core drops the acknowledge once it sees the request low. ``STATUS.BUSY``
    falls when the configuration side sees the acknowledge low.
 
+A core reset never drops the acknowledge while the request is raised, so
+``BUSY`` falls once a handshake. The configuration side shows the core no
+request while ``cfg_rst_n`` is low or its synchronized reset is active, so
+that flops which the reset has not yet cleared never reach the core.
+
 A captured pending copy is applied at the core's next idle point. The core
 stops accepting activation beats at the next run boundary, waits until every
 run in flight has left on the output stream, applies the copy, and then takes
@@ -411,6 +416,12 @@ exactly C weight records on the weight-load stream. Only then does it raise
 ``act_ready`` for the new layer. Every layer therefore starts with an apply
 followed by its weights, and an activation of a new layer can never meet the
 old layer's configuration or weights.
+
+``wgt_ready`` rises at most eight ``clk`` cycles after the later of the
+capture and the transfer of the old layer's last output word. ``act_ready``
+rises at most eight ``clk`` cycles after the last weight beat. ``BUSY`` reads
+1 in at least the two frames that follow the ``APPLY`` frame, and falls within
+eight ``cfg_clk`` cycles of it unless a core reset meets the handshake.
 
 .. list-table:: Resets of one domain alone
    :header-rows: 1

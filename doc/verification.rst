@@ -107,9 +107,10 @@ interface specification. The figures of the ``workload`` run at two lanes are
 given in the README with the commit that made them.
 
 No run resets the core with ``rst_n`` sampled low at a single edge, which
-the interface specification rules out by a minimum reset of two edges. That
-minimum was added after ``test=reset_pulse`` showed that the frozen RTL
-misbehaves on a shorter reset. With R = F + 1,
+the interface specification rules out by a minimum low time of three ``clk``
+periods, sampled low at two edges at least. That minimum was added after
+``test=reset_pulse`` showed that the frozen RTL misbehaves on a shorter
+reset. With R = F + 1,
 ``act_ready`` is still 1 at edge R + 2, inside the reset window. Each tile
 also registers the top's reset once more, so its reset starts a cycle after
 the top's. After a reset of one cycle the statistics unit takes the partial

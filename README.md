@@ -75,7 +75,9 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | pass-through latency | exactly 2 cycles | 2 to 2 | `FIGURE passthrough_cycles_*`, bench |
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 27 of 30, 16 of 20; top survivors 6 and 109 proved equal at their scope's ports | signoff `--only mutants`, `make mutant-proofs` |
 | coverage, lines and branches | 90% | top 100%, 99.8%; tile 100%, 100% | signoff `--only coverage` |
-| tile cells after synthesis | 52,000 planned x 1.5 | 35,012 | runs/synthesis-lanes.rst |
+| tile cells after synthesis | about 26,000 (estimate, exceeded); sign-off bar 1.5 x 52,000 | 35,012 after scan replacement | runs/synthesis-lanes.rst |
+| top cells after synthesis | about 17,000 (estimate, exceeded); sign-off bar 1.5 x 34,000 | 42,013 after scan replacement, 513 pass-through repeaters included | specification, Outline |
+| cells placed in all | about 225,000 (estimate, exceeded) | 322,109, eight tiles and the top | specification, Outline |
 | tile WNS at SS, placed / signed off | within 5% (-47 ps) | 0 ps / +47.0 ps | runs/tile-signoff-fourth.rst |
 | tile hold, worst | 0 | +9.2 ps (FF, shift) | runs/tile-signoff-fourth.rst |
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
