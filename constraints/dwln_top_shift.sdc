@@ -50,8 +50,9 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # flop's D input with scan_en at 1, since the cells' hold checks do not depend on SE, so these
 # crossings keep the functional mode's bound of 900 ps and no hold check here too. They start only
 # at the crossing registers, so the scan hops between the clocks, which start at lockup latches,
-# keep both checks.
-set crossing_config [get_cells {u_config/request* u_config/snapshot_request*}]
+# keep both checks. The synchronized configuration reset masks both requests, so its registers
+# start such crossings too.
+set crossing_config [get_cells {u_config/request* u_config/snapshot_raised* u_config/u_reset_sync/reset_n* u_config/u_reset_sync/u_sync/q*}]
 set crossing_core [get_cells {u_core_control/acknowledge* u_core_control/snapshot_*}]
 set_max_delay -ignore_clock_latency 900 -from $crossing_config -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 900 -from $crossing_core -to [get_clocks cfg_clk]
