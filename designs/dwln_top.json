@@ -86,7 +86,10 @@
       "+test=reset_pulse",
       "+test=corner",
       "+test=ring",
-      "+test=layer_change"
+      "+test=layer_change",
+      "+test=power_up +seed=1 +verilator+rand+reset+1",
+      "+test=power_up +seed=2 +verilator+rand+reset+2 +verilator+seed+29",
+      "+test=apply_reset"
     ]
   },
   "spec": "doc/plan.rst",

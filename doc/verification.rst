@@ -101,6 +101,29 @@ Testbench runs
    * - ``test=layer_change``
      - an apply captured while a run is still being sent, and a weight beat
        offered while runs are in flight
+   * - ``test=power_up +seed=1``, ``+seed=2``
+     - both resets low from time zero, with ``rst_n`` released after 3 to 6
+       edges of ``clk`` and ``cfg_rst_n`` after 3 to 5 edges of ``cfg_clk``,
+       so that the core leaves reset before the configuration reset has
+       acted. ``act_ready`` and ``wgt_ready`` must stay 0 and ``STATUS`` and
+       ``APPLIED`` must read 0 until the first apply, which must take exactly
+       C records and give an exact run of the ``corner`` case. The sign-off
+       command starts every bench run from zeros, so these two entries name
+       their own start: all ones, and the random state of Verilator seed 29,
+       in which the RTL before the fix applied a count of 186 that nobody
+       wrote.
+   * - ``test=apply_reset``
+     - an accepted ``APPLY`` met by a core reset of three edges that falls
+       4 to 7 ns after it, in steps of 0.25 ns and in each quarter of the
+       ``clk`` period, and 8 to 13 ns after it. A ``STATUS`` read arrives at
+       each of the 14 following ``cfg_clk`` edges, or an ``APPLY`` or
+       ``CHANNELS`` write takes the place of one of the first eight reads.
+       ``BUSY`` must read 1 in at least the three frames after every
+       accepted ``APPLY`` and then fall once, and every write that meets it
+       at 1 must be refused. When the core applies the request again after
+       the reset, ``BUSY`` must hold until the second ``cfg_clk`` edge after
+       the core has left reset. The core must end applied or unconfigured,
+       and then take its weights and run exactly.
 
 Every run also asserts that no handshake completes in the reset window of the
 interface specification. The figures of the ``workload`` run at two lanes are

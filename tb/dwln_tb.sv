@@ -330,6 +330,8 @@ module dwln_tb;
       "corner": test_corner();
       "ring": test_ring();
       "layer_change": test_layer_change();
+      "power_up": test_power_up();
+      "apply_reset": test_apply_reset();
       default: abort({"unknown test ", test_name});
     endcase
     finish_test();

@@ -584,3 +584,376 @@
              case_name[first], last_beat_edge, word_last_edge_case[first], case_name[second],
              wgt_first_edge_case[second], wgt_done_edge_case[second]);
   endtask
+
+  // Ready outputs seen while the core must keep its ports closed
+  bit closed_watch = 1'b0;
+  integer closed_act_edges = 0;
+  integer closed_wgt_edges = 0;
+  integer closed_first_edge = -1;
+  integer closed_from_edge = 0;
+
+  always @(clk_test) begin
+    if (closed_watch && reset_acted && !core_in_reset && (sampled_act_ready || sampled_wgt_ready)) begin
+      if (closed_first_edge < 0)
+        closed_first_edge = cycle;
+      if (sampled_act_ready)
+        closed_act_edges = closed_act_edges + 1;
+      if (sampled_wgt_ready)
+        closed_wgt_edges = closed_wgt_edges + 1;
+    end
+  end
+
+  task automatic watch_closed_ports();
+    closed_act_edges = 0;
+    closed_wgt_edges = 0;
+    closed_first_edge = -1;
+    closed_from_edge = cycle;
+    closed_watch = 1'b1;
+  endtask
+
+  // Report ready outputs seen since the watch began
+  task automatic check_closed_ports(input string what);
+    closed_watch = 1'b0;
+    if (closed_first_edge >= 0)
+      report_error($sformatf("%s: act_ready was 1 at %0d and wgt_ready at %0d edges from edge %0d to %0d, first at edge %0d, expected 0 until an apply",
+                             what, closed_act_edges, closed_wgt_edges, closed_from_edge, cycle, closed_first_edge));
+  endtask
+
+  // Wait for a layer's weights, then check that it opens with no more records wanted
+  task automatic wait_weights(input integer id, input string what);
+    integer start;
+    start = cycle;
+    while (wgt_done_edge_case[id] < 0) begin
+      @(clk_test);
+      if (cycle - start > 7 * case_channels[id] + 2000)
+        abort($sformatf("%s: %0d of %0d weight beats of %s taken after %0d cycles",
+                        what, wgt_taken_case[id], 7 * case_channels[id], case_name[id], cycle - start));
+    end
+  endtask
+
+  task automatic wait_layer_open(input integer id, input string what);
+    integer start;
+    wait_cycles(8);
+    start = cycle;
+    while (!sampled_act_ready && cycle - start < 256) begin
+      if (sampled_wgt_ready) begin
+        report_error($sformatf("%s: wgt_ready is 1 at edge %0d, after the %0d records of %s were taken at edge %0d",
+                               what, cycle, case_channels[id], case_name[id], wgt_done_edge_case[id]));
+        break;
+      end
+      @(clk_test);
+    end
+    if (!sampled_act_ready)
+      report_error($sformatf("%s: act_ready still 0 at edge %0d, %0d cycles after the weights of %s", what, cycle,
+                             cycle - wgt_done_edge_case[id], case_name[id]));
+  endtask
+
+  // Power-up with the core released before the configuration reset takes hold
+  task automatic test_power_up();
+    integer layer;
+    integer core_edges;
+    integer cfg_edges;
+    cycle_limit = 10000;
+    layer = load_case("corner");
+    out_mode = OUT_ALWAYS;
+    ring_background = 1'b0;
+    core_edges = draw_range(RANDOM_TEST, 3, 6);
+    cfg_edges = draw_range(RANDOM_TEST, 3, 5);
+    watch_closed_ports();
+
+    // Release each reset after edges of its own clock
+    fork
+      begin
+        while (cycle < core_edges)
+          @(clk_test);
+        rst_n = 1'b1;
+        core_release_edge = cycle + 1;
+      end
+      begin
+        while (cfg_cycle < cfg_edges)
+          @(cfg_test);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    $display("cycle %0d: rst_n released after clk edge %0d, cfg_rst_n after cfg_clk edge %0d", cycle, core_edges, cfg_edges);
+
+    // Idle with no frame for this block
+    while (cycle < 300)
+      @(clk_test);
+    ring_background = 1'b1;
+    expect_register(REG_STATUS, 16'h0000, "power-up, before any apply");
+    expect_register(REG_APPLIED, 16'h0000, "power-up, before any apply");
+    write_register(REG_CHANNELS, 16'(case_channels[layer]), RING_DONE, "power-up");
+    write_register(REG_SHIFT, 16'(case_shift[layer]), RING_DONE, "power-up");
+    check_closed_ports("power-up");
+    $display("cycle %0d: ports checked closed from edge %0d", cycle, closed_from_edge);
+
+    // First apply, its weights and one run
+    request_apply(layer, "power-up");
+    wait_not_busy("first apply after power-up");
+    wait_applied(case_channels[layer], "first apply after power-up");
+    load_weights(layer);
+    wait_weights(layer, "first apply after power-up");
+    wait_layer_open(layer, "first apply after power-up");
+    queue_run(layer, 0, 1'b1);
+    wait_traffic_done(6000);
+    expect_register(REG_APPLIED, 16'(case_channels[layer]), "after the first run");
+  endtask
+
+  // Timing of the core reset against an accepted APPLY
+  localparam integer MEET_FRAMES = 14;
+  localparam integer MEET_OFFSETS = 13;
+  localparam integer MEET_FIRST_OFFSET = 4000;
+  localparam integer MEET_OFFSET_STEP = 250;
+  localparam integer MEET_PHASES = 4;
+  localparam integer MEET_WRITE_LAST = 8;
+
+  // An accepted APPLY holds BUSY for at least three frames, because its acknowledge
+  // crosses two synchronizer stages on cfg_clk before the request can fall. An
+  // acknowledge raised after the core reset cannot be seen before the second
+  // cfg_clk edge after the core has left reset.
+  localparam integer HANDSHAKE_FRAMES = 3;
+
+  integer meet_count = 0;
+  integer meet_applied = 0;
+  integer meet_dropped = 0;
+  integer meet_failed = 0;
+
+  // Wait for a cfg_test after which run_script opens at an edge in a phase window of clk
+  task automatic wait_script_phase(input integer target, input integer window, output integer apply_edge, output integer phase);
+    integer edge_time;
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      @(cfg_test);
+      apply_edge = cfg_cycle + 2;
+      edge_time = CFG_FIRST_EDGE + (apply_edge - 1) * CFG_PERIOD;
+      phase = edge_time % clk_period;
+      found = (phase - target + clk_period) % clk_period < window;
+    end
+  endtask
+
+  // APPLY at cfg edge A, rst_n falling a set time later, and a frame at each edge after A
+  task automatic apply_meets_reset(input integer id, input integer offset, input integer target,
+                                   input integer position, input [7:0] address, input [15:0] data);
+    integer apply_edge;
+    integer phase;
+    integer fall_edge;
+    integer leave_time;
+    integer seen_time;
+    integer accepted_at;
+    integer accepted_count;
+    integer fall_at;
+    integer loads;
+    integer errors_before;
+    bit in_handshake;
+    bit busy;
+    bit frame_write;
+    bit busy_seen [0:MEET_FRAMES];
+    logic [2:0] status;
+    logic [15:0] value;
+    logic [15:0] applied;
+    string what;
+    string profile;
+    string violation;
+    string outcome;
+
+    if (position == 0)
+      what = "reads only";
+    else if (address == REG_APPLY)
+      what = $sformatf("APPLY at A+%0d", position);
+    else
+      what = $sformatf("CHANNELS at A+%0d", position);
+    meet_count = meet_count + 1;
+    errors_before = error_count;
+
+    // Restore a legal CHANNELS, which a write in place of a read may have changed
+    write_register(REG_CHANNELS, 16'(case_channels[id]), RING_DONE, "before the apply");
+
+    // APPLY at A, then a STATUS read or the write under test at each later edge
+    script_clear();
+    script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, REG_APPLY, 16'h0001));
+    for (int i = 1; i <= MEET_FRAMES; i++)
+      if (i == position)
+        script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b1, RING_NOT_EXECUTED, address, data));
+      else
+        script_add(1'b1, 1'b1, ring_frame(4'd0, 1'b0, RING_NOT_EXECUTED, REG_STATUS, READ_MARKER));
+    apply_sent_case[id] = 1'b1;
+    wait_script_phase(target, clk_period / MEET_PHASES, apply_edge, phase);
+
+    // Hold rst_n low for three clk edges from the set time after edge A
+    fork
+      begin
+        while (cfg_cycle < apply_edge)
+          @(cfg_test);
+        #(offset - CFG_TEST_OFFSET);
+        rst_n = 1'b0;
+        fall_edge = cycle + 1;
+        while (cycle < fall_edge + 1)
+          @(clk_test);
+        flush_core_traffic();
+        apply_sent_case[id] = 1'b1;
+        while (cycle < fall_edge + 2)
+          @(clk_test);
+        rst_n = 1'b1;
+        core_release_edge = cycle + 1;
+        watch_closed_ports();
+      end
+      run_script();
+    join
+    if (script_first_edge != apply_edge)
+      abort($sformatf("the script opened at cfg edge %0d, expected %0d", script_first_edge, apply_edge));
+    leave_time = (core_release_edge + 2) * clk_period;
+    seen_time = CFG_FIRST_EDGE + ((leave_time - CFG_FIRST_EDGE) / CFG_PERIOD + 2) * CFG_PERIOD;
+
+    // Follow BUSY through the frames after A
+    expect_script(0, RING_DONE, 16'h0001, {"APPLY at edge A, ", what});
+    profile = "";
+    violation = "";
+    in_handshake = 1'b1;
+    accepted_at = 0;
+    accepted_count = 1;
+    fall_at = -1;
+    for (int i = 1; i <= MEET_FRAMES; i++) begin
+      frame_write = script_frame[i][27];
+      status = script_result[i][26:24];
+      busy = 1'b0;
+      if (!frame_write) begin
+        if (status != RING_DONE && violation == "")
+          violation = $sformatf("the STATUS read at A+%0d returned status %0d", i, status);
+        busy = script_result[i][STATUS_BUSY];
+        profile = {profile, busy ? "1" : "0"};
+      end else begin
+        if (status != RING_BUSY && status != RING_DONE && violation == "")
+          violation = $sformatf("the write at A+%0d returned status %0d", i, status);
+        busy = status == RING_BUSY;
+        profile = {profile, busy ? "r" : "w"};
+      end
+      busy_seen[i] = busy;
+      if (!busy && i <= accepted_at + HANDSHAKE_FRAMES) begin
+        if (violation == "")
+          violation = $sformatf("BUSY is 0 at A+%0d, only %0d frames after the APPLY accepted at A+%0d", i, i - accepted_at, accepted_at);
+      end else if (!busy && in_handshake) begin
+        in_handshake = 1'b0;
+        fall_at = i;
+      end else if (busy && !in_handshake) begin
+        if (violation == "")
+          violation = $sformatf("BUSY is 1 at A+%0d after it fell at A+%0d, with no APPLY accepted between", i, fall_at);
+      end
+      if (frame_write && status == RING_DONE && script_frame[i][23:16] == REG_APPLY) begin
+        in_handshake = 1'b1;
+        accepted_at = i;
+        accepted_count = accepted_count + 1;
+      end
+    end
+    if (violation != "")
+      report_error($sformatf("%s, offset %0d ps, phase %0d ps: %s (frames from A+1: %s, r refused, w written)",
+                             what, offset, phase, violation, profile));
+
+    // Let the handshake end, then read the outcome
+    if (in_handshake)
+      wait_not_busy({"handshake after the core reset, ", what});
+    wait_cycles(64);
+    read_register(REG_STATUS, value);
+    read_register(REG_APPLIED, applied);
+
+    if (applied == case_channels[id]) begin
+      // The request was captured again, so BUSY holds for its new acknowledge
+      meet_applied = meet_applied + 1;
+      outcome = "applied again";
+      if (value != 16'h0002)
+        report_error($sformatf("%s: STATUS reads %h with APPLIED %0d after the core reset, expected 0002", what, value, applied));
+      if (!sampled_wgt_ready || sampled_act_ready || closed_act_edges != 0)
+        report_error($sformatf("%s: APPLIED reads %0d after the core reset, but wgt_ready is %b, act_ready %b, and act_ready was 1 at %0d edges",
+                               what, applied, sampled_wgt_ready, sampled_act_ready, closed_act_edges));
+      if (accepted_count == 1)
+        for (int i = 1; i <= MEET_FRAMES; i++)
+          if (CFG_FIRST_EDGE + (apply_edge + i - 1) * CFG_PERIOD <= seen_time && !busy_seen[i]) begin
+            report_error($sformatf("%s, offset %0d ps: the core applied the request again after leaving reset at clk edge %0d, but BUSY was 0 at A+%0d, before the second cfg_clk edge after that (frames from A+1: %s)",
+                                   what, offset, core_release_edge + 2, i, profile));
+            break;
+          end
+      closed_watch = 1'b0;
+
+      // Take the weights once for each apply still to be applied
+      loads = 0;
+      while (sampled_wgt_ready && loads < accepted_count) begin
+        load_weights(id);
+        wait_weights(id, {"weights after the core reset, ", what});
+        loads = loads + 1;
+        wait_cycles(64);
+      end
+    end else if (applied == 0) begin
+      // The request was dropped: closed ports until a fresh APPLY
+      meet_dropped = meet_dropped + 1;
+      outcome = "left unconfigured";
+      if (value != 16'h0000)
+        report_error($sformatf("%s: STATUS reads %h with APPLIED 0 after the core reset, expected 0000", what, value));
+      check_closed_ports({"unconfigured after the core reset, ", what});
+      apply_case(id);
+      wait_applied(case_channels[id], {"fresh apply, ", what});
+      load_weights(id);
+      wait_weights(id, {"fresh apply, ", what});
+    end else begin
+      // Recover from an unexpected state with a core reset and a fresh APPLY
+      outcome = $sformatf("APPLIED %0d", applied);
+      report_error($sformatf("%s, offset %0d ps: APPLIED reads %0d after the core reset, expected %0d or 0",
+                             what, offset, applied, case_channels[id]));
+      closed_watch = 1'b0;
+      core_reset_begin();
+      wait_cycles(4);
+      core_reset_end();
+      wait_cycles(16);
+      apply_case(id);
+      wait_applied(case_channels[id], {"fresh apply after recovery, ", what});
+      load_weights(id);
+      wait_weights(id, {"fresh apply after recovery, ", what});
+    end
+    wait_layer_open(id, {"layer after the core reset, ", what});
+
+    // Run every fourth layer, and every layer after a rarer outcome
+    if (meet_count % 4 == 0 || outcome != "applied again" || accepted_count > 1) begin
+      queue_run(id, meet_count % case_runs[id], 1'b1);
+      wait_traffic_done(6000);
+    end
+    if (error_count != errors_before) begin
+      meet_failed = meet_failed + 1;
+      outcome = {outcome, ", FAILED"};
+    end
+    $display("cycle %0d: %s, APPLY at cfg edge %0d (phase %0d ps), rst_n low %0d ps later at clk edges %0d to %0d: frames from A+1 %s, %s",
+             cycle, what, apply_edge, phase, offset, fall_edge, fall_edge + 2, profile, outcome);
+  endtask
+
+  // Accepted APPLY met by a core reset, over offsets and phases, reads and writes
+  task automatic test_apply_reset();
+    integer layer;
+    cycle_limit = 600000;
+    layer = load_case("c96_random");
+    out_mode = OUT_ALWAYS;
+    pass_valid_percent = 70;
+    load_weights(layer);
+    bring_up();
+    apply_case(layer);
+    wait_applied(case_channels[layer], "first apply");
+    wait_weights(layer, "first apply");
+    queue_run(layer, 0, 1'b1);
+    wait_traffic_done(6000);
+
+    // Reads only, at every offset in each quarter of the clk period
+    for (int p = 0; p < MEET_PHASES; p++)
+      for (int k = 0; k < MEET_OFFSETS; k++)
+        apply_meets_reset(layer, MEET_FIRST_OFFSET + k * MEET_OFFSET_STEP, p * clk_period / MEET_PHASES, 0, REG_STATUS, 16'd0);
+
+    // Later resets, which may also leave the core unconfigured
+    for (int p = 0; p < MEET_PHASES; p += 2)
+      for (int offset = 8000; offset <= 13000; offset += 1000)
+        apply_meets_reset(layer, offset, p * clk_period / MEET_PHASES, 0, REG_STATUS, 16'd0);
+
+    // A write in place of one read
+    for (int position = 1; position <= MEET_WRITE_LAST; position++) begin
+      apply_meets_reset(layer, 4500, 0, position, REG_APPLY, 16'h0001);
+      apply_meets_reset(layer, 5500, clk_period / 2, position, REG_CHANNELS, 16'd192);
+    end
+    $display("cycle %0d: %0d applies met by a core reset, %0d applied again, %0d left unconfigured, %0d failed",
+             cycle, meet_count, meet_applied, meet_dropped, meet_failed);
+  endtask
