@@ -41,9 +41,9 @@ coverage:
 
 function: model bench mutants coverage
 
-# Own checks: four-state reset simulation and scan shift through every chain
+# Own checks: four-state reset simulation in both reset orders and scan shift through every chain
 xcheck:
-	python3 scripts/reset_xcheck.py --out build/own/xcheck
+	python3 scripts/reset_xcheck.py --order config-first --order core-first --out build/own/xcheck
 
 scan-shift: tile-final
 	python3 scripts/scan_shift.py --top dwln_tile --out build/own/scan_tile build/tile/final.v

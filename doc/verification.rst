@@ -326,7 +326,18 @@ Checks of the project's own
 The sign-off command does not trace scan chains, look for unknown values or
 time the two levels together, so the project has short scripts of its own for
 these. ``scripts/reset_xcheck`` runs a four-state Icarus simulation of the
-whole top in which no control output may be unknown after reset. The scan
+whole top in which no control output may be unknown after reset. ``make
+xcheck`` runs it in two reset orders, each as a simulation with its own log
+and verdict, and fails if either fails. In the ``config-first`` order both
+resets are held until the configuration reset has acted. In the
+``core-first`` order ``rst_n`` is released after 3 to 6 ``clk`` edges and
+``cfg_rst_n`` after 3 to 5 ``cfg_clk`` edges, so that the core leaves reset
+while the configuration registers still hold their power-up values. Its
+``--seed`` N picks the pair, and seeds 1 to 12 cover all twelve. Both orders
+read ``STATUS`` and ``APPLIED`` over the ring before the first apply, and the
+data must be known. On the RTL of this branch both orders passed, the
+``core-first`` order for all twelve pairs, and a reset synchronizer that
+never asserts its output, given with ``--replace``, failed both. The scan
 shift and flat timing scripts are described below.
 
 Scan shift

@@ -13,10 +13,50 @@ import threading
 BENCH = "tests/xcheck/dwln_xcheck_tb.v"
 BENCH_TOP = "dwln_xcheck_tb"
 
+# Reset orders and the bench's plusargs for each
+ORDERS = {
+    "config-first": [],
+    "core-first": ["+core_first"],
+}
+
 
 def fail(message):
     print(f"reset_xcheck: FAIL: {message}", flush=True)
     sys.exit(1)
+
+
+# Run one reset order and return its failure, or None
+def simulate(image, order, seed, out, timeout):
+    print(f"reset_xcheck: {order}: simulating", flush=True)
+    lines = []
+    command = ["vvp", "-n", image] + ORDERS[order] + [f"+seed={seed}"]
+    if shutil.which("stdbuf"):
+        command = ["stdbuf", "-oL"] + command
+    log_path = os.path.join(out, f"sim-{order}.log")
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    timer = threading.Timer(timeout, process.kill)
+    timer.start()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        for line in process.stdout:
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+            if line.startswith("xcheck:"):
+                print(f"reset_xcheck: {order}: {line}", end="", flush=True)
+    process.wait()
+    if not timer.is_alive():
+        return f"simulation ran past {timeout} s"
+    timer.cancel()
+    if process.returncode != 0:
+        return f"vvp exited with {process.returncode}"
+
+    # Pass only on the bench's verdict and no error line
+    verdicts = [line for line in lines if line.startswith("xcheck: PASS") or line.startswith("xcheck: FAIL")]
+    if not verdicts:
+        return "the bench ended without a verdict"
+    if verdicts[-1] != "xcheck: PASS" or any("ERROR" in line for line in lines):
+        return "unknown control outputs or an incomplete sequence, see " + log_path
+    return None
 
 
 def main():
@@ -26,7 +66,11 @@ def main():
                         help="use FILE instead of the RTL file of the same name")
     parser.add_argument("--out", default="build/own/reset_xcheck", help="output folder")
     parser.add_argument("--timeout", type=int, default=600, help="simulation time limit in seconds")
+    parser.add_argument("--order", action="append", choices=sorted(ORDERS), metavar="ORDER",
+                        help="reset order to simulate, config-first or core-first; default both")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the release edges in the core-first order")
     args = parser.parse_args()
+    orders = args.order or ["config-first", "core-first"]
 
     # Find the tools
     for tool in ("iverilog", "vvp"):
@@ -65,34 +109,17 @@ def main():
         print(result.stdout, end="")
         fail("compilation failed")
 
-    # Simulate, passing the bench's own lines through
-    print("reset_xcheck: simulating", flush=True)
-    lines = []
-    command = ["vvp", "-n", image]
-    if shutil.which("stdbuf"):
-        command = ["stdbuf", "-oL"] + command
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    timer = threading.Timer(args.timeout, process.kill)
-    timer.start()
-    with open(os.path.join(args.out, "sim.log"), "w") as log:
-        for line in process.stdout:
-            log.write(line)
-            lines.append(line.rstrip("\n"))
-            if line.startswith("xcheck:"):
-                print(line, end="", flush=True)
-    process.wait()
-    if not timer.is_alive():
-        fail(f"simulation ran past {args.timeout} s")
-    timer.cancel()
-    if process.returncode != 0:
-        fail(f"vvp exited with {process.returncode}")
-
-    # Pass only on the bench's verdict and no error line
-    verdicts = [line for line in lines if line.startswith("xcheck: PASS") or line.startswith("xcheck: FAIL")]
-    if not verdicts:
-        fail("the bench ended without a verdict")
-    if verdicts[-1] != "xcheck: PASS" or any("ERROR" in line for line in lines):
-        fail("unknown control outputs or an incomplete sequence, see " + os.path.join(args.out, "sim.log"))
+    # Simulate each order on its own, then judge them together
+    failures = []
+    for order in orders:
+        failure = simulate(image, order, args.seed, args.out, args.timeout)
+        if failure:
+            print(f"reset_xcheck: {order}: FAIL: {failure}", flush=True)
+            failures.append(order)
+        else:
+            print(f"reset_xcheck: {order}: PASS", flush=True)
+    if failures:
+        fail("failed in " + ", ".join(failures))
     print("reset_xcheck: PASS", flush=True)
 
 

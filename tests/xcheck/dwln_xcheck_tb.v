@@ -184,6 +184,22 @@ module dwln_xcheck_tb;
         end
     endtask
 
+    // Ring read of one register, which must come back known
+    task ring_read(input [7:0] address);
+        begin
+            @(negedge cfg_clk);
+            ring_in_valid <= 1'b1;
+            ring_in_data <= {4'd0, 1'b0, 3'd0, address, 16'hc3a5};
+            @(negedge cfg_clk);
+            ring_in_valid <= 1'b0;
+            ring_in_data <= 32'd0;
+            ring_status = ring_out_valid === 1'b1 ? ring_out_data[26:24] : 3'd7;
+            $display("xcheck: ring read 0x%02h returned status %0d and %b", address, ring_status, ring_out_data[15:0]);
+            if (ring_status !== 3'd1 || (^ring_out_data[15:0]) === 1'bx)
+                fail("ring read not done or unknown");
+        end
+    endtask
+
     // Wait for a port to open, with a limit
     task wait_ready(input integer limit, input integer which);
         integer waited;
@@ -246,29 +262,69 @@ module dwln_xcheck_tb;
         $finish;
     end
 
+    // Reset order and release edges
+    integer seed;
+    integer core_edges;
+    integer cfg_edges;
+
     // Sequence
     initial begin
         words = 0;
         lasts = 0;
-        $display("xcheck: both resets asserted for %0d cfg_clk cycles", RESET_CFG_CYCLES);
+        seed = 1;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        core_edges = 3 + (seed - 1) % 4;
+        cfg_edges = 3 + (seed - 1) / 4 % 3;
 
-        // Check the closed ports once the reset has passed the synchronizer
-        repeat (2) @(posedge clk);
-        core_checks = 1;
-        repeat (RESET_CFG_CYCLES) @(posedge cfg_clk);
+        if ($test$plusargs("core_first")) begin
+            // Release the core before the configuration reset has passed its synchronizer
+            $display("xcheck: both resets asserted, rst_n released after %0d clk edges, cfg_rst_n after %0d cfg_clk edges",
+                     core_edges, cfg_edges);
+            fork
+                begin
+                    repeat (2) @(posedge clk);
+                    core_checks = 1;
+                    repeat (core_edges - 2) @(posedge clk);
+                    @(negedge clk);
+                    rst_n <= 1'b1;
+                    $display("xcheck: rst_n released at core cycle %0d", core_cycle);
 
-        // Release both resets between edges
-        @(negedge clk);
-        rst_n <= 1'b1;
-        @(negedge cfg_clk);
-        cfg_rst_n <= 1'b1;
-        core_checks = 2;
-        $display("xcheck: resets released at core cycle %0d, checking every cycle", core_cycle);
+                    // Check every output once the release has passed the tiles' reset registers
+                    repeat (4) @(posedge clk);
+                    core_checks = 2;
+                    $display("xcheck: checking every cycle from core cycle %0d", core_cycle);
+                end
+                begin
+                    repeat (cfg_edges) @(posedge cfg_clk);
+                    @(negedge cfg_clk);
+                    cfg_rst_n <= 1'b1;
+                    $display("xcheck: cfg_rst_n released at cfg_clk cycle %0d", cfg_cycle);
+                end
+            join
+        end else begin
+            $display("xcheck: both resets asserted for %0d cfg_clk cycles", RESET_CFG_CYCLES);
+
+            // Check the closed ports once the reset has passed the synchronizer
+            repeat (2) @(posedge clk);
+            core_checks = 1;
+            repeat (RESET_CFG_CYCLES) @(posedge cfg_clk);
+
+            // Release both resets between edges
+            @(negedge clk);
+            rst_n <= 1'b1;
+            @(negedge cfg_clk);
+            cfg_rst_n <= 1'b1;
+            core_checks = 2;
+            $display("xcheck: resets released at core cycle %0d, checking every cycle", core_cycle);
+        end
 
         repeat (IDLE_CYCLES) @(posedge clk);
         $display("xcheck: %0d idle cycles after reset, %0d errors", IDLE_CYCLES, errors);
 
-        // Apply the default channel count over the ring
+        // Read the state that the core reports, then apply the default channel count
+        ring_read(8'h04);
+        ring_read(8'h06);
         ring_write(8'h01, CHANNELS);
         ring_write(8'h03, 16'd1);
 
