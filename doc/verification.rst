@@ -113,9 +113,10 @@ Testbench runs
        in which the RTL before the fix applied a count of 186 that nobody
        wrote.
    * - ``test=apply_reset``
-     - an accepted ``APPLY`` met by a core reset of three edges that falls
-       4 to 7 ns after it, in steps of 0.25 ns and in each quarter of the
-       ``clk`` period, and 8 to 13 ns after it. A ``STATUS`` read arrives at
+     - an accepted ``APPLY`` met by a core reset of three ``clk`` periods,
+       sampled low at three edges, that falls 4 to 7 ns after it, in steps
+       of 0.25 ns and in each quarter of the ``clk`` period, and 8 to 13 ns
+       after it. A ``STATUS`` read arrives at
        each of the 14 following ``cfg_clk`` edges, or an ``APPLY`` or
        ``CHANNELS`` write takes the place of one of the first eight reads.
        ``BUSY`` must read 1 in at least the three frames after every

@@ -709,9 +709,9 @@
   localparam integer MEET_WRITE_LAST = 8;
 
   // An accepted APPLY holds BUSY for at least three frames, because its acknowledge
-  // crosses two synchronizer stages on cfg_clk before the request can fall. An
-  // acknowledge raised after the core reset cannot be seen before the second
-  // cfg_clk edge after the core has left reset.
+  // crosses two synchronizer stages on cfg_clk before the request can fall. When
+  // the core captures a request still raised at its release, the acknowledge falls
+  // only after that, so BUSY holds until the second cfg_clk edge after the release.
   localparam integer HANDSHAKE_FRAMES = 3;
 
   integer meet_count = 0;
@@ -781,7 +781,8 @@
     apply_sent_case[id] = 1'b1;
     wait_script_phase(target, clk_period / MEET_PHASES, apply_edge, phase);
 
-    // Hold rst_n low for three clk edges from the set time after edge A
+    // Hold rst_n low for three clk periods from the set time after edge A. It
+    // falls and rises on odd picoseconds, so it is sampled low at exactly three edges.
     fork
       begin
         while (cfg_cycle < apply_edge)
@@ -789,14 +790,11 @@
         #(offset - CFG_TEST_OFFSET);
         rst_n = 1'b0;
         fall_edge = cycle + 1;
-        while (cycle < fall_edge + 1)
-          @(clk_test);
-        flush_core_traffic();
-        apply_sent_case[id] = 1'b1;
-        while (cycle < fall_edge + 2)
-          @(clk_test);
+        #(3 * clk_period);
         rst_n = 1'b1;
         core_release_edge = cycle + 1;
+        flush_core_traffic();
+        apply_sent_case[id] = 1'b1;
         watch_closed_ports();
       end
       run_script();
