@@ -603,6 +603,7 @@
     end
   end
 
+  // Count ready outputs from now on
   task automatic watch_closed_ports();
     closed_act_edges = 0;
     closed_wgt_edges = 0;
@@ -619,7 +620,7 @@
                              what, closed_act_edges, closed_wgt_edges, closed_from_edge, cycle, closed_first_edge));
   endtask
 
-  // Wait for a layer's weights, then check that it opens with no more records wanted
+  // Wait for a layer's weights
   task automatic wait_weights(input integer id, input string what);
     integer start;
     start = cycle;
@@ -631,6 +632,7 @@
     end
   endtask
 
+  // Check that the layer opens with no more records wanted
   task automatic wait_layer_open(input integer id, input string what);
     integer start;
     wait_cycles(8);
@@ -856,7 +858,7 @@
     read_register(REG_APPLIED, applied);
 
     if (applied == case_channels[id]) begin
-      // The request was captured again, so BUSY holds for its new acknowledge
+      // The request was captured again, so BUSY held past the core's release
       meet_applied = meet_applied + 1;
       outcome = "applied again";
       if (value != 16'h0002)
@@ -882,7 +884,7 @@
         wait_cycles(64);
       end
     end else if (applied == 0) begin
-      // The request was dropped: closed ports until a fresh APPLY
+      // The request was dropped, so the ports stay closed until a fresh APPLY
       meet_dropped = meet_dropped + 1;
       outcome = "left unconfigured";
       if (value != 16'h0000)
