@@ -110,8 +110,8 @@ Testbench runs
        C records and give an exact run of the ``corner`` case. The sign-off
        command starts every bench run from zeros, so these two entries name
        their own start: all ones, and the random state of Verilator seed 29,
-       in which the RTL before the fix applied a count of 186 that nobody
-       wrote.
+       in which the RTL of commit b24a7c8 applied a count of 186 that
+       nobody wrote.
    * - ``test=apply_reset``
      - an accepted ``APPLY`` met by a core reset of three ``clk`` periods,
        sampled low at three edges, that falls 4 to 7 ns after it, in steps
@@ -336,9 +336,10 @@ resets are held until the configuration reset has acted. In the
 while the configuration registers still hold their power-up values. Its
 ``--seed`` N picks the pair, and seeds 1 to 12 cover all twelve. Both orders
 read ``STATUS`` and ``APPLIED`` over the ring before the first apply, and the
-data must be known. On the RTL of this branch both orders passed, the
-``core-first`` order for all twelve pairs, and a reset synchronizer that
-never asserts its output, given with ``--replace``, failed both. The scan
+data must be known. Both orders passed on the RTL of commit b24a7c8, the
+``core-first`` order for all twelve pairs, and on the RTL of commit
+4981df5. A reset synchronizer that never asserts its output, given with
+``--replace``, failed both. The scan
 shift and flat timing scripts are described below.
 
 Scan shift
