@@ -109,9 +109,10 @@ Testbench runs
        ``APPLIED`` must read 0 until the first apply, which must take exactly
        C records and give an exact run of the ``corner`` case. The sign-off
        command starts every bench run from zeros, so these two entries name
-       their own start: all ones, and the random state of Verilator seed 29,
-       in which the RTL of commit b24a7c8 applied a count of 186 that
-       nobody wrote.
+       their own start: all ones, and the random state of Verilator seed 29.
+       Which state a seed gives depends on the build, so the second entry
+       brings the configuration side's request flop up at 1 in some builds
+       only, and no entry reaches that state from all ones.
    * - ``test=apply_reset``
      - an accepted ``APPLY`` met by a core reset of three ``clk`` periods,
        sampled low at three edges, that falls 4 to 7 ns after it, in steps
@@ -337,11 +338,8 @@ resets are held until the configuration reset has acted. In the
 while the configuration registers still hold their power-up values. Its
 ``--seed`` N picks the pair, and seeds 1 to 12 cover all twelve. Both orders
 read ``STATUS`` and ``APPLIED`` over the ring before the first apply, and the
-data must be known. Both orders passed on the RTL of commit b24a7c8, the
-``core-first`` order for all twelve pairs, and on the RTL of commit
-4981df5. A reset synchronizer that never asserts its output, given with
-``--replace``, failed both. The scan
-shift and flat timing scripts are described below.
+data must be known. The scan shift and flat timing scripts are described
+below.
 
 Scan shift
 ~~~~~~~~~~
