@@ -170,12 +170,10 @@ the RTL and 510 of its 511 branches.
      - 14
 
 The top's figures come from a run of ``signoff run signoff/dwln_top.toml
---only mutants -j 4`` on commit 0993230, which took 595 s. The RTL and
-testbench of commit f676f6e are the same. The tile's figures and the
-coverage come from runs of ``--only mutants`` and ``--only coverage`` on the
-frozen RTL of commit 3365371. The branch that no run reaches is the positive
-clamp of the mean: R never exceeds 2^24 / C by enough to lift 256 x 32767
-past 2^23 - 1, so only the negative clamp can act.
+--only mutants -j 4`` on commit 366691a, which took 609 s, and its
+coverage run on the same commit counts 1,233 of 1,233 lines and 513 of 513
+branches. The tile's figures come from runs of ``--only mutants`` and
+``--only coverage`` on the frozen RTL of commit 3365371.
 
 The top run leaves four survivors. Two of them are proved equal to the design
 at the ports (see `Mutant proofs`_), so no test can catch them. The other two
@@ -189,7 +187,7 @@ remain open:
    * - 6: ``accumulate_enable`` of the step controller not reset
      - proved equal at the ports after a reset of two edges
        (``make mutant-proof-accumulate``)
-   * - 109 (control draw): ``sample_valid`` of the partial-sum unit reset
+   * - 108 (control draw): ``sample_valid`` of the partial-sum unit reset
        to 1
      - proved equal at the ports after a reset of two edges
        (``make mutant-proof-sample``)
@@ -300,7 +298,7 @@ operands are registers that the miter asserts equal, so it loses nothing.
      - 3 cycles
      - PASS by k-induction in 675 s
    * - ``mutant-proof-sample``
-     - 109
+     - 108
      - step controller and partial-sum unit
      - 66 (19)
      - 4 cycles
@@ -310,7 +308,7 @@ For mutant 6 the invariants state that whenever an accumulator differs
 between the copies, no result is being rounded and the next step to reach
 the accumulator is the bias load: the step counter sits at column 0, the
 load is on its way through the multiply stage, or the load is being
-accumulated. For mutant 109 they state that the extra sample that follows
+accumulated. For mutant 108 they state that the extra sample that follows
 every reset edge is zero after the second reset edge and that the pixel entry
 it rewrites is read back unchanged.
 
@@ -318,7 +316,7 @@ Each proof is also run with a reset of a single edge as a bounded check of
 the ports alone (``mutant-proof-accumulate-short`` and
 ``mutant-proof-sample-short``), and it must end in a counterexample. Mutant 6
 then differs at ``result_valid`` and the lane words (found in 8 s), and
-mutant 109 at ``psum_valid`` (found in 2 s), because the single reset cycle
+mutant 108 at ``psum_valid`` (found in 2 s), because the single reset cycle
 leaves a step or a sample that the design would have cleared. A time-out or an error fails any of the
 four targets. The figures come from ``make -j2 mutant-proofs`` on the RTL of
 commit f676f6e, with two proofs at a time on four cores.

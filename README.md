@@ -57,10 +57,9 @@ slack, clocks and electrical open. Two floorplans followed it:
 
 ## Targets and results
 
-The bench, mutant and coverage figures come from sign-off runs on the RTL of
-commit 7208156 (top) and the frozen tile RTL of commit 3365371, the top's
-mutant figures with the testbench of commit c590782 and again on commit
-0993230. The tile's layout figures come from its fourth whole sign-off run
+The bench, mutant and coverage figures come from sign-off runs on commit
+366691a (top: RTL with the mended apply handshake and its testbench) and on
+the frozen tile RTL of commit 3365371. The tile's layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`), passed again on 2026-12-25 with every
 recorded figure within 2%. The top's routed figures come from the eighth
 routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
@@ -73,8 +72,8 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | run interval at C = 384 | 2880 cycles | 2688 | `FIGURE run_interval_c384`, bench |
 | statistics loop | at most 24 cycles | 22 | `FIGURE stats_loop_cycles`, bench |
 | pass-through latency | exactly 2 cycles | 2 to 2 | `FIGURE passthrough_cycles_*`, bench |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 27 of 30, 16 of 20; top survivors 6 and 109 proved equal at their scope's ports | signoff `--only mutants`, `make mutant-proofs` |
-| coverage, lines and branches | 90% | top 100%, 99.8%; tile 100%, 100% | signoff `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 27 of 30, 16 of 20; top survivors 6 and 108 proved equal at their scope's ports | signoff `--only mutants`, `make mutant-proofs` |
+| coverage, lines and branches | 90% | top 100%, 100%; tile 100%, 100% | signoff `--only coverage` |
 | tile cells after synthesis | about 26,000 (estimate, exceeded); sign-off bar 1.5 x 52,000 | 35,012 after scan replacement | runs/synthesis-lanes.rst |
 | top cells after synthesis | about 17,000 (estimate, exceeded); sign-off bar 1.5 x 34,000 | 42,013 after scan replacement, 513 pass-through repeaters included | specification, Outline |
 | cells placed in all | about 225,000 (estimate, exceeded) | 322,109, eight tiles and the top | specification, Outline |
