@@ -18,7 +18,11 @@ stages in the channels between tiles (red). The two wide gaps are
 `centre_west`, between the reorder SRAMs, and `centre_east`.
 
 **Status: the tile is signed off; the top is not.** The RTL and its
-testbench pass the sign-off command's function checks. The
+testbench pass the sign-off command's function checks. The RTL of commit
+4981df5 mends the apply handshake after power-up and after a core reset
+(`runs/apply-handshake.rst`). That change is in the top only, and every
+routed-top figure below comes from RTL before it: a top with the mended RTL
+is laid out from scratch by the flow, with no ECO on an older database. The
 tile, routed to GDS and mended by its ECO stage, passes a whole sign-off run
 (SIGNOFF PASS, 28 checks, on 2026-12-25 with the timing views of commit
 87a6a67). The top is routed but not clean, and `signoff/pending` lists every
@@ -101,8 +105,8 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 
 Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the design review (`doc/design_review.rst`), the bit-exact model and its cases,
-the full RTL of both levels, the self-checking testbench with its nine runs,
-mutants and coverage, the four-state reset check, the flow through placement
+the full RTL of both levels, the self-checking testbench with its twelve runs,
+mutants and coverage, the four-state reset check in two reset orders, the flow through placement
 at both levels, and the tile: routed, mended by its ECO stage, signed off,
 with its GDS, abstract and timing views at SS, TT and FF. The top reaches a
 routed database and GDS through every stage, and `make views` builds the
@@ -154,10 +158,9 @@ The history of the routed tops and every run record are in `runs/index.rst`.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit be7513f from a fresh clone with an empty
-HOME in 22 min 36 s (JOBS=4, beside a detailed route on 8 threads), and on
-d9c750a in 20 min 3 s. The commits after be7513f change the route stage, run records and
-documents only.
+placed tile. It passed on commit 527999b from a fresh clone with an empty
+HOME in 21 min 10 s (JOBS=4, beside the tile's route and ECO stages on 8
+threads).
 
 ## Tools
 
@@ -181,7 +184,7 @@ The project needs these installed tools and nothing else:
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
 | `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
-| `make xcheck` | the four-state reset simulation |
+| `make xcheck` | the four-state reset simulation, in both reset orders |
 | `make scan-shift`, `make scan-shift-top`, `make flat-timing`, `make own-tile`, `make own-top` | the own checks of the routed levels |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants |
 | `make views` | the hand-off views of both levels |
