@@ -65,15 +65,15 @@ area counts every flop as the SDFHx1 scan flop that replaces it.
      - 99,363.0
    * - halos (pin-access strips, routing bands, macro and tile sides,
        tile pin edges)
-     - 11,325.3
+     - 11,417.7
    * - free rows
-     - 11,986.0
+     - 11,893.6
    * - top cells after scan replacement
-     - 6,312.1
+     - 6,307.3
    * - of which pass-through stages and their repeaters
      - 553.5
    * - utilization of the free rows
-     - 52.7%
+     - 53.0%
 
 Each spine gap is sized for the units that it holds (below): the free rows
 that 52% asks for, less the rows of the stage channels, are shared out among

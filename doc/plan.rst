@@ -522,23 +522,23 @@ asks for.
      - top
    * - cell area after scan replacement
      - 5,433.5 um2 (35,012 cells)
-     - 6,312.1 um2 (42,013 cells, the 513 pass-through repeaters included)
+     - 6,307.3 um2 (42,008 cells, the 513 pass-through repeaters included)
    * - area asked for at the utilization target
      - 9,055.8 um2 of core (0.60)
-     - 12,138.7 um2 of free rows (0.52)
+     - 12,129.4 um2 of free rows (0.52)
    * - tiles, macros and halos
      - none
-     - 99,363.0 + 11,325.3 um2
+     - 99,363.0 + 11,417.7 um2
    * - core
      - 116.478 x 77.760 um = 9,057.3 um2
-     - 11,986.0 um2 free, 52.7% used
+     - 11,893.6 um2 free, 53.0% used
    * - die
      - 117.558 x 78.840 um = 9,268.3 um2
      - 481.302 x 254.880 um = 122,674.3 um2
 
 The figures are printed by the floorplan stages (``make tile-floorplan`` and
-``make top-floorplan``): the tile's at commit 80afeda, the top's in the fifth
-routed top's run (``runs/top-route-fifth.rst``), whose floorplan puts a
+``make top-floorplan``): the tile's at commit 80afeda, the top's at commit
+43cc72b. The top's floorplan puts a
 repeater for each pass-through bit in a 3 um channel between tiles 1 and 2
 (and 5 and 6), where the plan had a 2 um channel with no cells
 (``doc/floorplan.rst``, "Tiles and channels"). The die of the top is 1.89

@@ -79,8 +79,8 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | mutants caught | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 27 of 30, 16 of 20; top survivors 6 and 108 proved equal at their scope's ports | signoff `--only mutants`, `make mutant-proofs` |
 | coverage, lines and branches | 90% | top 100%, 100%; tile 100%, 100% | signoff `--only coverage` |
 | tile cells after synthesis | about 26,000 (estimate, exceeded); sign-off bar 1.5 x 52,000 | 35,012 after scan replacement | runs/synthesis-lanes.rst |
-| top cells after synthesis | about 17,000 (estimate, exceeded); sign-off bar 1.5 x 34,000 | 42,013 after scan replacement, 513 pass-through repeaters included | specification, Outline |
-| cells placed in all | about 225,000 (estimate, exceeded) | 322,109, eight tiles and the top | specification, Outline |
+| top cells after synthesis | about 17,000 (estimate, exceeded); sign-off bar 1.5 x 34,000 | 42,008 after scan replacement, 513 pass-through repeaters included | specification, Outline |
+| cells placed in all | about 225,000 (estimate, exceeded) | 322,104, eight tiles and the top | specification, Outline |
 | tile WNS at SS, placed / signed off | within 5% (-47 ps) | 0 ps / +47.0 ps | runs/tile-signoff-fourth.rst |
 | tile hold, worst | 0 | +9.2 ps (FF, shift) | runs/tile-signoff-fourth.rst |
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
@@ -96,7 +96,7 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | die area, tile / top | 9,270 / 122,700 um2 at most (outline at RTL freeze) | 9,268.3 / 122,674.3 um2 | whole sign-off runs |
 | tile slices | every scripted flop within 1 um of its slice | 3,108 flops, worst 0.000 um | runs/tile-slices.rst |
-| top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.1% (centre floorplan) | `floorplan:` log of the top |
+| top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.0% of 11,893.6 um2 (flow of commit 43cc72b) | `floorplan:` log of the top |
 | top static IR drop | 1.7% from the pads | 1.747% (VSS), 12.2 mV at the staging banks' SRAMs | whole sign-off run, runs/top-route-eighth.rst |
 | SLVT share | at most 35% of cells | tile 14.0%, top 13.7% (eighth routed top) | `make own-tile`, `make own-top` |
 | sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL on ir and on the record it was written into, 22 checks pass; routing, drc, lvs, slack, clocks and electrical open | runs/top-route-eighth.rst, runs/signoff.csv, `signoff/pending` |
