@@ -24,8 +24,9 @@ testbench pass the sign-off command's function checks. The RTL of commit
 routed-top figure below comes from RTL before it: a top with the mended RTL
 is laid out from scratch by the flow, with no ECO on an older database. The
 tile, routed to GDS and mended by its ECO stage, passes a whole sign-off run
-(SIGNOFF PASS, 28 checks, on 2026-12-25 with the timing views of commit
-87a6a67). The top is routed but not clean, and `signoff/pending` lists every
+(SIGNOFF PASS, 28 checks). It was last rebuilt from an empty build folder
+with the flow of commit 43cc72b and passed again on 2026-12-26, with every
+recorded figure within 0.4% (setup and hold slack to the picosecond). The top is routed but not clean, and `signoff/pending` lists every
 open item with its figure.
 
 The best routed top is still the eighth (`runs/top-route-eighth.rst`, flow of
@@ -64,8 +65,8 @@ slack, clocks and electrical open. Two floorplans followed it:
 The bench, mutant and coverage figures come from sign-off runs on commit
 366691a (top: RTL with the mended apply handshake and its testbench) and on
 the frozen tile RTL of commit 3365371. The tile's layout figures come from its fourth whole sign-off run
-(`runs/tile-signoff-fourth.rst`), passed again on 2026-12-25 with every
-recorded figure within 2%. The top's routed figures come from the eighth
+(`runs/tile-signoff-fourth.rst`), passed again on 2026-12-26 on a tile
+rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the eighth
 routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 2026-12-25), and its own checks ran with the scripts of commit 359fc79.
 
