@@ -6,18 +6,18 @@ dwln_tile,bench_passthrough_cycles_min,2
 dwln_tile,bench_run_interval_c384,2688
 dwln_tile,bench_run_interval_c96,672
 dwln_tile,bench_stats_loop_cycles,22
-dwln_tile,cell_area_um2,5918.14
+dwln_tile,cell_area_um2,5937.44
 dwln_tile,core_area_um2,9057.33
 dwln_tile,die_area_um2,9268.27
 dwln_tile,excepted_endpoints,0
 dwln_tile,exceptions,2
 dwln_tile,hold_slack_ns,0.009181
 dwln_tile,period_ns,0.9375
-dwln_tile,power_mw,11.3776
+dwln_tile,power_mw,11.4071
 dwln_tile,setup_slack_ns,0.04701
 dwln_tile,synth_cells,35012
 dwln_tile,timed_endpoints,30286
-dwln_tile,wire_length_um,179687
+dwln_tile,wire_length_um,179987
 dwln_top,bench_cycles,16815
 dwln_top,bench_lanes,2
 dwln_top,bench_passthrough_cycles_max,2
