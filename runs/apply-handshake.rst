@@ -83,5 +83,5 @@ Not covered
   time, during which power-up values of the request flop and the synchronizer
   could reach the core. This follows from reasoning about the synchronizer. No
   simulation can show it, since no simulator models that window.
-- The mended RTL has not yet been laid out. The top's layout run and sign-off
-  on it are recorded in ``top-route-handshake.rst``.
+- The top with the mended RTL, its layout and its sign-off runs are recorded
+  in ``top-route-handshake.rst``.

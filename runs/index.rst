@@ -26,6 +26,12 @@ Tile
    * - ``tile-slices.rst``
      - the slice report of the routed tile
 
+RTL and testbench
+-----------------
+
+``apply-handshake.rst`` records the two faults of the apply handshake, their fix, and the tests
+that failed before it and pass after it.
+
 Routed tops
 -----------
 
@@ -98,6 +104,12 @@ pass fixed the cause that the one before it showed.
      - 455
      - detailed route started
      - not routed to the end
+   * - mended handshake (``top-route-handshake.rst``)
+     - the RTL with the mended apply handshake, a full global route after the route stage's
+       repair, rebuilt tile views
+     - 226 (350 after the repair)
+     - 361 after twelve rounds
+     - -128.1, -2.4 ps (FF -25.1 ps)
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,

@@ -111,3 +111,13 @@ top-parameter-copies,route stage repair round 1 (same global-route settings; unf
 top-parameter-copies,route stage repair round 2,-28.6,-39.7,-9.7,,,108315
 top-parameter-copies,detailed route after the repair (stopped in round 2; 52568 after round 0),,,,,21819,
 top-parameter-copies,detailed route round 0 after the repair and a full global route (368 tracks; diagnostic),,,,368,39567,
+top-route-handshake,place (mended apply handshake; flow of 43cc72b; rebuilt tile views),-30.7,-82.2,-3.2,,,107103
+top-route-handshake,cts,-44.4,-420.2,-0.7,,,107937
+top-route-handshake,global route,-110.1,-1222.4,-51.2,226,,
+top-route-handshake,route stage repair round 1,-57.7,-629.0,1.2,,,108221
+top-route-handshake,route stage repair round 2,-36.8,-67.1,-5.2,,,108231
+top-route-handshake,route stage full global route after the repair (setup as the stage reported it),0.0,,-14.7,350,,
+top-route-handshake,detailed route round 0,,,,,38782,
+top-route-handshake,detailed route round 1,,,,,13912,
+top-route-handshake,detailed route (twelve rounds; 1 h 39 min on 8 threads),,,,,361,
+top-route-handshake,final (extracted; SS setup and hold; FF hold -25.1),-128.1,-605.2,-2.4,,361,
