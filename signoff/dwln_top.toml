@@ -82,6 +82,11 @@ gated_by = ["u_config.u_reset_sync"]
 reason = "four-phase handshakes of the configuration apply and of the status snapshot; the configuration side masks its requests with its synchronized reset and with cfg_rst_n itself, so that the core never sees a request from flops that the reset has not yet cleared"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_config.u_reset_sync.reset_n", "u_config.u_reset_sync.u_sync.q"]
+reason = "the configuration side's synchronized reset masks the apply and snapshot requests, and reaches the core only at the first stages of their two-stage synchronizers"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.request_channels", "u_config.request_shift", "u_config.request_groups"]
 gated_by = ["u_core_control.u_request_sync"]
