@@ -20,45 +20,32 @@ stages in the channels between tiles (red). The two wide gaps are
 **Status: the tile is signed off; the top is not.** The RTL and its
 testbench pass the sign-off command's function checks. The RTL of commit
 4981df5 mends the apply handshake after power-up and after a core reset
-(`runs/apply-handshake.rst`). That change is in the top only, and every
-routed-top figure below comes from RTL before it: a top with the mended RTL
-is laid out from scratch by the flow, with no ECO on an older database. The
-tile, routed to GDS and mended by its ECO stage, passes a whole sign-off run
-(SIGNOFF PASS, 28 checks). It was last rebuilt from an empty build folder
-with the flow of commit 43cc72b and passed again on 2026-12-26, with every
-recorded figure within 0.4% (setup and hold slack to the picosecond). The top is routed but not clean, and `signoff/pending` lists every
-open item with its figure.
+(`runs/apply-handshake.rst`). That change is in the top only. A top with the
+mended RTL was laid out from scratch by the flow of commit 43cc72b, with no
+ECO on an older database (`runs/top-route-handshake.rst`), and its routed
+figures below are those of this top. The tile, routed to GDS and mended by
+its ECO stage, passes a whole sign-off run (SIGNOFF PASS, 28 checks). It was
+last rebuilt from an empty build folder with the flow of commit 43cc72b and
+passed again on 2026-12-26, with every recorded figure within 0.4% (setup and
+hold slack to the picosecond).
 
-The best routed top is still the eighth (`runs/top-route-eighth.rst`, flow of
-commit dfc9bcc): its whole sign-off run ends SIGNOFF FAIL with 22 checks
-passed, on ir (1.747% against 1.7%) and the record, with routing, drc, lvs,
-slack, clocks and electrical open. Two floorplans followed it:
-
-- The ninth top put the reorder unit in a gap of its own between the two
-  reorder SRAMs, which then faced it (commit 292c150). Its global route came
-  out with 839 tracks of overflow against 2,489, but the feeder's gap had
-  shrunk to 14.4 um under 74.2 um of stream pins, and its detailed route was
-  stopped after four rounds at 31,996 violations (`runs/top-route-ninth.rst`).
-- The centre floorplan keeps the eighth top's 40.5 um `centre_west`, reorder
-  unit included, and stands the two reorder SRAMs on either side of it, pins
-  inward (`runs/top-route-ninth.rst`). Its global route gave 674 tracks of
-  overflow, with setup -27.2 ps and hold -37.2 ps. Its route stage, once the
-  hold repair kept the buffered input port nets (commit d9c750a), repaired the
-  global routes to setup -32.8 ps and hold +3.3 ps, but its detailed route
-  started from 64,031 violations and was stopped after six rounds at 10,063
-  (`runs/top-route-centre.rst`). The route stage's incremental global routes
-  had run without the global-route stage's layer and strip adjustments.
-- The flow of the current commit gives every stage the same global-route
-  settings and places the parameter store's copy buffers in their
-  distributors' gaps. Built to the global route, that took the overflow from
-  674 to 455 tracks and cleared both hotspots of the overflow map, with setup
-  -73.4 ps and hold -27.8 ps on the global routes (commit be7513f). The route
-  stage's repair brought them to -28.6 ps and -9.7 ps, but its detailed route
-  still started from 52,568 violations and left 21,819 after round 1, against
-  35,728 and 10,398 without the repair, and was stopped. Routed globally
-  again in full after the repair, the same cells started the detailed route
-  at 39,567, so the route stage now does that. No top has been routed to the
-  end with this flow.
+The top with the mended handshake is the best routed so far. Its global
+route came out with 226 tracks of overflow, and its detailed route, for the
+first time started from a full global route after the route stage's repair,
+converged in twelve rounds to 361 violations (the eighth routed top: 390).
+Its sign-off run, in two parts on 2026-12-26 (all checks but the function
+checks and drc, which ran alone), ends SIGNOFF FAIL with 17 checks passed and
+routing, lvs, slack, clocks and electrical open. The static IR drop passes
+for the first time on a routed top (1.307% against 1.7%), with six supply
+stack rows a net over each SRAM. Setup at SS reads -128.1 ps, all in
+distributor 1's gap, and hold -25.1 ps at FF; the ECO stage, which repairs on
+the extracted routes, has not run on this top. The crossings check failed on
+two configuration-reset registers that the new mask brings to the core's
+synchronizers; listed as a reset crossing (commit 7fd1141), it passes
+(`--only crossings`). The goals check had no bench figures in the part
+without the function checks, and the record check failed on the changed
+setup, cell area, wire length and exception figures, which only a whole
+run writes into `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -66,9 +53,10 @@ The bench, mutant and coverage figures come from sign-off runs on commit
 366691a (top: RTL with the mended apply handshake and its testbench) and on
 the frozen tile RTL of commit 3365371. The tile's layout figures come from its fourth whole sign-off run
 (`runs/tile-signoff-fourth.rst`), passed again on 2026-12-26 on a tile
-rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the eighth
-routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
-2026-12-25), and its own checks ran with the scripts of commit 359fc79.
+rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the top with
+the mended apply handshake (RTL and flow of commit 43cc72b, sign-off run and
+own checks of 2026-12-26), except where a row names the eighth routed top
+(RTL of commit 0049855, flow of commit dfc9bcc).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -87,20 +75,20 @@ routed top (RTL of commit 0049855, flow of commit dfc9bcc, sign-off run of
 | tile slew at SS | at most 320 ps | met | runs/tile-signoff-fourth.rst |
 | tile static IR drop | 0.3% | 0.21% | runs/tile-signoff-fourth.rst |
 | tile power, TT | none set | 11.4 mW | runs/tile-signoff-fourth.rst |
-| top placed WNS at SS | within 5% (-47 ps) | -37.7 ps, ideal clocks | runs/top-route-eighth.rst |
-| top WNS after its clock tree | none set | -6.8 ps, hold -10.4 ps | runs/top-route-eighth.rst |
-| top global routing | no overflow | 2,489 (eighth routed top); 839 (ninth); 674 (centre floorplan); 455 (flow of the current commit, 4-thread trial) | runs/top-route-eighth.rst, runs/top-route-ninth.rst, runs/top-route-centre.rst |
-| top detailed routing | no violation | 390 after twelve rounds (eighth routed top); ninth stopped after four rounds at 31,996; centre floorplan stopped after six at 10,063 | runs/top-route-eighth.rst, runs/top-route-ninth.rst, runs/top-route-centre.rst |
-| top WNS at SS, routed | 0 | -53.9 ps (hold -32.8 ps at SS, -27.1 ps at FF, the same in shift) | whole sign-off run, runs/top-route-eighth.rst |
-| top flat timing, SS / FF | 0 | setup -105.1 / +13.4 ps, hold -50.7 / -34.9 ps | `make flat-timing` on the eighth routed top |
-| top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (eighth routed top) | `make scan-shift-top` |
+| top placed WNS at SS | within 5% (-47 ps) | -30.7 ps | runs/top-route-handshake.rst |
+| top WNS after its clock tree | none set | -44.4 ps, hold -0.7 ps | runs/top-route-handshake.rst |
+| top global routing | no overflow | 226 tracks (350 after the route stage's repair) | runs/top-route-handshake.rst |
+| top detailed routing | no violation | 361 after twelve rounds; sign-off: 353 router markers, 52 shorts | runs/top-route-handshake.rst |
+| top WNS at SS, routed | 0 | -128.1 ps (hold -2.4 ps at SS, -14.4 ps at TT, -25.1 ps at FF, the same in shift) | sign-off run, runs/top-route-handshake.rst |
+| top flat timing, SS / FF | 0 | setup -128.1 / +49.0 ps, hold -27.3 / -25.1 ps | `make flat-timing` |
+| top scan shift, routed | every chain flushes | 8 chains, 67,553 flops, no mismatch (eighth routed top; not run on the current top) | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | die area, tile / top | 9,270 / 122,700 um2 at most (outline at RTL freeze) | 9,268.3 / 122,674.3 um2 | whole sign-off runs |
 | tile slices | every scripted flop within 1 um of its slice | 3,108 flops, worst 0.000 um | runs/tile-slices.rst |
 | top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.0% of 11,893.6 um2 (flow of commit 43cc72b) | `floorplan:` log of the top |
-| top static IR drop | 1.7% from the pads | 1.747% (VSS), 12.2 mV at the staging banks' SRAMs | whole sign-off run, runs/top-route-eighth.rst |
-| SLVT share | at most 35% of cells | tile 14.0%, top 13.7% (eighth routed top) | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL on ir and on the record it was written into, 22 checks pass; routing, drc, lvs, slack, clocks and electrical open | runs/top-route-eighth.rst, runs/signoff.csv, `signoff/pending` |
+| top static IR drop | 1.7% from the pads | 1.307% (VDD), 9.1 mV | sign-off run, runs/top-route-handshake.rst |
+| SLVT share | at most 35% of cells | tile 14.0%, top 14.9% | `make own-tile`, `make own-top` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL, 17 checks pass, routing, lvs, slack, clocks and electrical open | runs/top-route-handshake.rst, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -115,39 +103,31 @@ hand-off views of both levels (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing: no top has been routed to the end with the current
-  flow. The causes found so far, each mended in turn: supply
-  stacks over M6, SRAMs that left M6 alone for the east-west buses, stream
-  pins far from the feeder, the feeder packed under those pins, the Nesterov
-  step's uneven gaps, the SRAM grid's stack pads on M6, the reorder unit's
-  write data crossing the reorder SRAMs to reach their pins (eighth), and the
-  router's layer model at the staging banks' pin strips, which took the M5
-  and M7 overflow (`runs/top-overflow-map.rst`). The track budget of the
-  spine is in `doc/floorplan.rst`.
-- The top's static IR drop: 1.747% on the eighth top, whose SRAM grid kept
-  three stack rows a net. The flow keeps six, which read 1.519% when put into
-  a copy of the eighth top's routed database; no top with that grid has been
-  routed to the end.
-- The top's timing after routing (eighth top): setup -53.9 ps and hold
-  -32.8 ps at SS, 175 pins over the slew limit, port skew 58.9 ps against
-  46.9 ps. The route stage now repairs hold on the global routes as well
-  (ninth top: -57.5 to -9.9 ps). Flat timing reads setup -105.1 ps at SS on
-  the eighth top, because the tile's views then assumed a sharp input edge.
-  The views now carry an 80 ps input budget (`doc/plan.rst`, "Tile
-  boundary"), which no routed top has been built against yet.
-- The top's clock tree: the own clock report reads 194.2 ps of skew at SS on
-  the eighth top. A trunk along the spine (`flow/top/trunk.tcl`) cut the
-  spread of the top's registers at the tree stage from 100.6 to 35.6 ps, but
-  it is not part of the flow yet (`runs/top-clock-trunk.rst`).
-- The route stage's repair on the global routes left a detailed route that
-  started from about half again as many violations as one without the
-  repair and converged more slowly. Most of it came from the incremental
-  global routes, which the stage now replaces by a full route after the
-  repair; that step has not yet run inside the stage
-  (`runs/top-route-centre.rst`).
-- The ECO stage's detailed route did not converge on the eighth top. It now
-  legalizes only the cells it changes, within 40 by 80 um, and routes
-  globally with the global-route stage's settings; it has not run since.
+- The top's routing: 361 detailed-route violations on the top with the
+  mended handshake, 92% of them beside the feeder's stream pins at the north
+  end of `centre_west` and in `centre_east`. The causes mended on the way
+  there, each in turn: supply stacks over M6, SRAMs that left M6 alone for
+  the east-west buses, stream pins far from the feeder, the feeder packed
+  under those pins, the Nesterov step's uneven gaps, the SRAM grid's stack
+  pads on M6, the reorder unit's write data crossing the reorder SRAMs, the
+  router's layer model at the staging banks' pin strips, the parameter copy
+  buffers' round trip to the centre, and the route stage's incremental global
+  routes. The track budget of the spine is in `doc/floorplan.rst`.
+- DRC and LVS: 33 shorts from those violations. The drc check ran alone on
+  this top; its result is in `runs/top-route-handshake.rst`.
+- The top's timing after routing: setup -128.1 ps at SS, all in
+  distributor 1's gap, hold -25.1 ps at FF, 106 pins over the slew limit at
+  SS, and port skew 62.4 ps against 46.9 ps. The ECO stage, which repairs on
+  the extracted routes and legalizes only the cells it changes, has not run
+  on this top.
+- The top's clock tree: the own clock report reads 238.2 ps of skew at SS. A
+  trunk along the spine (`flow/top/trunk.tcl`) cut the spread of the top's
+  registers at the tree stage from 100.6 to 35.6 ps, but it is not part of
+  the flow yet (`runs/top-clock-trunk.rst`).
+- The record of the top's sign-off figures (`runs/signoff.csv`) still holds
+  the eighth top's, because `scripts/record_figures.py` takes only a whole
+  run and this top's ran in two parts. `make scan-shift-top` and the FF
+  corner of the clock report have not run on this top.
 - Mutants 12 and 19 of the top's run survive without a test or proof
   (`doc/verification.rst`).
 - `make signoff` has not yet run from an empty folder in one working session.
