@@ -122,3 +122,44 @@ Final stage
 Setup at SS on the extracted routes is worse than the eighth top's -53.9 ps,
 and hold better (-2.4 and -25.1 ps against -32.8 and -27.1 ps). The ECO
 stage, which repairs on the extracted routes, was not run.
+
+Sign-off
+--------
+
+The sign-off run on this top ran in two parts side by side, on 2026-12-26:
+``signoff run signoff/dwln_top.toml --only drc -j 4`` and every other check
+but the function checks (bench, mutants and coverage, which passed on commit
+366691a with the same RTL and testbench) with ``-j 6``. The second part
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwln_top (not signed off): 17 passed; failed: crossings, ir, goals, record; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc
+
+- ir: both drops pass (VDD 1.307%, 9.15 mV; VSS 1.251%), so the item failed
+  only on its pending row, which is removed. The eighth top read 1.747%; the
+  grid now keeps six stack rows a net over each SRAM.
+- crossings: four unlisted crossings from the configuration reset
+  synchronizer's two output registers into the core's request and snapshot
+  synchronizers, which the mask of commit 4981df5 creates. Listed as a reset
+  crossing (commit 7fd1141), ``--only crossings`` passes (7 of 7).
+- goals: the bench figures were missing from this part, which left the
+  function checks out.
+- record: setup -128.1 ps against -53.9 ps recorded, cell area 8,550 um2
+  against 8,147.9, wire length 1.384e6 um against 1.415e6, and 243 excepted
+  endpoints against 235. ``scripts/record_figures.py`` takes only a whole
+  run, so the record still holds the eighth top's figures.
+- routing: 353 router markers in 22 of 27 items, 52 shorts. lvs: 33 shorts.
+- slack: setup -128.1 ps at SS; hold -2.4 ps at SS, -14.4 ps at TT and
+  -25.1 ps at FF, the same in shift.
+- clocks: port skew 62.4 ps at SS (63 of 2,170 port registers over), 58.1 ps
+  at TT and 55.0 ps at FF.
+- electrical: 106 pins over the slew limit at SS, 19 at TT, 17 at FF.
+- gatesim (24 of 24), equiv, rtl, structure, sdc, constrained, exceptions,
+  power, corners, parasitics, grid, macros, placement and size pass.
+
+Own checks on this top: ``make flat-timing`` reads setup -128.1 ps at SS and
++49.0 ps at FF, hold -27.3 ps at SS and -25.1 ps at FF; ``make own-top``
+reads an SLVT share of 14.9% and fails the clock report at SS (skew
+238.2 ps, a register 171.1 ps from the mean), after which make did not run
+the FF corner. ``make scan-shift-top`` was not run.
