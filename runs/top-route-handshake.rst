@@ -155,6 +155,9 @@ ended:
 - clocks: port skew 62.4 ps at SS (63 of 2,170 port registers over), 58.1 ps
   at TT and 55.0 ps at FF.
 - electrical: 106 pins over the slew limit at SS, 19 at TT, 17 at FF.
+- drc (the first part, 2,423 s): 7 of 10 rule items fail, 24 markers in the
+  255 of 1,274 windows that the deck ran on (M4.S.2 10, V4.S.1-2-3 4, and 2
+  each of M4.AUX.3, M4.S.1, M5.S.2, M6.AUX.3 and M6.S.1).
 - gatesim (24 of 24), equiv, rtl, structure, sdc, constrained, exceptions,
   power, corners, parasitics, grid, macros, placement and size pass.
 

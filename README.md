@@ -35,7 +35,8 @@ first time started from a full global route after the route stage's repair,
 converged in twelve rounds to 361 violations (the eighth routed top: 390).
 Its sign-off run, in two parts on 2026-12-26 (all checks but the function
 checks and drc, which ran alone), ends SIGNOFF FAIL with 17 checks passed and
-routing, lvs, slack, clocks and electrical open. The static IR drop passes
+routing, lvs, slack, clocks and electrical open, and drc open as well (24
+markers in its sampled windows). The static IR drop passes
 for the first time on a routed top (1.307% against 1.7%), with six supply
 stack rows a net over each SRAM. Setup at SS reads -128.1 ps, all in
 distributor 1's gap, and hold -25.1 ps at FF; the ECO stage, which repairs on
@@ -88,7 +89,7 @@ own checks of 2026-12-26), except where a row names the eighth routed top
 | top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.0% of 11,893.6 um2 (flow of commit 43cc72b) | `floorplan:` log of the top |
 | top static IR drop | 1.7% from the pads | 1.307% (VDD), 9.1 mV | sign-off run, runs/top-route-handshake.rst |
 | SLVT share | at most 35% of cells | tile 14.0%, top 14.9% | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL, 17 checks pass, routing, lvs, slack, clocks and electrical open | runs/top-route-handshake.rst, `signoff/pending` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL, 17 checks pass, routing, drc, lvs, slack, clocks and electrical open | runs/top-route-handshake.rst, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -113,8 +114,8 @@ Open, each with its figure in `signoff/pending`:
   router's layer model at the staging banks' pin strips, the parameter copy
   buffers' round trip to the centre, and the route stage's incremental global
   routes. The track budget of the spine is in `doc/floorplan.rst`.
-- DRC and LVS: 33 shorts from those violations. The drc check ran alone on
-  this top; its result is in `runs/top-route-handshake.rst`.
+- DRC and LVS: 7 of 10 drc rule items fail with 24 markers in the sampled
+  windows, and lvs finds 33 shorts, from those violations.
 - The top's timing after routing: setup -128.1 ps at SS, all in
   distributor 1's gap, hold -25.1 ps at FF, 106 pins over the slew limit at
   SS, and port skew 62.4 ps against 46.9 ps. The ECO stage, which repairs on
