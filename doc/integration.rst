@@ -367,8 +367,9 @@ Every layer follows the same sequence:
    specification. The results stream out on the output port, C words a run.
 
 Write the next layer's ``APPLY`` only after every weight beat of the previous
-layer and the first beat of its last run have transferred, or after a core
-reset. A run that begins later belongs to the new layer. The block finishes
+layer has transferred, or after a core reset, and offer no first beat of a run
+from then until ``STATUS.BUSY`` has read 0. Runs begun before the ``APPLY``
+belong to the previous layer, later ones to the new layer. The block finishes
 the run in progress, stops taking activations, drains, and then raises
 ``wgt_ready`` for the new weights. A run that you have begun must
 be sent to its last beat, or the block waits for it.

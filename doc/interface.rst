@@ -282,7 +282,8 @@ Where requests meet
    * - a write of ``CHANNELS``, ``SHIFT`` or ``APPLY`` while ``BUSY`` is 1
      - refused with status 2; the pending values are the ones captured
    * - an ``APPLY`` before the previous layer's weights have all transferred,
-       or before the first beat of its last run
+       or the first beat of a run offered after an ``APPLY`` before
+       ``STATUS.BUSY`` has read 0
      - forbidden
    * - an apply during a run
      - captured at once; the run in progress still receives all its beats and
