@@ -109,20 +109,21 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 
 top-route: $(TOP_BUILD)/7_route.odb
 
-# ECO on the routed database: repair on the extracted wires and an incremental route
-$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/legalize.tcl flow/top/fence.tcl flow/top/clocks.tcl flow/top/hold.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
+# ECO on the routed database: setup repair by sizing on the extracted wires, and a detailed route
+# of the touched nets
+$(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/legalize.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
+# Two sessions: the first chooses the changes on the extracted wires, the second routes them
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha
 	$(call top_stage,eco)
+	$(call top_stage,eco_route)
 
 top-eco: $(TOP_BUILD)/8_eco.odb
 
 # Final database and parasitics, timed on the extracted routes. TOP_FINISH_FROM names the database
-# that the final stage reads: the route stage's by default, since the ECO stage's detailed route
-# did not converge on the third routed top (runs/top-route-third.rst); 8_eco takes the ECO
-# stage's (make top-eco) once it does.
-TOP_FINISH_FROM ?= 7_route
+# that the final stage reads: the ECO stage's by default; 7_route takes the route stage's.
+TOP_FINISH_FROM ?= 8_eco
 export TOP_FINISH_FROM
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)

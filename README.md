@@ -164,6 +164,7 @@ The project needs these installed tools and nothing else:
 | `make bench` | lock, design and bench at the top |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and timing views |
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
+| `make top-eco` | the top's ECO stage on its routed database: useful skew and cell sizing for setup on the extracted wires, then a detailed route of the touched nets; `make top-final` reads its database (`TOP_FINISH_FROM=7_route` reads the route stage's) |
 | `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
 | `make xcheck` | the four-state reset simulation, in both reset orders |
@@ -175,6 +176,16 @@ The project needs these installed tools and nothing else:
 content of its inputs changed. Run `make scan-shift-top` and `make flat-timing`
 one after the other, not side by side, since both rewrite the tile's stage
 hashes.
+
+## Scripts outside the build
+
+These scripts stay in the tree for the runs they made; no make target or CI
+step runs them on the current layout.
+
+| script | what it does | where it runs |
+| --- | --- | --- |
+| `flow/top/unused/eco_repair.tcl` | the top's earlier ECO stage: slew, setup and hold repair with buffers on the routed database | at commit 38a4cf3, where it is `flow/top/eco.tcl` and `make top-eco` runs it (`runs/top-route-eighth.rst`) |
+| `scripts/swap_sram_stacks.tcl` | puts another power grid's SRAM supply stacks into a copy of a routed top, for the static drop analysis only | at commit 50a8500, on the eighth routed top's database (`runs/top-route-eighth.rst`); the flow now builds that grid |
 
 ## Layout of the repository
 
