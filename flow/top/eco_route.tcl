@@ -1,5 +1,5 @@
 # Top ECO, routing session: the changes that flow/top/eco.tcl chose, put into the route stage's
-# database as written, and a detailed route of the nets that they touch
+# database as written, and a detailed route of the nets that they touch, if any
 #
 # The nets that the changes leave alone keep their wires and lose their route guides: the detailed
 # router reroutes every net that has a guide, and treats the others as fixed until a violation
@@ -57,13 +57,50 @@ proc eco_touch {net} {
     dict set touched $net 1
 }
 
+# Read the change file: its commands run once the session is ready for them
+set operations {}
+set file [open $build/eco_changes.tcl]
+foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+        continue
+    }
+    if {[lindex $line 0] eq "eco_touch"} {
+        eco_touch [lindex $line 1]
+    } elseif {[lindex $line 0] in {eco_master eco_place eco_clock}} {
+        lappend operations $line
+    } else {
+        utl::error FLW 84 "ECO: unknown change: $line"
+    }
+}
+close $file
+
+# New masters of the same layout alone: no wire changes. The incremental global route feeds the
+# router's callbacks while masters change; it is never ended, so no net is routed again.
+if {[dict size $touched] == 0} {
+    global_route -start_incremental -allow_congestion -congestion_iterations 1
+    foreach operation $operations {
+        if {[lindex $operation 0] ne "eco_master"} {
+            utl::error FLW 85 "ECO: $operation needs a net routed again, and the change file names none"
+        }
+        {*}$operation
+    }
+    check_placement -verbose
+    check_supplies $supply_nets
+    puts "eco: [llength $operations] new masters of the same layout put in; no net routed again"
+    write_db $build/8_eco.odb
+    puts "eco: wrote $build/8_eco.odb"
+    exit
+}
+
 # Put the changes in, with the fill out of the rows and the global router following them
 remove_fillers
 global_route -start_incremental -allow_congestion -congestion_iterations 1
-source $build/eco_changes.tcl
+foreach operation $operations {
+    {*}$operation
+}
 global_connect
 check_placement -verbose
-puts "eco: changes of $build/eco_changes.tcl put in, [dict size $touched] nets to route again"
+puts "eco: [llength $operations] changes put in, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: touched nets routed globally"
 
