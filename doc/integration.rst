@@ -9,9 +9,10 @@ transfer rules are given in the interface specification
 (``doc/interface.rst``) and the function in the specification
 (``doc/plan.rst``).
 
-The tile is signed off. The top is not. Its views come from the eighth routed
-top (``build/top-eighth``), the best routed top so far, whose whole sign-off
-run ended SIGNOFF FAIL with 22 checks passed (`Known limitations`_).
+The tile is signed off. The top is not. Its views come from the top with the
+mended apply handshake (RTL of commit 4981df5), laid out from synthesis with
+the flow of commit 43cc72b and mended by the ECO stage of commit ef81ac8, whose
+whole sign-off run ended SIGNOFF FAIL (`Known limitations`_).
 
 Views
 -----
@@ -21,15 +22,11 @@ into ``build/handoff/dwln_tile`` and ``build/handoff/dwln_top``. It reads the
 tile from the folder that ``HANDOFF_TILE_DB`` names (``build/tile`` by
 default) and the top from ``HANDOFF_TOP_DIR`` (``build/top``). It never runs a
 stage of the flow, and it fails when a view is missing, is empty or fails its
-check. The views described here were built on 2026-12-25 with
-
-.. code-block:: text
-
-   make views HANDOFF_TOP_DIR=build/top-eighth
-
-from the tile of the build folder, which is the database of the tile's
-passing sign-off run of 2026-12-24. The scripts are in ``flow/handoff``, and
-each session's log is kept in ``build/handoff/log``.
+check. The views described here were built on 2026-12-26 with ``make views``
+from the build folder: the tile of the tile's passing sign-off run of
+2026-12-26 and the top's final database after its ECO stage. The scripts are
+in ``flow/handoff``, and each session's log is kept in
+``build/handoff/log``.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +101,9 @@ the project's constraints put on the SRAMs. The models describe the
 functional mode only.
 
 The tile's models are copied from the tile's own view stage, which wrote
-them on 2026-12-25 from the signed-off database with the view scripts that
-commit 87a6a67 holds. Their setup constraints are characterized at an 80 ps
+them on 2026-12-25 from the signed-off database (rebuilt from an empty build
+folder with the flow of commit 43cc72b) with the view scripts that commit
+87a6a67 holds and that have not changed since. Their setup constraints are characterized at an 80 ps
 input edge and their hold constraints at a sharp edge, and every data input
 carries ``max_transition : 80.0`` (specification, section "Tile boundary").
 Both levels' models list VDD and VSS as input pins without arcs.
@@ -120,8 +118,8 @@ nearest the mean as a ``-reference_pin``. The hand-off SDCs state each budget
 from the clock edge at the macro's clock pin instead. An input delay gains
 the reference register's clock arrival at that corner and an output delay
 loses it, the early arrival for ``-min`` and the late one for ``-max``. For
-example, the 470 ps input budget of ``act_data`` reads 1,083.8 ps (``-max``)
-and 527.6 ps (``-min``) in ``dwln_top_func_ss.sdc``. That is why each corner
+example, the 470 ps input budget of ``act_data`` reads 1,081.5 ps (``-max``)
+and 529.0 ps (``-min``) in ``dwln_top_func_ss.sdc``. That is why each corner
 has its own file, and why the files hold only for the database they were
 written from. They keep the project's drivers (``BUFx4_ASAP7_75t_L``), loads
 (5 fF), derates and exceptions.
@@ -252,15 +250,13 @@ check. With other feed points the figures below do not hold.
      - 0.21% (1.48 mV), the tile's sign-off run
    * - top, from the pads to the tile and SRAM pins
      - 1.7%
-     - 1.746% on VDD and 1.747% on VSS, 12.2 mV at the staging banks' SRAMs,
-       the eighth routed top's sign-off run (over the limit)
+     - 1.307% (9.1 mV) on VDD and 1.251% (8.8 mV) on VSS, the top's sign-off
+       run after its ECO stage
 
 The SRAMs count 8 mW per 256 x 256 and 5 mW per 256 x 128 macro, both
-estimates. The grid that the flow now builds, with six stack rows a net over
-each SRAM, read 1.519% when it was put into a copy of the eighth top's routed
-database; no top has been routed with it yet. Sign-off's power figure for the
-eighth top is 247.3 mW at TT on the sustained workload, an estimate for the
-same reason.
+estimates. The grid has six supply stack rows a net over each SRAM. Sign-off's
+power figure for the top is 247.5 mW at TT on the sustained workload, an
+estimate for the same reason.
 
 Clocks
 ------
@@ -276,12 +272,12 @@ Balance your clock tree to the macro's ``clk`` pin with the model's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The port budgets count
 from the mean arrival at the macro's own registers, so with the pin balanced
 in this way they hold against your registers. The table gives the insertion
-delay of the eighth routed top, measured by ``make views`` in OpenSTA (one
-session per corner, on the netlist and SPEF written from its final database)
-as the earliest and latest arrival with the 5% derates. A tile's registers
-count as its clock pin's arrival plus the tile model's clock-tree paths
-(192.2 to 258.7 ps at SS, 123.3 to 182.2 ps at FF). The staging banks' SRAMs
-are clocked 60 to 150 ps ahead of their tiles on purpose.
+delay of the top with the mended handshake after its ECO stage, measured by
+``make views`` in OpenSTA (one session per corner, on the netlist and SPEF
+written from its final database) as the earliest and latest arrival with the
+5% derates. A tile's registers count as its clock pin's arrival plus the tile
+model's clock-tree paths (192.2 to 258.7 ps at SS, 123.3 to 182.2 ps at FF).
+The staging banks' SRAMs are clocked ahead of their tiles on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -291,33 +287,33 @@ are clocked 60 to 150 ps ahead of their tiles on purpose.
      - SS
      - FF
    * - ``clk``
-     - top registers (8,261)
-     - 476.5 to 673.9 ps, mean 570.4 ps
-     - 295.5 to 429.0 ps, mean 354.5 ps
+     - top registers (8,262)
+     - 479.7 to 677.7 ps, mean 570.0 ps
+     - 296.4 to 439.3 ps, mean 356.0 ps
    * - ``clk``
      - tile registers (8 tiles)
-     - 447.0 to 592.3 ps, mean 524.5 ps
-     - 297.5 to 418.3 ps, mean 360.4 ps
+     - 407.3 to 621.7 ps, mean 513.9 ps
+     - 258.5 to 441.6 ps, mean 351.4 ps
    * - ``clk``
      - SRAM clock pins (14)
-     - 359.7 to 562.3 ps, mean 466.3 ps
-     - 223.5 to 345.3 ps, mean 288.2 ps
+     - 348.7 to 593.1 ps, mean 463.1 ps
+     - 205.2 to 367.3 ps, mean 286.3 ps
    * - ``clk``
      - model's clock-tree paths, rise
-     - 355.6 to 617.7 ps
-     - 225.7 to 398.7 ps
+     - 344.1 to 621.6 ps
+     - 206.7 to 237.6 ps
    * - ``cfg_clk``
      - registers (93)
-     - 71.4 to 88.9 ps, mean 80.1 ps
-     - 43.6 to 54.9 ps, mean 49.1 ps
+     - 71.4 to 90.5 ps, mean 80.8 ps
+     - 42.7 to 56.5 ps, mean 49.3 ps
    * - ``cfg_clk``
      - model's clock-tree paths, rise
-     - 66.4 to 74.7 ps
-     - 41.6 to 47.5 ps
+     - 65.6 to 75.4 ps
+     - 40.3 to 48.7 ps
 
-Sign-off reads a mean arrival of 570.7 ps at SS and 354.6 ps at FF for
-``clk`` and 80.1 ps and 49.2 ps for ``cfg_clk`` on the same database, from
-its own extraction.
+Sign-off reads a mean arrival at the port registers of 570.2 ps at SS and
+356.1 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
+database, from its own extraction.
 
 Resets
 ------
@@ -400,7 +396,7 @@ a chain leaves the configuration flops and at the scan input of every tile,
 so that the receiving flop takes the bit half a period after it was launched,
 whatever the skew between the two trees.
 
-.. list-table:: Chains of the eighth routed top
+.. list-table:: Chains of the top with the mended handshake
    :header-rows: 1
 
    * - chain
@@ -411,17 +407,18 @@ whatever the skew between the two trees.
      - 8,444 (1,036 in the top, 926 in each tile)
      - 9
      - as shifted in
-   * - 1 to 6
+   * - 1, 2, 4, 5 and 6
      - 8,444 each (1,036 in the top, 926 in each tile)
      - 8
      - as shifted in
-   * - 7
-     - 8,445 (1,037 in the top, 926 in each tile)
+   * - 3 and 7
+     - 8,445 each (1,037 in the top, 926 in each tile)
      - 8
      - inverted
 
 ``make scan-shift-top`` shifted 16,906 cycles at 10 ns through all eight
-chains of that top's routed netlist with no mismatch (``runs/scan-shift.rst``).
+chains of this top's routed netlist after its ECO stage (67,554 flops) with no
+mismatch (``runs/top-eco-handshake.rst``).
 The functional constraints drop the setup check through the tiles'
 ``scan_in`` pins and keep the hold check there, because the tile's model
 keeps the scan input's setup arc whatever ``scan_en`` is. The scan paths are
@@ -433,13 +430,13 @@ Tile input transition
 Every data input of a tile has a transition budget of 80 ps at every corner,
 which the tile's models carry as ``max_transition``. This concerns you only
 if you time the top with the tile's views or flat, or rebuild the top. The
-eighth routed top was built against the tile's earlier views, which assumed a
-sharp edge, and it misses the budget. On its wires, 1,216 of the 2,576 tile
-data inputs see a slower edge at SS and 1,104 at FF, the worst 1,056.3 ps at
-tile 7's ``stat_pixel[0]`` (``make views``, functional checks). The top's
-models, which time the tiles through the tile's models, are optimistic on
-those paths. Flat timing of the same top reads setup -105.1 ps and hold
--50.7 ps at SS.
+top was built against these views and holds every net into a tile pin to the
+budget, but its routed wires miss it at a few pins: 31 of the 2,576 tile data
+inputs see a slower edge at SS and 1 at FF, the worst 115.8 ps at SS at tile
+3's ``feed_data[44]`` (``make views``, functional checks). The top's models,
+which time the tiles through the tile's models, are optimistic on those paths.
+Flat timing of the same top (``make flat-timing``) reads setup -77.1 ps and
+hold -27.3 ps at SS, and hold -25.1 ps at FF.
 
 Bit slices
 ----------
@@ -455,32 +452,32 @@ records the run.
 Known limitations
 -----------------
 
-The design is not signed off. The tile passes sign-off. The eighth routed top
-fails, and each miss stands in ``signoff/pending`` with its figure:
+The design is not signed off. The tile passes sign-off. The top with the
+mended handshake after its ECO stage fails, and each miss stands in
+``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - eighth routed top
+     - top with the mended handshake after its ECO stage
    * - detailed routing
-     - 390 router violations after twelve rounds, most at the even reorder
-       SRAM's west pin edge
+     - 361 router violations after twelve rounds (sign-off: 353 markers, 52
+       shorts), most beside the feeder's stream pins at the north end of
+       ``centre_west`` and in ``centre_east``
    * - DRC and LVS
-     - 65 markers; 35 shorts
+     - 24 markers in the drc deck's sampled windows; 33 shorts
    * - timing
-     - setup -53.9 ps at SS; hold -32.8 ps at SS and -27.1 ps at FF
+     - setup -77.1 ps at SS on six records of distributor 1; hold -2.4 ps at
+       SS, -14.4 ps at TT and -25.1 ps at FF
    * - slew
-     - 175 pins over the 320 ps limit at SS
+     - 98 pins over the 320 ps limit at SS, 19 at TT and 17 at FF
    * - clocks
-     - 2 port registers over the skew limit (58.9 ps against 46.9 ps); one
-       lockup latch's clock pin at 76.6 ps of slew at TT (limit 60 ps)
-   * - static IR drop
-     - 1.747% against 1.7%
+     - port skew 62.4 ps at SS against 46.9 ps (63 port registers over)
    * - flat timing
-     - setup -105.1 ps and hold -50.7 ps at SS
+     - setup -77.1 ps and hold -27.3 ps at SS, hold -25.1 ps at FF
 
-The views have these limits as well:
+The static IR drop passes (1.307%). The views have these limits as well:
 
 - The SRAMs are the platform's fakerams: a typical-only Liberty and an
   abstract without layout. Every figure that passes through an SRAM is an
@@ -493,9 +490,8 @@ The views have these limits as well:
 - The tile's own constraints drive its inputs from a BUFx4 cell, whose edge
   is sharper than the 80 ps budget, so the tile was not signed off at the
   budget edge (specification, section "Tile boundary").
-- The top of the build folder (``build/top``) was being rebuilt on the
-  current flow when this hand-off was made, and ``make views`` has not run on
-  it.
+- At FF the top model's clock-tree paths end at 237.6 ps, below the latest
+  register arrival (439.3 ps); why was not looked into.
 
 Not run on the hand-off views themselves: DRC and LVS (sign-off ran them on
 the same databases), simulation of the hand-off netlists (the scan shift ran

@@ -110,6 +110,12 @@ pass fixed the cause that the one before it showed.
      - 226 (350 after the repair)
      - 361 after twelve rounds
      - -128.1, -2.4 ps (FF -25.1 ps)
+   * - mended handshake after its ECO stage (``top-eco-handshake.rst``)
+     - threshold-voltage swaps on the routed database, no wire changed (an ECO with useful skew,
+       sizing and a route of the touched nets read -154.1, -34.7 ps and was not kept)
+     - 226
+     - 361, unchanged
+     - -77.1, -2.4 ps (FF -25.1 ps)
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,

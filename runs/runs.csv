@@ -121,3 +121,8 @@ top-route-handshake,detailed route round 0,,,,,38782,
 top-route-handshake,detailed route round 1,,,,,13912,
 top-route-handshake,detailed route (twelve rounds; 1 h 39 min on 8 threads),,,,,361,
 top-route-handshake,final (extracted; SS setup and hold; FF hold -25.1),-128.1,-605.2,-2.4,,361,
+top-eco-handshake,eco trial: useful skew and sizing on the old wires (commit 012f39a),-55.4,-213.7,-2.4,,,
+top-eco-handshake,eco trial: detailed route of the 17 touched nets (ten rounds),,,,,354,
+top-eco-handshake,eco trial: final (extracted; not kept),-154.1,-1189.1,-34.7,,354,
+top-eco-handshake,eco: threshold-voltage swaps on the extracted wires (commit ef81ac8),-77.1,-318.4,-2.4,,,
+top-eco-handshake,final after the eco (extracted; SS setup and hold; FF hold -25.1),-77.1,-318.4,-2.4,,361,

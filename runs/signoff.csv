@@ -25,18 +25,18 @@ dwln_top,bench_passthrough_cycles_min,2
 dwln_top,bench_run_interval_c384,2688
 dwln_top,bench_run_interval_c96,672
 dwln_top,bench_stats_loop_cycles,22
-dwln_top,cell_area_um2,8147.86
+dwln_top,cell_area_um2,8550.05
 dwln_top,core_area_um2,122674
 dwln_top,die_area_um2,122674
-dwln_top,excepted_endpoints,235
+dwln_top,excepted_endpoints,243
 dwln_top,exceptions,15
-dwln_top,hold_slack_ns,-0.032759
+dwln_top,hold_slack_ns,-0.025062
 dwln_top,max_delays_ns,0.9
 dwln_top,period_ns,0.9375
-dwln_top,power_mw,247.285
+dwln_top,power_mw,247.532
 dwln_top,run_interval_c384_share,0.933333
 dwln_top,run_interval_c96_share,0.933333
-dwln_top,setup_slack_ns,-0.053893
-dwln_top,synth_cells,41500
-dwln_top,timed_endpoints,44663
-dwln_top,wire_length_um,1.41453e+06
+dwln_top,setup_slack_ns,-0.07707
+dwln_top,synth_cells,41495
+dwln_top,timed_endpoints,44667
+dwln_top,wire_length_um,1.38428e+06
