@@ -42,14 +42,15 @@ and 97.2 um tall; its cells fill 82.2% of it and tap cells and fill the rest, an
    row y=153360: TAPCELL <gap 1> OA211x2 SDFHx1 BUFx12 TAPCELL
    row y=153630: TAPCELL <gap 2> BUFx12 BUFx12 BUFx12 TAPCELL
 
-So the stage adds no cell. It moves clock pins between leaves (useful skew), sizes cells where they
-fit, and swaps registers to the faster threshold voltage, which keeps their layout.
+So neither ECO stage below adds a cell. The first moved clock pins between leaves (useful skew),
+sized cells where they fit and rerouted the touched nets; the one now in the flow only swaps
+threshold voltages, which keeps every layout.
 
-The stage
----------
+The first stage (commit 012f39a)
+--------------------------------
 
-``flow/top/eco.tcl`` times the route stage's database on its extracted wires and chooses the
-changes:
+That stage (``flow/top/eco.tcl`` of commit 012f39a, now ``flow/top/unused/eco_skew_size.tcl``)
+times the route stage's database on its extracted wires and chooses the changes:
 
 1. Useful skew: a register that launches or captures one of the 30 worst failing paths may move
    its clock pin to the leaf of the register at the path's other end, if the slack on its other
@@ -64,7 +65,7 @@ changes:
    master, if their setup slack improves and the worst hold of each corner stays.
 
 It writes the changes as a command file (``build/top/eco_changes.tcl``). ``flow/top/eco_route.tcl``
-then puts them into the route stage's database as written, routes the touched nets globally, takes
+(of the same commit) then puts them into the route stage's database as written, routes the touched nets globally, takes
 the route guides off every other net, fills the rows again and routes in detail.
 
 The routing runs in a session of its own because the extraction takes the router's patches off
@@ -73,11 +74,10 @@ route violations at 30% of its first round and was stopped; on the database as w
 guides taken off all nets but three, the first round counted 147 at 30% (a test stopped there).
 Without any guide the router stops (``DRT-0626 Guide loading failed``).
 
-The changes
------------
+Its changes
+------------
 
-``make top-eco`` (flow of commit 012f39a, where that stage is ``flow/top/eco.tcl``; it is now
-``flow/top/unused/eco_skew_size.tcl``) chose these on the route stage's database
+``make top-eco`` at commit 012f39a chose these on the route stage's database
 (``eco.log``; slack on the extracted wires of the route stage, with the changed cells' old wires):
 
 .. list-table::
@@ -109,8 +109,8 @@ Moves that the skew step tried and refused: ``cfg_groups[0]`` onto ``clknet_leaf
 (north_record[0] -6.1 ps). The capped cells, all in distributor 1's gap: ``read_enable``,
 ``pending[0]``, ``last_south``, ``read_beat[0]`` (each held at SDFHx1 of the faster threshold
 voltage), ``_0950_`` (CKINVDCx8), ``_0929_`` and ``_0970_`` (BUFx6f), ``_1001_`` (OR4x1) and
-``_0954_`` (AND4x1). The change file holds 48 new masters, 6 new places (four of them outside
-distributor 1's gap) and 2 clock leaves, and 17 nets to route again.
+``_0954_`` (AND4x1). The change file holds 48 new masters, 6 new places (none of them in distributor
+1's gap, where no resized cell found room) and 2 clock leaves, and 17 nets to route again.
 
 The worst path after the changes, read on the final database's parasitics with the changes put in
 (a scratch session), starts at ``pending[0]``, held at drive 1, on ``clknet_leaf_76`` (627.4 ps)
@@ -178,7 +178,7 @@ lost.
 The worst path now runs from ``u_core_control/cfg_groups[0]`` through ``u_param_store/wire1597``
 and ``u_distributor_1/_0950_`` to ``south_record[0]`` (-77.1 ps); its slowest stage is
 ``_1038_`` (AO21x1 into 20.6 fF, 163.4 ps), which would need a wider cell. The ten endpoints of
-the route stage's database are eight now, all records of distributor 1. The eighth routed top's
+the route stage's database are six now, all records of distributor 1. The eighth routed top's
 -53.9 ps is not reached.
 
 Sign-off
