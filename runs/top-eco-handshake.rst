@@ -110,7 +110,7 @@ Moves that the skew step tried and refused: ``cfg_groups[0]`` onto ``clknet_leaf
 ``pending[0]``, ``last_south``, ``read_beat[0]`` (each held at SDFHx1 of the faster threshold
 voltage), ``_0950_`` (CKINVDCx8), ``_0929_`` and ``_0970_`` (BUFx6f), ``_1001_`` (OR4x1) and
 ``_0954_`` (AND4x1). The change file holds 48 new masters, 6 new places (none of them in distributor
-1's gap, where no resized cell found room) and 2 clock leaves, and 17 nets to route again.
+1's gap) and 2 clock leaves, and 17 nets to route again.
 
 The worst path after the changes, read on the final database's parasitics with the changes put in
 (a scratch session), starts at ``pending[0]``, held at drive 1, on ``clknet_leaf_76`` (627.4 ps)
