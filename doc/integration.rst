@@ -491,7 +491,12 @@ The static IR drop passes (1.307%). The views have these limits as well:
   is sharper than the 80 ps budget, so the tile was not signed off at the
   budget edge (specification, section "Tile boundary").
 - At FF the top model's clock-tree paths end at 237.6 ps, below the latest
-  register arrival (439.3 ps); why was not looked into.
+  register arrival (439.3 ps). In the model's own session at FF,
+  ``report_clock_latency`` names tile 1's clock pin as the latest sink once
+  the tile's internal clock latency is counted (249.5 ps to the pin and
+  182.2 ps inside the tile), and the model's figure lies near that pin's
+  arrival alone: it appears to leave the tile's internal latency out. Take
+  the FF ``max_clock_tree_path`` as short by up to about 190 ps.
 
 Not run on the hand-off views themselves: DRC and LVS (sign-off ran them on
 the same databases), simulation of the hand-off netlists (the scan shift ran

@@ -236,5 +236,9 @@ and 13 of the top pass their checks. The top's hand-off constraints agree with t
 at SS and 1 at FF, the worst 115.8 ps at SS at tile 3's ``feed_data[44]`` (the eighth routed top,
 built against views of a sharp edge: 1,216 and 1,104). Clock insertion at SS: the top's registers
 479.7 to 677.7 ps (mean 570.0 ps), the SRAM clock pins 348.7 to 593.1 ps. The top model's FF
-clock-tree paths read 206.7 to 237.6 ps, below the latest register arrival at FF (439.3 ps); the
-cause was not looked into.
+clock-tree paths read 206.7 to 237.6 ps, below the latest register arrival at FF (439.3 ps). A
+session that loads the FF corner as the model script does (``report_clock_latency -clock clk``)
+reads 196.3 to 429.2 ps to the registers, and with ``-include_internal_latency`` names tile 1's
+clock pin as the latest sink: 249.5 ps to the pin and 182.2 ps inside the tile, 431.7 ps in all.
+The model's 237.6 ps lies near that pin's arrival alone, so it appears to leave the tile's internal
+latency out; this was not traced further in the timer.
