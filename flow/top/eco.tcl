@@ -7,7 +7,9 @@
 # cells, with a detailed route of the touched nets, came out at -154.1 ps on the extracted routes
 # (runs/top-eco-handshake.rst; flow/top/unused/eco_skew_size.tcl). This stage changes only
 # masters for their faster threshold voltage, which have the same size and pins: every wire and
-# place stays as routed, and the timing on the extracted wires stays true.
+# place stays as routed, and the timing on the extracted wires stays true. It swaps cells on the
+# failing paths (sizing rounds), clock buffers on the branches that launch them (useful skew), and
+# the registers that capture them.
 #
 # It writes the new masters as a command file; flow/top/eco_route.tcl puts them into the route
 # stage's database as written, since the extraction here takes the router's patches off this
@@ -121,45 +123,157 @@ foreach inst $kept {
     $inst setDoNotTouch 0
 }
 
-# The registers that still capture failing paths take their faster twin; repair_timing swaps the
-# cells along a path, not the register at its end. A swap stands if the register's setup slack
-# improves and the worst hold slack of each corner stays as it was.
+# Useful skew by threshold voltage. The failing paths' launching registers sit on later branches
+# of the tree than their capturing records: on the top with the mended apply handshake,
+# cfg_groups[0] is clocked at 634.7 ps at SS and south_record[0] at 526.9 ps. A clock buffer on the
+# branch of a failing path's launching register takes its faster twin, which has the same layout,
+# so that branch's registers are clocked earlier; the tree, its wires and every place stay. A swap
+# stands if it raises the worst setup slack at SS by 0.5 ps or more, or keeps it within 0.1 ps and
+# raises the total by 1 ps or more, while the worst hold slack of each corner and the worst setup
+# slack at FF stay as they were (within 0.5 ps, or at or above zero). Passes repeat while one
+# stands, since each changes which paths fail, and so do rounds of passes and capturing-register
+# swaps (below).
 proc pin_slack {pin min_max} {
     if {[catch {get_property [get_pins $pin] slack_$min_max} slack] || $slack eq "" || ![string is double $slack]} {
         return 1e9
     }
     return $slack
 }
-set ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
-    lappend ends [get_full_name [get_property $path_end endpoint]]
+proc scene_figures {} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    return [list [sta::worst_slack_scene $slow max] [sta::total_negative_slack_scene_cmd $slow max] \
+        [sta::worst_slack_scene $fast max] [sta::worst_slack_scene $slow min] [sta::worst_slack_scene $fast min]]
 }
-set endpoint_swaps 0
-foreach end $ends {
+proc instance_of_pin {pin} {
     # Timing names carry bare brackets, the database's names escape them
-    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $end]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
+    return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+}
+
+# The clock cells from a register's clock pin up to the clock's root, leaf first
+proc clock_branch {inst} {
+    set cells {}
+    set iterm [$inst findITerm CLK]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || $driver in $cells} {
+            break
+        }
+        lappend cells $driver
+        set net "NULL"
+        foreach term [$driver getITerms] {
+            set input [$term getNet]
+            if {[$term isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+                set net $input
+            }
+        }
     }
-    set master [$inst getMaster]
-    set twin [fast_twin $master]
-    if {$twin eq ""} {
-        continue
+    return $cells
+}
+
+# One pass over the clock cells on the branches of the 30 worst failing paths' launching
+# registers; returns how many swaps stood
+proc clock_pass {} {
+    global clock_swaps tolerance
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max -1.0 -scenes slow] {
+        set start [instance_of_pin [get_full_name [get_property $path_end startpoint]]]
+        if {$start eq "NULL" || [[$start getMaster] isBlock]} {
+            continue
+        }
+        foreach cell [clock_branch $start] {
+            if {$cell ni $candidates && [fast_twin [$cell getMaster]] ne ""} {
+                lappend candidates $cell
+            }
+        }
     }
-    set pin [$inst getName]/[file tail $end]
-    set setup [pin_slack $pin max]
-    set holds [worst_holds]
-    $inst swapMaster $twin
-    set new_setup [pin_slack $pin max]
-    lassign [worst_holds] slow fast
-    if {$new_setup > $setup && $slow >= [lindex $holds 0] - 0.5 && $fast >= [lindex $holds 1] - 0.5} {
-        incr endpoint_swaps
-        puts [format "eco: %s takes %s: setup %.1f ps (%.1f before)" [$inst getName] [$twin getName] $new_setup $setup]
-    } else {
-        $inst swapMaster $master
+    set stood 0
+    foreach cell $candidates {
+        set master [$cell getMaster]
+        lassign [scene_figures] setup total fast_setup slow_hold fast_hold
+        $cell swapMaster [fast_twin $master]
+        lassign [scene_figures] new_setup new_total new_fast_setup new_slow_hold new_fast_hold
+        set gain [expr {$new_setup >= $setup + $tolerance || ($new_setup >= $setup - $tolerance / 5 && $new_total >= $total + 2 * $tolerance)}]
+        set kept [expr {($new_slow_hold >= $slow_hold - $tolerance || $new_slow_hold >= 0) \
+            && ($new_fast_hold >= $fast_hold - $tolerance || $new_fast_hold >= 0) \
+            && ($new_fast_setup >= $fast_setup - $tolerance || $new_fast_setup >= 0)}]
+        if {$gain && $kept} {
+            lappend clock_swaps [$cell getName]
+            incr stood
+            puts [format "eco: clock cell %s takes %s: setup %.1f ps at SS (%.1f before)" [$cell getName] \
+                [[$cell getMaster] getName] [sta::format_time $new_setup 3] [sta::format_time $setup 3]]
+        } else {
+            $cell swapMaster $master
+        }
+    }
+    return $stood
+}
+
+# The registers that capture the 30 worst failing paths take their faster twin; repair_timing swaps
+# the cells along a path, not the register at its end. A swap stands if the register's setup slack
+# improves and the worst hold slack of each corner stays as it was. Returns how many stood.
+proc capture_swaps {} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
+        lappend ends [get_full_name [get_property $path_end endpoint]]
+    }
+    set stood 0
+    foreach end $ends {
+        set inst [instance_of_pin $end]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set twin [fast_twin $master]
+        if {$twin eq ""} {
+            continue
+        }
+        set pin [$inst getName]/[file tail $end]
+        set setup [pin_slack $pin max]
+        set holds [worst_holds]
+        $inst swapMaster $twin
+        set new_setup [pin_slack $pin max]
+        lassign [worst_holds] slow fast
+        if {$new_setup > $setup && $slow >= [lindex $holds 0] - 0.5 && $fast >= [lindex $holds 1] - 0.5} {
+            incr stood
+            puts [format "eco: %s takes %s: setup %.1f ps (%.1f before)" [$inst getName] [$twin getName] $new_setup $setup]
+        } else {
+            $inst swapMaster $master
+        }
+    }
+    return $stood
+}
+
+# Clock passes until one finds no swap, then the capturing registers, in rounds until a round
+# changes nothing
+set clock_swaps {}
+set tolerance [sta::time_ui_sta 0.5]
+set endpoint_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set stood [clock_pass]
+        eco_figures "round $round, clock pass $pass, $stood clock cells swapped"
+        incr changed $stood
+        if {$stood == 0} {
+            break
+        }
+    }
+    set stood [capture_swaps]
+    incr endpoint_swaps $stood
+    incr changed $stood
+    eco_figures "round $round, $stood capturing registers swapped"
+    if {$changed == 0} {
+        break
     }
 }
-puts "eco: $endpoint_swaps capturing registers swapped to the faster threshold voltage"
+puts "eco: [llength $clock_swaps] clock cells and $endpoint_swaps capturing registers swapped to the faster threshold voltage"
 eco_figures "swapped"
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow > $reports/eco_setup_final.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/eco_setup_paths.rpt

@@ -109,12 +109,13 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 
 top-route: $(TOP_BUILD)/7_route.odb
 
-# ECO on the routed database: setup repair by sizing on the extracted wires, and a detailed route
-# of the touched nets
+# ECO on the routed database: setup repair on the extracted wires by threshold-voltage swaps of
+# the failing paths' cells, the clock buffers that launch them and the registers that capture them
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/legalize.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 
-# Two sessions: the first chooses the changes on the extracted wires, the second routes them
+# Two sessions: the first chooses the changes on the extracted wires, the second puts them into the
+# route stage's database
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha
 	$(call top_stage,eco)
 	$(call top_stage,eco_route)
