@@ -11,7 +11,7 @@ transfer rules are given in the interface specification
 
 The tile is signed off. The top is not. Its views come from the top with the
 mended apply handshake (RTL of commit 4981df5), laid out from synthesis with
-the flow of commit 43cc72b and mended by the ECO stage of commit ef81ac8, whose
+the flow of commit 43cc72b and mended by the ECO stage of commit 3de469e, whose
 whole sign-off run ended SIGNOFF FAIL (`Known limitations`_).
 
 Views
@@ -250,7 +250,7 @@ check. With other feed points the figures below do not hold.
      - 0.21% (1.48 mV), the tile's sign-off run
    * - top, from the pads to the tile and SRAM pins
      - 1.7%
-     - 1.307% (9.1 mV) on VDD and 1.251% (8.8 mV) on VSS, the top's sign-off
+     - 1.317% (9.2 mV) on VDD and 1.251% (8.8 mV) on VSS, the top's sign-off
        run after its ECO stage
 
 The SRAMs count 8 mW per 256 x 256 and 5 mW per 256 x 128 macro, both
@@ -288,16 +288,16 @@ The staging banks' SRAMs are clocked ahead of their tiles on purpose.
      - FF
    * - ``clk``
      - top registers (8,262)
-     - 479.7 to 677.7 ps, mean 570.0 ps
-     - 296.4 to 439.3 ps, mean 356.0 ps
+     - 479.7 to 677.7 ps, mean 568.9 ps
+     - 296.4 to 439.3 ps, mean 355.7 ps
    * - ``clk``
      - tile registers (8 tiles)
      - 407.3 to 621.7 ps, mean 513.9 ps
      - 258.5 to 441.6 ps, mean 351.4 ps
    * - ``clk``
      - SRAM clock pins (14)
-     - 348.7 to 593.1 ps, mean 463.1 ps
-     - 205.2 to 367.3 ps, mean 286.3 ps
+     - 348.7 to 585.2 ps, mean 462.5 ps
+     - 205.2 to 364.5 ps, mean 286.1 ps
    * - ``clk``
      - model's clock-tree paths, rise
      - 344.1 to 621.6 ps
@@ -311,8 +311,8 @@ The staging banks' SRAMs are clocked ahead of their tiles on purpose.
      - 65.6 to 75.4 ps
      - 40.3 to 48.7 ps
 
-Sign-off reads a mean arrival at the port registers of 570.2 ps at SS and
-356.1 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
+Sign-off reads a mean arrival at the port registers of 569.2 ps at SS and
+355.8 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
 database, from its own extraction.
 
 Resets
@@ -435,7 +435,7 @@ budget, but its routed wires miss it at a few pins: 31 of the 2,576 tile data
 inputs see a slower edge at SS and 1 at FF, the worst 115.8 ps at SS at tile
 3's ``feed_data[44]`` (``make views``, functional checks). The top's models,
 which time the tiles through the tile's models, are optimistic on those paths.
-Flat timing of the same top (``make flat-timing``) reads setup -77.1 ps and
+Flat timing of the same top (``make flat-timing``) reads setup -53.2 ps and
 hold -27.3 ps at SS, and hold -25.1 ps at FF.
 
 Bit slices
@@ -468,16 +468,16 @@ mended handshake after its ECO stage fails, and each miss stands in
    * - DRC and LVS
      - 24 markers in the drc deck's sampled windows; 33 shorts
    * - timing
-     - setup -77.1 ps at SS on six records of distributor 1; hold -2.4 ps at
-       SS, -14.4 ps at TT and -25.1 ps at FF
+     - setup -53.2 ps at SS on six records of distributor 1; hold -2.4 ps at
+       SS, -14.4 ps at TT and -25.1 ps at FF (52 endpoints at FF)
    * - slew
      - 98 pins over the 320 ps limit at SS, 19 at TT and 17 at FF
    * - clocks
-     - port skew 62.4 ps at SS against 46.9 ps (63 port registers over)
+     - port skew 63.4 ps at SS against 46.9 ps (63 port registers over)
    * - flat timing
-     - setup -77.1 ps and hold -27.3 ps at SS, hold -25.1 ps at FF
+     - setup -53.2 ps and hold -27.3 ps at SS, hold -25.1 ps at FF
 
-The static IR drop passes (1.307%). The views have these limits as well:
+The static IR drop passes (1.317%). The views have these limits as well:
 
 - The SRAMs are the platform's fakerams: a typical-only Liberty and an
   abstract without layout. Every figure that passes through an SRAM is an

@@ -111,11 +111,18 @@ pass fixed the cause that the one before it showed.
      - 361 after twelve rounds
      - -128.1, -2.4 ps (FF -25.1 ps)
    * - mended handshake after its ECO stage (``top-eco-handshake.rst``)
-     - threshold-voltage swaps on the routed database, no wire changed (an ECO with useful skew,
-       sizing and a route of the touched nets read -154.1, -34.7 ps and was not kept)
+     - threshold-voltage swaps on the routed database of the failing paths' cells, of the clock
+       buffers that launch them (useful skew) and of the capturing records, no wire changed (an
+       ECO with moved clock pins, sizing and a route of the touched nets read -154.1, -34.7 ps
+       and was not kept)
      - 226
      - 361, unchanged
-     - -77.1, -2.4 ps (FF -25.1 ps)
+     - -53.2, -2.4 ps (FF -25.1 ps)
+   * - wider distributor gaps (``top-eco-handshake.rst``)
+     - the two inner distributor gaps 1.296 um wider, taken from the pin-access strips
+     - 562
+     - 22,693 after round 2, stopped
+     - not routed
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,

@@ -126,3 +126,8 @@ top-eco-handshake,eco trial: detailed route of the 17 touched nets (ten rounds),
 top-eco-handshake,eco trial: final (extracted; not kept),-154.1,-1189.1,-34.7,,354,
 top-eco-handshake,eco: threshold-voltage swaps on the extracted wires (commit ef81ac8),-77.1,-318.4,-2.4,,,
 top-eco-handshake,final after the eco (extracted; SS setup and hold; FF hold -25.1),-77.1,-318.4,-2.4,,361,
+top-eco-handshake,eco: swaps with clock buffers on the launching branches (commit 3de469e),-53.2,-233.3,-2.4,,,
+top-eco-handshake,final after the eco of commit 3de469e (extracted; SS setup and hold; FF hold -25.1),-53.2,-233.3,-2.4,,361,
+top-eco-handshake,wide distributor gaps trial: after the tree stage,-22.0,,,,,
+top-eco-handshake,wide distributor gaps trial: global route,,,,562,,
+top-eco-handshake,wide distributor gaps trial: detailed route round 2 (stopped),,,,,22693,

@@ -5,7 +5,9 @@ The top with the mended apply handshake (``runs/top-route-handshake.rst``) read 
 at SS after routing, ten endpoints in distributor 1's gap, where the eighth routed top had read
 -53.9 ps. This record takes that top from its route stage's database through a new ECO stage
 (``make top-eco``, ``flow/top/eco.tcl`` and ``flow/top/eco_route.tcl``), the final stage, a whole
-sign-off run and the hand-off views. Every run here used 8 threads unless it says otherwise.
+sign-off run and the hand-off views. The stage went through three versions (commits 012f39a,
+ef81ac8 and 3de469e); the flow runs the last. A layout with wider distributor gaps was tried
+beside it and stopped. Every run here used 8 threads unless it says otherwise.
 
 What the failing paths read
 ---------------------------
@@ -141,8 +143,8 @@ from ``read_enable``, whose clock pin the skew step had moved: that step timed t
 without parasitics on its new leaf and estimated 23.0 ps of hold there. This database is not used;
 its stage is kept outside the build.
 
-The stage as it stands: threshold-voltage swaps
------------------------------------------------
+Threshold-voltage swaps (commit ef81ac8)
+----------------------------------------
 
 ``flow/top/eco.tcl`` of commit ef81ac8 keeps every cell's layout. Its sizing rounds put a cell
 that ``repair_timing`` would grow back to its recorded master's faster twin and keep it from the
@@ -175,70 +177,180 @@ lost.
      - -77.1 ps (-318.4 ps); FF +50.0 ps
      - -2.4, -25.1 ps (the same in shift)
 
-The worst path now runs from ``u_core_control/cfg_groups[0]`` through ``u_param_store/wire1597``
+The worst path then ran from ``u_core_control/cfg_groups[0]`` through ``u_param_store/wire1597``
 and ``u_distributor_1/_0950_`` to ``south_record[0]`` (-77.1 ps); its slowest stage is
 ``_1038_`` (AO21x1 into 20.6 fF, 163.4 ps), which would need a wider cell. The ten endpoints of
-the route stage's database are six now, all records of distributor 1. The eighth routed top's
--53.9 ps is not reached.
+the route stage's database were six, all records of distributor 1. The eighth routed top's
+-53.9 ps was not reached. The whole sign-off run of that database (2026-12-26, 43 minutes) ended
+SIGNOFF FAIL with 23 checks passed and setup at -77.07 ps; its other figures were those given
+under Sign-off below, but for the clock figures (port skew 62.4 ps) and the record, which it
+failed on the eighth top's figures before ``scripts/record_figures.py`` wrote its own.
+
+Useful skew by threshold voltage (commit 3de469e)
+-------------------------------------------------
+
+The worst path's launching register, ``cfg_groups[0]``, was clocked at 634.7 ps at SS, on
+``clknet_leaf_50`` below ``clkbuf_2_0_0``; the records that capture it at 540.3 and 589.4 ps,
+below ``clkbuf_2_1_0``. Every buffer of the register tree was of the L threshold voltage. A trial
+in a scratch session on the final database and its parasitics swapped each buffer on
+``cfg_groups[0]``'s branch below their common point alone to its SL twin: each raised the worst
+setup slack at SS by 5.3 to 7.5 ps, and none changed the worst hold of either corner.
+
+The ECO stage of commit 3de469e adds that step between the sizing rounds and the
+capturing-register swaps: in passes, a clock buffer on the branch of one of the 30 worst failing
+paths' launching registers takes its SL twin (same layout) if the worst setup slack at SS rises by
+0.5 ps, or stays within 0.1 ps while the total rises by 1 ps, and the worst hold at SS and FF and
+the worst setup at FF stay within 0.5 ps (or at or above zero); rounds of passes and register swaps
+repeat until one changes nothing. ``make top-final`` at that commit on the route stage's database
+(``eco.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (TNS)
+     - hold at SS, FF
+   * - sizing rounds, as at commit ef81ac8
+     - -81.3 ps (-343.6 ps)
+     - -2.4, -25.1 ps
+   * - clock pass 1: ``clkbuf_leaf_50``, ``clkbuf_6_14__f``, ``clkbuf_5_7_0``, ``clkbuf_3_2_0``
+     - -64.8 ps (-285.9 ps)
+     - -2.4, -25.1 ps
+   * - clock pass 2: ``clkbuf_4_3_0``
+     - -58.3 ps (-260.6 ps)
+     - -2.4, -25.1 ps
+   * - clock pass 3: ``clkbuf_leaf_76``, ``clkbuf_4_4_0``, ``clkbuf_leaf_38`` (pass 4: none)
+     - -57.5 ps (-258.5 ps)
+     - -2.4, -25.1 ps
+   * - five capturing records to SL (round 2: no swap)
+     - -53.2 ps (-233.3 ps)
+     - -2.4, -25.1 ps
+   * - final stage on the ECO database
+     - -53.2 ps (-233.3 ps); FF +50.0 ps
+     - -2.4, -25.1 ps (the same in shift)
+
+The change file holds 54 new masters (46 as at commit ef81ac8 and the eight clock buffers); the
+routing session put them into the route stage's database and routed no net. ``cfg_groups[0]``
+is now clocked at 611.2 ps, 23.5 ps earlier. The worst path is the same
+(``cfg_groups[0]`` to ``south_record[0]``, -53.2 ps), and the six failing endpoints are the same
+six records of distributor 1 (-53.2 to -20.3 ps). This meets the eighth routed top's -53.9 ps by
+0.7 ps; it does not meet timing.
+
+A layout with wider distributor gaps (stopped)
+----------------------------------------------
+
+The other way out was room in distributor 1's gap. After routing the gap held 239.7 um2 of cells
+and 20.5 um2 of tap cells in its 277.1 um2 of rows; 266 of its cells are the parameter store's
+BUFx12 repeaters and 276 more are repeaters at the top's own level, against 751 cells of the
+distributor itself. Distributor 2's gap was 85% full, distributors 0 and 3 60% and 59%. A trial
+(``flow/top/unused/wide_distributor_gaps.patch`` on the flow of commit 3de469e, in a build folder of
+its own, 8 threads) widened the two inner distributor gaps by 1.296 um each, taken from the 14
+pin-access strips (5.022 to 4.806 um), and laid the top out again from its floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route stage of this top
+     - trial
+   * - distributor 1's and 2's gaps; their rows
+     - 3.00 um; 277.1, 288.7 um2
+     - 4.30 um; 400.3, 414.7 um2
+   * - after placement: their share of the rows; setup at SS
+     - 39.7%, 38.9%; -30.7 ps
+     - 27.5%, 27.1%; -27.4 ps
+   * - after the tree stage: setup at SS
+     - -44.4 ps (distributor 1's records)
+     - -22.0 ps (the feeder's ``feed_data``)
+   * - global route: overflow (M6)
+     - 226 (98)
+     - 562 (458)
+   * - route stage, after its second repair round: setup at SS
+     - -36.8 ps
+     - 0.0 ps
+   * - route stage, every net routed globally again: setup at SS; hold at SS; M6 overflow
+     - 0.0 ps; -14.7 ps; 188
+     - -25.3 ps; -27.6 ps; 626
+   * - detailed route, violations after rounds 0, 1 and 2
+     - 38,782; 13,912; 12,097
+     - 52,317; 24,120; 22,693
+
+The timing in the gaps came back through the tree stage, but the global router's M6 overflow
+rose: on the global route stage's congestion report all the new overflow lies in one gcell row at
+y = 217.17 um over the north tiles from x = 138 to 220 um, five of the pass-through nets
+``pass_data`` where M6 has four tracks. Once the route stage had routed every net globally again,
+setup and hold at SS were worse than on this top (-25.3 and -27.6 ps against 0.0 and -14.7 ps),
+and the detailed route held nearly twice the violations at every round, so the run was stopped in
+its fourth round. It left no routed database, and nothing here comes from it but the table above.
 
 Sign-off
 --------
 
-``make signoff-top`` (``signoff run signoff/dwln_top.toml -j 6``, signoff 1.6d, 43 minutes beside
-the own checks and the views) on the final database after the ECO stage:
+``make signoff-top`` (``signoff run signoff/dwln_top.toml -j 6``, signoff 1.6d, 2026-12-26) on the
+final database after the ECO stage of commit 3de469e:
 
 .. code-block:: text
 
    SIGNOFF FAIL dwln_top (not signed off): 23 passed; failed: record; open: routing, drc, lvs,
    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-   fail setup/func/SS: -0.07707 ns (at least 0), u_core_control/cfg_groups[0]$_SDFFE_PN0P_/QN to
-        u_param_store/u_distributor_1/south_record[0]$_SDFFE_PP0P_/D; 6 of 21616 endpoints miss
+   fail setup/func/SS: -0.053237 ns (at least 0), u_core_control/cfg_groups[0]$_SDFFE_PN0P_/QN to
+        u_param_store/u_distributor_1/south_record[0]$_SDFFE_PP0P_/D; 6 of 21616 endpoints miss,
+        by 0.2333 ns in all
+   fail hold/func/SS: -0.002361 ns (at least 0), g_tile[2].u_tile/psum_sum[4] to
+        u_stats/g_column[2].u_column/column_sum[4]$_DFF_P_/D; 2 of 21671 endpoints miss
+   fail hold/func/TT: -0.014357 ns (at least 0), ...; 5 of 21671 endpoints miss
    fail hold/func/FF: -0.025062 ns (at least 0), u_pass_stage1/out_data[22]$_DFF_P_/QN to
-        u_pass_stage1/out_data[23]$_DFF_P_/SI; 45 of 21671 endpoints miss
+        u_pass_stage1/out_data[23]$_DFF_P_/SI; 52 of 21671 endpoints miss, by 0.1834 ns in all
    fail slew/func/SS: 98 pins over; worst u_param_store/u_distributor_3/_0941_/B 0.5959 ns
-   fail port_skew/func/SS/clk: 0.06238 ns (at most 0.046875); 63 of 2170 port registers over
-   drop/VDD pass 1.3067 % (at most 1.7); drop/VSS pass 1.2506 %
-   fail cell_area_um2: 8550, recorded as 8147.9 (within 163)
-   fail setup_slack_ns: -0.07707, recorded as -0.053893 (within 0.0187)
+   fail port_skew/func/SS/clk: 0.063434 ns (at most 0.046875),
+        u_param_store/u_distributor_0/param_data[7]$_DFFE_PP_/CLK at 0.6326, mean 0.5692;
+        63 of 2170 port registers over
+   drop/VDD 1.3167 % (at most 1.7), 9.22 mV at clkbuf_leaf_76_clk_regs; drop/VSS 1.2506 %
+   fail setup_slack_ns: -0.053237, recorded as -0.07707 (within 0.0187)
 
 Routing (353 router markers, 52 shorts), drc (24 markers in the 255 of 1,274 windows that the deck
 ran on, 7 of 10 rule items) and lvs (33 shorts) read as on the route stage's database, since no
-wire changed. The record check compared with the eighth routed top's figures, which the last whole
-run had written; ``scripts/record_figures.py build/signoff/dwln_top/report.json`` then wrote this
-run's (8 of 22 changed: cell area 8,550.0 um2, excepted endpoints 243, hold -25.1 ps, power
-247.5 mW, setup -77.1 ps, synthesized cells 41,495, timed endpoints 44,667, wire length
-1,384,283 um). The routed picture ``runs/top_routed_handshake.png`` shows this layout: the ECO
-stage moved no shape but the cells' threshold-voltage layers.
+wire changed. Against the run on the database of commit ef81ac8: setup -77.07 to -53.24 ps, the
+worst hold the same at every corner, but 52 endpoints miss hold at FF where 45 did (the clock
+swaps clock the launching branches earlier; a trial in a scratch session that took each swap back
+alone put ``clkbuf_4_3_0`` at 5 of the 7 new misses); port skew 62.4 to 63.4 ps, since the mean
+of the port registers fell by 1.0 ps while the latest stayed; the static drop on VDD 1.307 to
+1.317%, its worst point now at ``clkbuf_leaf_76``, one of the swapped buffers. The record check
+failed on the setup figure alone; ``scripts/record_figures.py build/signoff/dwln_top/report.json``
+then wrote this run's figures (setup -53.2 ps and power 247.5 mW changed). The routed picture
+``runs/top_routed_handshake.png`` shows this layout: the ECO stage moved no shape but the cells'
+threshold-voltage layers.
 
 Own checks
 ----------
 
-On the final database after the ECO stage (flow of commit ef81ac8):
+On the final database after the ECO stage (flow of commit 3de469e):
 
 - ``make scan-shift-top``: 8 chains, 67,554 flops (longest 8,445), 16,906 cycles, no mismatch.
   Chains 0, 1, 2, 4, 5 and 6 hold 8,444 flops (1,036 in the top), chains 3 and 7 8,445 (1,037)
   and invert.
-- ``make flat-timing``: SS setup -77.1 ps (TNS -322.3 ps, 7 endpoints: the six records and tile 2's
-  ``groups[4]`` register at -3.8 ps), hold -27.3 ps (74 endpoints); FF setup +49.0 ps, hold
-  -25.1 ps (93 endpoints, ``u_pass_stage1``'s scan hop first).
-- ``make own-top``: SLVT share 15.0% (8,421 of 56,171 cells); the clock report at SS reads
-  238.3 ps of skew (``south_record[1]`` 171.1 ps from the mean of 610.5 ps) and fails, so make
+- ``make flat-timing``: SS setup -53.2 ps (TNS -233.3 ps, the six records), hold -27.3 ps (63
+  endpoints); FF setup +49.0 ps, hold -25.1 ps (100 endpoints, ``u_pass_stage1``'s scan hop
+  first).
+- ``make own-top``: SLVT share 15.0% (8,429 of 56,171 cells); the clock report at SS reads
+  238.3 ps of skew (``south_record[1]`` 170.0 ps from the mean of 609.4 ps) and fails, so make
   stopped there; the FF corner, run by hand with the same script, reads 163.5 ps (a register
-  102.1 ps from the mean of 380.2 ps) and fails too.
+  101.6 ps from the mean of 379.8 ps) and fails too.
 
 Hand-off views
 --------------
 
 ``make views`` (2026-12-26) built both levels' views from the build folder: 14 views of the tile
-and 13 of the top pass their checks. The top's hand-off constraints agree with the project's to
-0.1 ps in all four files. Tile data inputs over the 80 ps budget on the top's wires: 31 of 2,576
-at SS and 1 at FF, the worst 115.8 ps at SS at tile 3's ``feed_data[44]`` (the eighth routed top,
-built against views of a sharp edge: 1,216 and 1,104). Clock insertion at SS: the top's registers
-479.7 to 677.7 ps (mean 570.0 ps), the SRAM clock pins 348.7 to 593.1 ps. The top model's FF
-clock-tree paths read 206.7 to 237.6 ps, below the latest register arrival at FF (439.3 ps). A
-session that loads the FF corner as the model script does (``report_clock_latency -clock clk``)
-reads 196.3 to 429.2 ps to the registers, and with ``-include_internal_latency`` names tile 1's
-clock pin as the latest sink: 249.5 ps to the pin and 182.2 ps inside the tile, 431.7 ps in all.
-The model's 237.6 ps lies near that pin's arrival alone, so it appears to leave the tile's internal
-latency out; this was not traced further in the timer.
+and 13 of the top pass their checks; the tile's were not rebuilt, since their inputs had not
+changed. In all four of the top's hand-off constraint files the worst slacks read the same as
+under the project's constraints. Tile data inputs over the 80 ps budget on the top's wires: 31 of
+2,576 at SS and 1 at FF, the worst 115.8 ps at SS at tile 3's ``feed_data[44]``. Clock insertion
+at SS: the top's registers 479.7 to 677.7 ps (mean 568.9 ps), the SRAM clock pins 348.7 to
+585.2 ps. The top model's clock-tree paths read as on the database of commit ef81ac8 (344.1 to
+621.6 ps at SS, 206.7 to 237.6 ps at FF), below the latest register arrival at FF (439.3 ps). On
+that database a session that loaded the FF corner as the model script does
+(``report_clock_latency -clock clk``) read 196.3 to 429.2 ps to the registers, and with
+``-include_internal_latency`` named tile 1's clock pin as the latest sink: 249.5 ps to the pin and
+182.2 ps inside the tile, 431.7 ps in all. The model's 237.6 ps lies near that pin's arrival alone,
+so it appears to leave the tile's internal latency out; this was not traced further in the timer.

@@ -125,7 +125,7 @@ foreach inst $kept {
 
 # Useful skew by threshold voltage. The failing paths' launching registers sit on later branches
 # of the tree than their capturing records: on the top with the mended apply handshake,
-# cfg_groups[0] is clocked at 634.7 ps at SS and south_record[0] at 526.9 ps. A clock buffer on the
+# cfg_groups[0] is clocked at 634.7 ps at SS and south_record[0] at 589.4 ps. A clock buffer on the
 # branch of a failing path's launching register takes its faster twin, which has the same layout,
 # so that branch's registers are clocked earlier; the tree, its wires and every place stay. A swap
 # stands if it raises the worst setup slack at SS by 0.5 ps or more, or keeps it within 0.1 ps and
