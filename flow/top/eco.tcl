@@ -9,7 +9,8 @@
 # masters for their faster threshold voltage, which have the same size and pins: every wire and
 # place stays as routed, and the timing on the extracted wires stays true. It swaps cells on the
 # failing paths (sizing rounds), clock buffers on the branches that launch them (useful skew), and
-# the registers that capture them.
+# the registers that capture them; then, for hold, clock cells on the branches that capture the
+# hold misses.
 #
 # It writes the new masters as a command file; flow/top/eco_route.tcl puts them into the route
 # stage's database as written, since the extraction here takes the router's patches off this
@@ -166,11 +167,18 @@ proc clock_branch {inst} {
             break
         }
         lappend cells $driver
-        set net "NULL"
+        # A buffer or inverter has one input; a clock gate is followed through its clock pin
+        set inputs {}
         foreach term [$driver getITerms] {
             set input [$term getNet]
             if {[$term isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-                set net $input
+                lappend inputs $term
+            }
+        }
+        set net "NULL"
+        foreach term $inputs {
+            if {[llength $inputs] == 1 || [[$term getMTerm] getName] eq "CLK"} {
+                set net [$term getNet]
             }
         }
     }
@@ -275,6 +283,59 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: [llength $clock_swaps] clock cells and $endpoint_swaps capturing registers swapped to the faster threshold voltage"
 eco_figures "swapped"
+
+# Hold by the same means. A register clocked earlier holds its data longer: a clock cell on the
+# branch of one of the 100 worst hold misses' capturing registers at FF takes its faster twin if
+# the total hold slack of both corners rises by 1 ps or more while the worst setup slack at SS and
+# the worst hold slack of each corner stay (within 0.05 ps) and setup at FF stays at or above zero
+# (or as it was). Passes repeat while one swap stands. The setup step's clock swaps launch their
+# branches earlier, and on the top with the mended apply handshake they left 52 endpoints missing
+# hold at FF where 45 had (runs/top-eco-handshake.rst).
+proc hold_totals {} {
+    return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene fast] min] \
+        + [sta::total_negative_slack_scene_cmd [sta::find_scene slow] min]}]
+}
+set hold_swaps {}
+set small [sta::time_ui_sta 0.05]
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max -1.0 -scenes fast] {
+        set end [instance_of_pin [get_full_name [get_property $path_end endpoint]]]
+        if {$end eq "NULL" || [[$end getMaster] isBlock]} {
+            continue
+        }
+        foreach cell [clock_branch $end] {
+            if {$cell ni $candidates && [fast_twin [$cell getMaster]] ne ""} {
+                lappend candidates $cell
+            }
+        }
+    }
+    set stood 0
+    foreach cell $candidates {
+        set master [$cell getMaster]
+        lassign [scene_figures] setup - fast_setup slow_hold fast_hold
+        set totals [hold_totals]
+        $cell swapMaster [fast_twin $master]
+        lassign [scene_figures] new_setup - new_fast_setup new_slow_hold new_fast_hold
+        set new_totals [hold_totals]
+        if {$new_totals >= $totals + 2 * $tolerance && $new_setup >= $setup - $small \
+                && $new_slow_hold >= $slow_hold - $small && $new_fast_hold >= $fast_hold - $small \
+                && ($new_fast_setup >= 0 || $new_fast_setup >= $fast_setup - $small)} {
+            lappend hold_swaps [$cell getName]
+            incr stood
+            puts [format "eco: clock cell %s takes %s: hold %.1f ps at FF, total %.1f ps (%.1f before)" [$cell getName] \
+                [[$cell getMaster] getName] [sta::format_time $new_fast_hold 3] [sta::format_time $new_totals 3] [sta::format_time $totals 3]]
+        } else {
+            $cell swapMaster $master
+        }
+    }
+    eco_figures "hold pass $pass, $stood clock cells swapped"
+    if {$stood == 0} {
+        break
+    }
+}
+puts "eco: [llength $hold_swaps] clock cells swapped to the faster threshold voltage for hold"
+report_checks -path_delay min -group_path_count 20 -format end -scenes fast > $reports/eco_hold_fast.rpt
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow > $reports/eco_setup_final.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/eco_setup_paths.rpt
 
