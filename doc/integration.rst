@@ -11,8 +11,8 @@ transfer rules are given in the interface specification
 
 The tile is signed off. The top is not. Its views come from the top with the
 mended apply handshake (RTL of commit 4981df5), laid out from synthesis with
-the flow of commit 43cc72b and mended by the ECO stage of commit 3de469e, whose
-whole sign-off run ended SIGNOFF FAIL (`Known limitations`_).
+the flow of commit 43cc72b and mended by the ECO stage of commit 0923047, whose
+whole sign-off run ended SIGNOFF OPEN (`Known limitations`_).
 
 Views
 -----
@@ -288,16 +288,16 @@ The staging banks' SRAMs are clocked ahead of their tiles on purpose.
      - FF
    * - ``clk``
      - top registers (8,262)
-     - 479.7 to 677.7 ps, mean 568.9 ps
-     - 296.4 to 439.3 ps, mean 355.7 ps
+     - 479.7 to 677.7 ps, mean 565.0 ps
+     - 295.7 to 439.3 ps, mean 354.5 ps
    * - ``clk``
      - tile registers (8 tiles)
      - 407.3 to 621.7 ps, mean 513.9 ps
      - 258.5 to 441.6 ps, mean 351.4 ps
    * - ``clk``
      - SRAM clock pins (14)
-     - 348.7 to 585.2 ps, mean 462.5 ps
-     - 205.2 to 364.5 ps, mean 286.1 ps
+     - 348.7 to 584.8 ps, mean 461.3 ps
+     - 205.2 to 364.5 ps, mean 285.8 ps
    * - ``clk``
      - model's clock-tree paths, rise
      - 344.1 to 621.6 ps
@@ -311,8 +311,8 @@ The staging banks' SRAMs are clocked ahead of their tiles on purpose.
      - 65.6 to 75.4 ps
      - 40.3 to 48.7 ps
 
-Sign-off reads a mean arrival at the port registers of 569.2 ps at SS and
-355.8 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
+Sign-off reads a mean arrival at the port registers of 565.3 ps at SS and
+354.6 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
 database, from its own extraction.
 
 Resets
@@ -436,7 +436,7 @@ inputs see a slower edge at SS and 1 at FF, the worst 115.8 ps at SS at tile
 3's ``feed_data[44]`` (``make views``, functional checks). The top's models,
 which time the tiles through the tile's models, are optimistic on those paths.
 Flat timing of the same top (``make flat-timing``) reads setup -53.2 ps and
-hold -27.3 ps at SS, and hold -25.1 ps at FF.
+hold -16.9 ps at SS, and hold -14.7 ps at FF.
 
 Bit slices
 ----------
@@ -468,14 +468,14 @@ mended handshake after its ECO stage fails, and each miss stands in
    * - DRC and LVS
      - 24 markers in the drc deck's sampled windows; 33 shorts
    * - timing
-     - setup -53.2 ps at SS on six records of distributor 1; hold -2.4 ps at
-       SS, -14.4 ps at TT and -25.1 ps at FF (52 endpoints at FF)
+     - setup -53.2 ps at SS on six records of distributor 1; hold met at SS
+       and TT, -14.7 ps at FF (4 endpoints)
    * - slew
      - 98 pins over the 320 ps limit at SS, 19 at TT and 17 at FF
    * - clocks
-     - port skew 63.4 ps at SS against 46.9 ps (63 port registers over)
+     - port skew 67.4 ps at SS against 46.9 ps (one port register over)
    * - flat timing
-     - setup -53.2 ps and hold -27.3 ps at SS, hold -25.1 ps at FF
+     - setup -53.2 ps and hold -16.9 ps at SS, hold -14.7 ps at FF
 
 The static IR drop passes (1.317%). The views have these limits as well:
 

@@ -112,12 +112,12 @@ pass fixed the cause that the one before it showed.
      - -128.1, -2.4 ps (FF -25.1 ps)
    * - mended handshake after its ECO stage (``top-eco-handshake.rst``)
      - threshold-voltage swaps on the routed database of the failing paths' cells, of the clock
-       buffers that launch them (useful skew) and of the capturing records, no wire changed (an
-       ECO with moved clock pins, sizing and a route of the touched nets read -154.1, -34.7 ps
-       and was not kept)
+       buffers that launch them (useful skew), of the capturing records and of the clock cells
+       that capture the hold misses, no wire changed (an ECO with moved clock pins, sizing and a
+       route of the touched nets read -154.1, -34.7 ps and was not kept)
      - 226
      - 361, unchanged
-     - -53.2, -2.4 ps (FF -25.1 ps)
+     - -53.2, +6.5 ps (FF -14.7 ps)
    * - wider distributor gaps (``top-eco-handshake.rst``)
      - the two inner distributor gaps 1.296 um wider, taken from the pin-access strips
      - 562

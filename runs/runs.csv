@@ -131,3 +131,5 @@ top-eco-handshake,final after the eco of commit 3de469e (extracted; SS setup and
 top-eco-handshake,wide distributor gaps trial: after the tree stage,-22.0,,,,,
 top-eco-handshake,wide distributor gaps trial: global route,,,,562,,
 top-eco-handshake,wide distributor gaps trial: detailed route round 2 (stopped),,,,,22693,
+top-eco-handshake,eco: hold pass with clock cells on the capturing branches (commit 0923047),-53.2,-233.3,6.5,,,
+top-eco-handshake,final after the eco of commit 0923047 (extracted; SS setup and hold; FF hold -14.7),-53.2,-233.3,6.5,,361,

@@ -30,10 +30,10 @@ dwln_top,core_area_um2,122674
 dwln_top,die_area_um2,122674
 dwln_top,excepted_endpoints,243
 dwln_top,exceptions,15
-dwln_top,hold_slack_ns,-0.025062
+dwln_top,hold_slack_ns,-0.014661
 dwln_top,max_delays_ns,0.9
 dwln_top,period_ns,0.9375
-dwln_top,power_mw,247.545
+dwln_top,power_mw,247.574
 dwln_top,run_interval_c384_share,0.933333
 dwln_top,run_interval_c96_share,0.933333
 dwln_top,setup_slack_ns,-0.053237

@@ -5,8 +5,8 @@ The top with the mended apply handshake (``runs/top-route-handshake.rst``) read 
 at SS after routing, ten endpoints in distributor 1's gap, where the eighth routed top had read
 -53.9 ps. This record takes that top from its route stage's database through a new ECO stage
 (``make top-eco``, ``flow/top/eco.tcl`` and ``flow/top/eco_route.tcl``), the final stage, a whole
-sign-off run and the hand-off views. The stage went through three versions (commits 012f39a,
-ef81ac8 and 3de469e); the flow runs the last. A layout with wider distributor gaps was tried
+sign-off run and the hand-off views. The stage went through four versions (commits 012f39a,
+ef81ac8, 3de469e and 0923047); the flow runs the last. A layout with wider distributor gaps was tried
 beside it and stopped. Every run here used 8 threads unless it says otherwise.
 
 What the failing paths read
@@ -182,9 +182,10 @@ and ``u_distributor_1/_0950_`` to ``south_record[0]`` (-77.1 ps); its slowest st
 ``_1038_`` (AO21x1 into 20.6 fF, 163.4 ps), which would need a wider cell. The ten endpoints of
 the route stage's database were six, all records of distributor 1. The eighth routed top's
 -53.9 ps was not reached. The whole sign-off run of that database (2026-12-26, 43 minutes) ended
-SIGNOFF FAIL with 23 checks passed and setup at -77.07 ps; its other figures were those given
-under Sign-off below, but for the clock figures (port skew 62.4 ps) and the record, which it
-failed on the eighth top's figures before ``scripts/record_figures.py`` wrote its own.
+SIGNOFF FAIL with 23 checks passed and setup at -77.07 ps, hold -25.1 ps at FF (45 endpoints),
+port skew 62.4 ps and a static drop of 1.307% on VDD; its routing, drc, lvs and slew figures were
+those given under Sign-off below. It failed the record check on the eighth top's figures before
+``scripts/record_figures.py`` wrote its own.
 
 Useful skew by threshold voltage (commit 3de469e)
 -------------------------------------------------
@@ -236,6 +237,43 @@ is now clocked at 611.2 ps, 23.5 ps earlier. The worst path is the same
 six records of distributor 1 (-53.2 to -20.3 ps). This meets the eighth routed top's -53.9 ps by
 0.7 ps; it does not meet timing.
 
+Hold by the same means (commit 0923047)
+---------------------------------------
+
+The clock swaps of commit 3de469e launch their branches earlier, and sign-off then counted 52
+endpoints missing hold at FF where 45 had (the worst, -25.1 ps, unchanged). A trial in a scratch
+session that took each swap back alone put ``clkbuf_4_3_0`` at 5 of the 7 new misses; without the
+swaps that cost hold, setup stayed short of -53.9 ps. A register clocked earlier holds its data
+longer, so the ECO stage of commit 0923047 ends with a hold step: a clock cell on the branch of one
+of the 100 worst hold misses' capturing registers at FF takes its SL twin if the total hold slack
+of both corners rises by 1 ps or more while the worst setup slack at SS and the worst hold of each
+corner stay within 0.05 ps and setup at FF stays at or above zero. A clock gate's branch is
+followed through its clock pin. ``make top-final`` at that commit (``eco.log``, ``finish.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (TNS); at FF
+     - hold at SS, FF; total of both corners
+   * - after the setup steps, as at commit 3de469e
+     - -53.2 ps (-233.3 ps); +50.0 ps
+     - -2.4, -25.1 ps; -189.5 ps
+   * - hold pass 1: 21 clock cells (pass 2: none)
+     - -53.2 ps (-233.3 ps); +50.0 ps
+     - +6.5, -14.7 ps; -16.3 ps
+   * - final stage on the ECO database
+     - -53.2 ps (-233.3 ps); +50.0 ps
+     - +6.5, -14.7 ps (the same in shift)
+
+The 21 cells: two buffers of the pass-through stages' clock (``pass_clock_6``, ``pass_clock_6_2``),
+one delay buffer of the root (``delaybuf_41_clk``), eight buffers of the register tree (among them
+``clkbuf_2_3_0`` and ``clkbuf_2_3_1``, a quarter of it, and ``clkbuf_leaf_549``), seven of the
+reorder unit's gathers (the word and gather clock gates of tile 3's gather with four buffers
+below them, and a word-clock buffer of tile 2's), and three buffers of the feeder's main clock. The change file holds 75 new masters. On the final stage's
+report four endpoints miss hold at FF: ``u_pass_stage1``'s scan hop into ``out_data[23]``
+(-14.7 ps) and three of the gathers' registers (-0.8 to -0.2 ps).
+
 A layout with wider distributor gaps (stopped)
 ----------------------------------------------
 
@@ -286,57 +324,59 @@ its fourth round. It left no routed database, and nothing here comes from it but
 Sign-off
 --------
 
-``make signoff-top`` (``signoff run signoff/dwln_top.toml -j 6``, signoff 1.6d, 2026-12-26) on the
-final database after the ECO stage of commit 3de469e:
+The whole sign-off run on the database of commit 3de469e (``make signoff-top``, signoff 1.6d,
+``-j 6``, 2026-12-26) ended SIGNOFF FAIL with 23 checks passed: setup -53.24 ps at SS (6 of 21,616
+endpoints), hold -2.4 ps at SS (2 endpoints), -14.4 ps at TT (5) and -25.1 ps at FF (52), port skew
+63.4 ps at SS (63 of 2,170 port registers over), static drop on VDD 1.317% (1.307% on the database of
+commit ef81ac8, its worst point now at ``clkbuf_leaf_76``, one of the swapped buffers), and record
+failed on the setup figure alone, which ``scripts/record_figures.py`` then wrote.
+
+``make signoff-top`` on the final database after the ECO stage of commit 0923047:
 
 .. code-block:: text
 
-   SIGNOFF FAIL dwln_top (not signed off): 23 passed; failed: record; open: routing, drc, lvs,
-   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN dwln_top (not signed off): 24 passed; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults
 
    fail setup/func/SS: -0.053237 ns (at least 0), u_core_control/cfg_groups[0]$_SDFFE_PN0P_/QN to
         u_param_store/u_distributor_1/south_record[0]$_SDFFE_PP0P_/D; 6 of 21616 endpoints miss,
         by 0.2333 ns in all
-   fail hold/func/SS: -0.002361 ns (at least 0), g_tile[2].u_tile/psum_sum[4] to
-        u_stats/g_column[2].u_column/column_sum[4]$_DFF_P_/D; 2 of 21671 endpoints miss
-   fail hold/func/TT: -0.014357 ns (at least 0), ...; 5 of 21671 endpoints miss
-   fail hold/func/FF: -0.025062 ns (at least 0), u_pass_stage1/out_data[22]$_DFF_P_/QN to
-        u_pass_stage1/out_data[23]$_DFF_P_/SI; 52 of 21671 endpoints miss, by 0.1834 ns in all
+   hold/func/SS: 0.006487 ns (at least 0); hold/func/TT: 0.004464 ns
+   fail hold/func/FF: -0.014661 ns (at least 0), u_pass_stage1/out_data[22]$_DFF_P_/QN to
+        u_pass_stage1/out_data[23]$_DFF_P_/SI; 4 of 21671 endpoints miss, by 0.01632 ns in all
    fail slew/func/SS: 98 pins over; worst u_param_store/u_distributor_3/_0941_/B 0.5959 ns
-   fail port_skew/func/SS/clk: 0.063434 ns (at most 0.046875),
-        u_param_store/u_distributor_0/param_data[7]$_DFFE_PP_/CLK at 0.6326, mean 0.5692;
-        63 of 2170 port registers over
+   fail port_skew/func/SS/clk: 0.067364 ns (at most 0.046875),
+        u_param_store/u_distributor_0/param_data[7]$_DFFE_PP_/CLK at 0.6326, mean 0.5653;
+        1 of 2170 port registers over
    drop/VDD 1.3167 % (at most 1.7), 9.22 mV at clkbuf_leaf_76_clk_regs; drop/VSS 1.2506 %
-   fail setup_slack_ns: -0.053237, recorded as -0.07707 (within 0.0187)
+   record: setup_slack_ns -0.053237, recorded as -0.053237; hold_slack_ns -0.014661, recorded
+        as -0.025062 (within 0.0187); every recorded figure within its tolerance
 
 Routing (353 router markers, 52 shorts), drc (24 markers in the 255 of 1,274 windows that the deck
 ran on, 7 of 10 rule items) and lvs (33 shorts) read as on the route stage's database, since no
-wire changed. Against the run on the database of commit ef81ac8: setup -77.07 to -53.24 ps, the
-worst hold the same at every corner, but 52 endpoints miss hold at FF where 45 did (the clock
-swaps clock the launching branches earlier; a trial in a scratch session that took each swap back
-alone put ``clkbuf_4_3_0`` at 5 of the 7 new misses); port skew 62.4 to 63.4 ps, since the mean
-of the port registers fell by 1.0 ps while the latest stayed; the static drop on VDD 1.307 to
-1.317%, its worst point now at ``clkbuf_leaf_76``, one of the swapped buffers. The record check
-failed on the setup figure alone; ``scripts/record_figures.py build/signoff/dwln_top/report.json``
-then wrote this run's figures (setup -53.2 ps and power 247.5 mW changed). The routed picture
+wire changed. The hold step clocked a quarter of the register tree earlier, so the mean of the
+port registers fell by 3.9 ps while the latest (``param_data[7]`` of distributor 0) stayed: the
+port skew figure rose from 63.4 to 67.4 ps, while the port registers over the limit fell from 63
+to one. ``scripts/record_figures.py build/signoff/dwln_top/report.json`` then wrote this run's
+figures (hold -14.7 ps and power 247.6 mW changed). The routed picture
 ``runs/top_routed_handshake.png`` shows this layout: the ECO stage moved no shape but the cells'
 threshold-voltage layers.
 
 Own checks
 ----------
 
-On the final database after the ECO stage (flow of commit 3de469e):
+On the final database after the ECO stage (flow of commit 0923047):
 
 - ``make scan-shift-top``: 8 chains, 67,554 flops (longest 8,445), 16,906 cycles, no mismatch.
   Chains 0, 1, 2, 4, 5 and 6 hold 8,444 flops (1,036 in the top), chains 3 and 7 8,445 (1,037)
   and invert.
-- ``make flat-timing``: SS setup -53.2 ps (TNS -233.3 ps, the six records), hold -27.3 ps (63
-  endpoints); FF setup +49.0 ps, hold -25.1 ps (100 endpoints, ``u_pass_stage1``'s scan hop
-  first).
-- ``make own-top``: SLVT share 15.0% (8,429 of 56,171 cells); the clock report at SS reads
-  238.3 ps of skew (``south_record[1]`` 170.0 ps from the mean of 609.4 ps) and fails, so make
+- ``make flat-timing``: SS setup -53.2 ps (TNS -233.3 ps, the six records), hold -16.9 ps (48
+  endpoints, ``pt_in_data[182]`` into ``u_pass_stage1`` first); FF setup +49.0 ps, hold -14.7 ps
+  (44 endpoints, ``u_pass_stage1``'s scan hop first).
+- ``make own-top``: SLVT share 15.0% (8,450 of 56,171 cells); the clock report at SS reads
+  238.3 ps of skew (``south_record[1]`` 165.7 ps from the mean of 605.1 ps) and fails, so make
   stopped there; the FF corner, run by hand with the same script, reads 163.5 ps (a register
-  101.6 ps from the mean of 379.8 ps) and fails too.
+  100.4 ps from the mean of 378.6 ps) and fails too.
 
 Hand-off views
 --------------
@@ -346,8 +386,8 @@ and 13 of the top pass their checks; the tile's were not rebuilt, since their in
 changed. In all four of the top's hand-off constraint files the worst slacks read the same as
 under the project's constraints. Tile data inputs over the 80 ps budget on the top's wires: 31 of
 2,576 at SS and 1 at FF, the worst 115.8 ps at SS at tile 3's ``feed_data[44]``. Clock insertion
-at SS: the top's registers 479.7 to 677.7 ps (mean 568.9 ps), the SRAM clock pins 348.7 to
-585.2 ps. The top model's clock-tree paths read as on the database of commit ef81ac8 (344.1 to
+at SS: the top's registers 479.7 to 677.7 ps (mean 565.0 ps), the SRAM clock pins 348.7 to
+584.8 ps. The top model's clock-tree paths read as on the database of commit ef81ac8 (344.1 to
 621.6 ps at SS, 206.7 to 237.6 ps at FF), below the latest register arrival at FF (439.3 ps). On
 that database a session that loaded the FF corner as the model script does
 (``report_clock_latency -clock clk``) read 196.3 to 429.2 ps to the registers, and with

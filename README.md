@@ -23,7 +23,7 @@ testbench pass the sign-off command's function checks. The RTL of commit
 (`runs/apply-handshake.rst`). That change is in the top only. A top with the
 mended RTL was laid out from scratch by the flow of commit 43cc72b
 (`runs/top-route-handshake.rst`) and mended by the ECO stage of commit
-3de469e (`runs/top-eco-handshake.rst`); its routed figures below are those of
+0923047 (`runs/top-eco-handshake.rst`); its routed figures below are those of
 this top after its ECO stage. The tile, routed to GDS and mended by its ECO
 stage, passes a whole sign-off run (SIGNOFF PASS, 28 checks). It was last
 rebuilt from an empty build folder with the flow of commit 43cc72b and passed
@@ -34,19 +34,20 @@ The top with the mended handshake came out of its global route with 226 tracks
 of overflow, and its detailed route converged in twelve rounds to 361
 violations (the eighth routed top: 390). Its ECO stage swaps threshold
 voltages only, so no cell or wire moves: the failing paths' cells, eight clock
-buffers on the branches that launch them (useful skew) and five capturing
-records. Setup at SS went from -128.1 to -53.2 ps (the eighth routed top:
--53.9 ps), all on distributor 1's records; the worst hold stayed at -2.4 ps at
-SS and -25.1 ps at FF, where 52 endpoints miss hold. Distributor 1's gap is
-full between its tap cells, so no cell there can grow; a layout with wider
-distributor gaps was stopped in its detailed route at twice the violations.
-The whole sign-off run of this top (2026-12-26) ends SIGNOFF FAIL with 23
-checks passed; routing (353 router markers, 52 shorts, most beside the
-feeder's stream pins), drc (24 markers in its sampled windows), lvs (33
-shorts), slack, clocks (port skew 63.4 ps) and electrical (98 slew pins at SS)
-are open, and record failed on the changed setup figure, which
-`scripts/record_figures.py` then wrote into `runs/signoff.csv`. The static IR
-drop passes at 1.317% against 1.7%, with six supply stack rows a net over each
+buffers on the branches that launch them and five capturing records for setup
+(useful skew), and 21 clock cells on the branches that capture the hold
+misses. Setup at SS went from -128.1 to -53.2 ps (the eighth routed top: -53.9
+ps), all on distributor 1's records; hold now passes at SS and TT and reads
+-14.7 ps at FF, where 4 endpoints miss. Distributor 1's gap is full between
+its tap cells, so no cell there can grow; a layout with wider distributor gaps
+was stopped in its detailed route at twice the violations. The whole sign-off
+run of this top (2026-12-26) ends SIGNOFF OPEN with 24 checks passed; routing
+(353 router markers, 52 shorts, most beside the feeder's stream pins), drc (24
+markers in its sampled windows), lvs (33 shorts), slack, clocks (port skew
+67.4 ps, one port register over) and electrical (98 slew pins at SS) are open;
+the record check passed, and `scripts/record_figures.py` then wrote the
+changed hold and power figures into `runs/signoff.csv`. The static IR drop
+passes at 1.317% against 1.7%, with six supply stack rows a net over each
 SRAM.
 
 ## Targets and results
@@ -57,7 +58,7 @@ the frozen tile RTL of commit 3365371. The tile's layout figures come from its f
 (`runs/tile-signoff-fourth.rst`), passed again on 2026-12-26 on a tile
 rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the top with
 the mended apply handshake after its ECO stage (RTL and flow of commit
-43cc72b, ECO stage of commit 3de469e, whole sign-off run and own checks of
+43cc72b, ECO stage of commit 0923047, whole sign-off run and own checks of
 2026-12-26), except where a row names the eighth routed top (RTL of commit
 0049855, flow of commit dfc9bcc).
 
@@ -82,8 +83,8 @@ the mended apply handshake after its ECO stage (RTL and flow of commit
 | top WNS after its clock tree | none set | -44.4 ps, hold -0.7 ps | runs/top-route-handshake.rst |
 | top global routing | no overflow | 226 tracks (350 after the route stage's repair) | runs/top-route-handshake.rst |
 | top detailed routing | no violation | 361 after twelve rounds, unchanged by the ECO stage; sign-off: 353 router markers, 52 shorts | runs/top-route-handshake.rst, runs/top-eco-handshake.rst |
-| top WNS at SS, routed | 0 | -53.2 ps after the ECO stage, -128.1 ps before it (hold -2.4 ps at SS, -14.4 ps at TT, -25.1 ps at FF, the same in shift) | sign-off run, runs/top-eco-handshake.rst |
-| top flat timing, SS / FF | 0 | setup -53.2 / +49.0 ps, hold -27.3 / -25.1 ps | `make flat-timing` |
+| top WNS at SS, routed | 0 | -53.2 ps after the ECO stage, -128.1 ps before it (hold met at SS and TT, -14.7 ps at FF with 4 endpoints, the same in shift) | sign-off run, runs/top-eco-handshake.rst |
+| top flat timing, SS / FF | 0 | setup -53.2 / +49.0 ps, hold -16.9 / -14.7 ps | `make flat-timing` |
 | top scan shift, routed | every chain flushes | 8 chains, 67,554 flops, no mismatch | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | die area, tile / top | 9,270 / 122,700 um2 at most (outline at RTL freeze) | 9,268.3 / 122,674.3 um2 | whole sign-off runs |
@@ -91,7 +92,7 @@ the mended apply handshake after its ECO stage (RTL and flow of commit
 | top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.0% of 11,893.6 um2 (flow of commit 43cc72b) | `floorplan:` log of the top |
 | top static IR drop | 1.7% from the pads | 1.317% (VDD), 9.2 mV | sign-off run, runs/top-eco-handshake.rst |
 | SLVT share | at most 35% of cells | tile 14.0%, top 15.0% | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top FAIL, 23 checks pass, routing, drc, lvs, slack, clocks and electrical open, record failed on the changed figures | runs/top-eco-handshake.rst, `signoff/pending` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN, 24 checks pass, routing, drc, lvs, slack, clocks and electrical open | runs/top-eco-handshake.rst, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -119,8 +120,8 @@ Open, each with its figure in `signoff/pending`:
 - DRC and LVS: 7 of 10 drc rule items fail with 24 markers in the sampled
   windows, and lvs finds 33 shorts, from those violations.
 - The top's timing after routing and its ECO stage: setup -53.2 ps at SS,
-  all on distributor 1's records, hold -25.1 ps at FF (52 endpoints), 98 pins
-  over the slew limit at SS, and port skew 63.4 ps against 46.9 ps.
+  all on distributor 1's records, hold -14.7 ps at FF (4 endpoints), 98 pins
+  over the slew limit at SS, and port skew 67.4 ps against 46.9 ps.
   Distributor 1's gap is full, so the ECO stage can only swap threshold
   voltages there; a wider cell on its paths needs room that only a new
   placement of the gap gives, and the one layout tried with wider gaps
@@ -143,7 +144,8 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
 placed tile. It passed on commit 9e043da from a fresh clone with an empty
-HOME in 19 min 46 s (JOBS=4).
+HOME in 19 min 46 s (JOBS=4); later commits change the top's ECO stage,
+which CI does not run, and the documents.
 
 ## Tools
 
@@ -165,7 +167,7 @@ The project needs these installed tools and nothing else:
 | `make bench` | lock, design and bench at the top |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and timing views |
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
-| `make top-eco` | the top's ECO stage on its routed database: setup repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them and of the registers that capture them, which keep every cell's layout and every wire; `make top-final` reads its database (`TOP_FINISH_FROM=7_route` reads the route stage's) |
+| `make top-eco` | the top's ECO stage on its routed database: setup and hold repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them, of the registers that capture them and of the clock cells that capture the hold misses, which keep every cell's layout and every wire; `make top-final` reads its database (`TOP_FINISH_FROM=7_route` reads the route stage's) |
 | `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
 | `make xcheck` | the four-state reset simulation, in both reset orders |
