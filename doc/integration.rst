@@ -100,6 +100,22 @@ derates aside, so the models carry no on-chip variation and not the 10% that
 the project's constraints put on the SRAMs. The models describe the
 functional mode only.
 
+The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` give the
+earliest and latest arrival of each clock edge at the macro's registers, the
+SRAM clock pins among them, with a tile's registers counted as its clock
+pin's arrival plus the tile model's clock-tree paths. ``write_timing_model``
+does not give that where a tile is the earliest or latest sink: it ranks the sinks with
+the tile's internal clock latency counted but writes only the delay to the
+tile's pin. ``flow/handoff/top_model.tcl`` therefore measures the arrivals in
+the model's own session, timed as the model's arcs are (derates set aside,
+no driving cell, ideal edge at the pin), and writes them into the model's
+clock-tree paths. In the same session it compares every clock-tree path of
+the written model with those arrivals and with OpenSTA's
+``report_clock_latency -include_internal_latency``, and ``make views`` fails
+when any differs by more than 0.5 ps. The tile holds no block with a clock
+latency of its own, so its model's clock-tree paths are the network delays
+to its registers as ``write_timing_model`` writes them.
+
 The tile's models are copied from the tile's own view stage, which wrote
 them on 2026-12-25 from the signed-off database (rebuilt from an empty build
 folder with the flow of commit 43cc72b) with the view scripts that commit
@@ -273,43 +289,75 @@ Balance your clock tree to the macro's ``clk`` pin with the model's
 from the mean arrival at the macro's own registers, so with the pin balanced
 in this way they hold against your registers. The table gives the insertion
 delay of the top with the mended handshake after its ECO stage, measured by
-``make views`` in OpenSTA (one session per corner, on the netlist and SPEF
-written from its final database) as the earliest and latest arrival with the
-5% derates. A tile's registers count as its clock pin's arrival plus the tile
-model's clock-tree paths (192.2 to 258.7 ps at SS, 123.3 to 182.2 ps at FF).
-The staging banks' SRAMs are clocked ahead of their tiles on purpose.
+``make views`` in OpenSTA, one session per corner, as the earliest and latest
+arrival after the rising edge and the mean of the two at each sink. The
+columns "as the model" come from the model's own session on the final
+database and its SPEF, timed as the model's arcs are: no derates, no driving
+cell, an ideal edge at the clock pin. The model's clock-tree paths equal
+their extremes (`Timing models`_). The columns "constraints" come from the
+fresh session that checks each hand-off SDC, with its 5% derates and the
+``BUFx4_ASAP7_75t_L`` driver on the clock port, which an integrator's timer
+replaces with its own. A tile's registers count as its clock pin's arrival
+plus the tile model's clock-tree paths (192.2 to 258.7 ps at SS, 123.3 to
+182.2 ps at FF). The staging banks' SRAMs are clocked ahead of their tiles on
+purpose, and the earliest of them sets ``min_clock_tree_path``.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - SS
-     - FF
+     - SS, as the model
+     - SS, constraints
+     - FF, as the model
+     - FF, constraints
    * - ``clk``
      - top registers (8,262)
+     - 481.6 to 621.7 ps, mean 540.9 ps
      - 479.7 to 677.7 ps, mean 565.0 ps
+     - 301.9 to 408.8 ps, mean 344.7 ps
      - 295.7 to 439.3 ps, mean 354.5 ps
    * - ``clk``
      - tile registers (8 tiles)
+     - 395.6 to 580.9 ps, mean 490.4 ps
      - 407.3 to 621.7 ps, mean 513.9 ps
+     - 256.3 to 419.8 ps, mean 341.9 ps
      - 258.5 to 441.6 ps, mean 351.4 ps
    * - ``clk``
      - SRAM clock pins (14)
+     - 344.1 to 533.2 ps, mean 437.7 ps
      - 348.7 to 584.8 ps, mean 461.3 ps
+     - 206.7 to 337.6 ps, mean 276.2 ps
      - 205.2 to 364.5 ps, mean 285.8 ps
    * - ``clk``
      - model's clock-tree paths, rise
-     - 344.1 to 621.6 ps
-     - 206.7 to 237.6 ps
+     - 344.1 to 621.7 ps
+     -
+     - 206.7 to 419.8 ps
+     -
+   * - ``clk``
+     - model's clock-tree paths, fall
+     - 362.2 to 663.1 ps
+     -
+     - 214.9 to 450.7 ps
+     -
    * - ``cfg_clk``
      - registers (93)
+     - 65.6 to 75.4 ps, mean 70.5 ps
      - 71.4 to 90.5 ps, mean 80.8 ps
+     - 40.3 to 48.7 ps, mean 44.3 ps
      - 42.7 to 56.5 ps, mean 49.3 ps
    * - ``cfg_clk``
      - model's clock-tree paths, rise
      - 65.6 to 75.4 ps
+     -
      - 40.3 to 48.7 ps
+     -
+
+The latest sink is a top register at SS
+(``u_param_store/u_distributor_1/south_record[1]``) and tile 1's registers at
+FF (237.6 ps to the tile's clock pin and 182.2 ps inside it); the earliest is
+tile 2's staging bank SRAM at both corners.
 
 Sign-off reads a mean arrival at the port registers of 565.3 ps at SS and
 354.6 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
@@ -490,13 +538,8 @@ The static IR drop passes (1.317%). The views have these limits as well:
 - The tile's own constraints drive its inputs from a BUFx4 cell, whose edge
   is sharper than the 80 ps budget, so the tile was not signed off at the
   budget edge (specification, section "Tile boundary").
-- At FF the top model's clock-tree paths end at 237.6 ps, below the latest
-  register arrival (439.3 ps). In the model's own session at FF,
-  ``report_clock_latency`` names tile 1's clock pin as the latest sink once
-  the tile's internal clock latency is counted (249.5 ps to the pin and
-  182.2 ps inside the tile), and the model's figure lies near that pin's
-  arrival alone: it appears to leave the tile's internal latency out. Take
-  the FF ``max_clock_tree_path`` as short by up to about 190 ps.
+- The clock-tree paths are scalars, measured with an ideal edge at the clock
+  pin and without derates: your tree's edge and your derates come on top.
 
 Not run on the hand-off views themselves: DRC and LVS (sign-off ran them on
 the same databases), simulation of the hand-off netlists (the scan shift ran

@@ -527,3 +527,24 @@ paths. On the sixth routed top at SS the report read a skew of 367.8 ps with
 the tile pins counted as registers, and 175.6 ps counted this way; with a copy
 of the tile view whose ``max_clock_tree_path`` was renamed it failed on the
 view.
+
+Timing model clock-tree paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/handoff/top_model.tcl`` (``make views``) checks each of the top's
+timing models in the session that writes it. That session measures every
+register clock pin's arrival after the rising and the falling edge of
+``clk`` and ``cfg_clk``, timed as the model's arcs are (derates set aside, no
+driving cell), with a tile's pin counted as its arrival plus the tile model's
+clock-tree path of the same side and edge. It also reads OpenSTA's
+``report_clock_latency -include_internal_latency``. Each
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the written model must
+lie within 0.5 ps of both the earliest or latest arrival and the report's
+latency, and every clock pin of the model must have been measured. A missing
+pin, arc, report line or arrival fails the session, and the view target with
+it. ``HANDOFF_CHECK_LIB`` makes the session check a given model instead of
+writing one. On the FF model that ``write_timing_model`` wrote for the top
+after its ECO stage (commit 0923047) the check failed on both edges of
+``clk``'s ``max_clock_tree_path``: 237.6 ps rising against 419.8 ps at tile
+1's registers; the SS model of that run passed
+(``runs/handoff-model-clock.rst``).

@@ -128,4 +128,5 @@ Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,
 ``top-pdn-channels.rst``, ``top-overflow-map.rst`` and ``top-clock-trunk.rst``. The whole sign-off
 runs of the top are in ``top-signoff-first.rst``, ``top-signoff-fourth.rst`` and the later tops'
-own records; ``flat-timing.rst`` and ``scan-shift.rst`` describe the project's own checks.
+own records; ``flat-timing.rst`` and ``scan-shift.rst`` describe the project's own checks, and
+``handoff-model-clock.rst`` the clock-tree paths of the top's timing models and their check.

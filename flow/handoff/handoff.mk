@@ -84,7 +84,7 @@ $(HANDOFF_TOP)/dwln_top.lef $(addprefix $(HANDOFF_TOP)/dwln_top,.v _pg.v _ss.spe
 
 # Top timing model at one corner, timed through the tile's hand-off models
 $(HANDOFF_TOP)/dwln_top_%.lib: $(HANDOFF_TOP)/dwln_top_%.spef $(HANDOFF_TILE)/dwln_tile_ss.lib $(HANDOFF_TILE)/dwln_tile_ff.lib \
-        $(HANDOFF_TOP_SOURCE)/final.odb constraints/dwln_top_func.sdc flow/handoff/top_model.tcl
+        $(HANDOFF_TOP_SOURCE)/final.odb constraints/dwln_top_func.sdc flow/handoff/top_model.tcl flow/handoff/clock_tree_paths.tcl
 	$(call handoff_session,top_model_$*,HANDOFF_TILE_VIEWS=$(HANDOFF_TILE) HANDOFF_DB=$(HANDOFF_TOP_SOURCE)/final.odb HANDOFF_OUT=$(@D) HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff/top_model.tcl)
 

@@ -103,7 +103,8 @@ mutants and coverage, the four-state reset check in two reset orders, the flow t
 at both levels, and the tile: routed, mended by its ECO stage, signed off,
 with its GDS, abstract and timing views at SS, TT and FF. The top reaches a
 routed database and GDS through every stage, and `make views` builds the
-hand-off views of both levels (`doc/integration.rst`).
+hand-off views of both levels (`doc/integration.rst`), each timing model of
+the top with clock-tree paths checked against its registers' arrivals.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -144,8 +145,9 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
 placed tile. It passed on commit 9e043da from a fresh clone with an empty
-HOME in 19 min 46 s (JOBS=4); later commits change the top's ECO stage,
-which CI does not run, and the documents.
+HOME in 19 min 46 s (JOBS=4); later commits change the top's ECO stage and
+the top's timing-model script of `make views`, neither of which CI runs, and
+the documents.
 
 ## Tools
 
