@@ -102,19 +102,19 @@ functional mode only.
 
 The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` give the
 earliest and latest arrival of each clock edge at the macro's registers, the
-SRAM clock pins among them, with a tile's registers counted as its clock
-pin's arrival plus the tile model's clock-tree paths. ``write_timing_model``
-does not give that where a tile is the earliest or latest sink: it ranks the sinks with
-the tile's internal clock latency counted but writes only the delay to the
-tile's pin. ``flow/handoff/top_model.tcl`` therefore measures the arrivals in
-the model's own session, timed as the model's arcs are (derates set aside,
+SRAM clock pins among them, with a tile's registers counted as its clock pin's
+arrival plus the tile model's clock-tree paths. ``write_timing_model`` does
+not give that where a tile is the earliest or latest sink: it ranks the sinks
+with the tile's internal clock latency counted but writes only the delay to
+the tile's pin. ``flow/handoff/top_model.tcl`` therefore measures the arrivals
+in the model's own session, timed as the model's arcs are (derates set aside,
 no driving cell, ideal edge at the pin), and writes them into the model's
-clock-tree paths. In the same session it compares every clock-tree path of
-the written model with those arrivals and with OpenSTA's
-``report_clock_latency -include_internal_latency``, and ``make views`` fails
-when any differs by more than 0.5 ps. The tile holds no block with a clock
-latency of its own, so its model's clock-tree paths are the network delays
-to its registers as ``write_timing_model`` writes them.
+clock-tree paths. In the same session it compares every clock-tree path of the
+written model with those arrivals and with OpenSTA's ``report_clock_latency
+-include_internal_latency``, and ``make views`` fails when any differs by more
+than 0.5 ps. The tile holds no block with a clock latency of its own, so its
+model's clock-tree paths are the network delays to its registers as
+``write_timing_model`` writes them.
 
 The tile's models are copied from the tile's own view stage, which wrote
 them on 2026-12-25 from the signed-off database (rebuilt from an empty build
