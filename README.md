@@ -144,10 +144,8 @@ The history of the routed tops and every run record are in `runs/index.rst`.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit 9e043da from a fresh clone with an empty
-HOME in 19 min 46 s (JOBS=4); later commits change the top's ECO stage and
-the top's timing-model script of `make views`, neither of which CI runs, and
-the documents.
+placed tile. It passed on commit e754c5d from a fresh clone with an empty
+HOME in 20 min 38 s (JOBS=4).
 
 ## Tools
 
