@@ -75,7 +75,7 @@ early-top: tile-placed-views
 	@grep '^synth:' build/top-early.log
 	$(SIGNOFF) signoff/dwln_top.toml --early build/top-early/synth.v -D tile_views=build/tile/placed_views -j $(JOBS) --out $(SIGNOFF_OUT)/top-early
 
-ci: function xcheck tile-ci early
+ci: function xcheck spacing-selftest tile-ci early
 
 # Own checks on the routed levels: bit slices, SLVT share, clock insertion delay and skew
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 4
@@ -90,6 +90,25 @@ own-top: top-final
 	TILE_DB=build/top/final.odb $(OWN_OPENROAD) scripts/slvt_share.tcl
 	CLOCK_LEVEL=top CLOCK_CORNER=SS $(OWN_OPENROAD) scripts/clock_report.tcl
 	CLOCK_LEVEL=top CLOCK_CORNER=FF $(OWN_OPENROAD) scripts/clock_report.tcl
+
+# M3 spacing over the whole top GDS, tiles included, every gap measured (Euclidean), short edges
+# and corners too. Where gaps are found, the nets at each one are named from the final DEF, with
+# the detailed router's markers beside them. The self-test shows the check failing on a layout with
+# such gaps.
+.PHONY: spacing-top spacing-selftest
+SPACING_ROUTER_REPORT ?= build/top/reports/route_drc.rpt
+spacing-top: top-final
+	status=0; \
+	python3 scripts/metal_spacing.py --gds build/top/final.gds --top dwln_top --rule M3=30/0:0.018 --out build/own/spacing_top || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    python3 scripts/spacing_nets.py --def build/top/final.def --lef $(TOP_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        --lef $(subst $(TOP_COMMA), --lef ,$(TOP_LEFS)) --layer M3 --markers build/own/spacing_top/M3.txt \
+	        --router-report $(SPACING_ROUTER_REPORT) --out build/own/spacing_top/M3_nets.txt || status=2; \
+	fi; \
+	exit $$status
+
+spacing-selftest:
+	python3 tests/spacing/test_metal_spacing.py
 
 # Whole sign-off runs. The top's run reads the tile's, so the tile goes first.
 signoff-tile: tile-views
@@ -111,7 +130,7 @@ signoff:
 	$(MAKE) -k signoff-all
 
 .PHONY: signoff-all signoff-levels own-checks
-own-checks: xcheck scan-shift scan-shift-top flat-timing own-tile own-top
+own-checks: xcheck scan-shift scan-shift-top flat-timing own-tile own-top spacing-top
 signoff-all: function signoff-levels own-checks
 
 include flow/handoff/handoff.mk
