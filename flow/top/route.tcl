@@ -179,14 +179,16 @@ global_connect
 check_placement -verbose
 puts "route: rows filled"
 
-# Route in detail, in twelve rounds (TOP_ROUTE_ITERATIONS sets -droute_end_iter, the last round's
-# number). The fifth routed top stopped after five, 1 h 54 min, with 2,862 violations, its last
-# round still taking 29% off (4,055 to 2,862 in 9 minutes). The router cannot go on later from a
-# routed database: run on the fifth top's routed database, its first round routed every net again
-# and was slower than from the global route (not finished after 15 minutes at 10%), so the rounds
-# are all run here.
-set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 11}]
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $route_rounds
+# Route in detail, in 21 rounds (TOP_ROUTE_ITERATIONS sets -droute_end_iter, the last round's
+# number). The router cannot go on later from a routed database: run on the fifth top's routed
+# database, its first round routed every net again and was slower than from the global route (not
+# finished after 15 minutes at 10%), so the rounds are all run here. With twelve rounds the top with
+# the mended apply handshake ended at 361 violations, its last two rounds still taking 27% and 10%
+# off (546, 399, 361), and its GDS had M3 gaps under the kit's 18 nm at the two places where those
+# violations stood; the rounds after the twelfth go on from there. The router's report is written
+# after every round (route_drc.rpt-N), so that each round's markers can be read.
+set route_rounds [expr {[info exists ::env(TOP_ROUTE_ITERATIONS)] ? $::env(TOP_ROUTE_ITERATIONS) : 20}]
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $route_rounds
 puts "route: detailed route done"
 
 check_supplies $supply_nets
