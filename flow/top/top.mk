@@ -25,11 +25,11 @@ endef
 # Run one OpenROAD stage with its log, and show its progress lines
 define top_stage
 	@echo "top: $(1)"
-	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|groute|route|eco|finish):|ERROR'
+	@( $(TOP_OPENROAD) flow/top/$(1).tcl; echo $$? > $(TOP_BUILD)/$(1).rc ) 2>&1 | tee $(TOP_BUILD)/$(1).log | grep -E '^(floorplan|pdn|scan|place|check|cts|groute|route|eco|spacing|finish):|ERROR'
 	@exit `cat $(TOP_BUILD)/$(1).rc`
 endef
 
-.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-final top-check top-sources top-ci top-picture top-routed-picture
+.PHONY: top-force top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-eco top-spacing top-final top-check top-sources top-ci top-picture top-routed-picture
 top-force:
 
 # Synthesis, with the tile and the SRAMs as black boxes
@@ -122,9 +122,25 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/eco.sha
 
 top-eco: $(TOP_BUILD)/8_eco.odb
 
+# M3 spacing ECO on the ECO stage's database: the supply stacks at the M3 gaps that the router left
+# beside them are taken out, measured on a GDS streamed with the cells' and the tile's layouts
+TOP_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_TILE_GDS ?= build/tile/final.gds
+TOP_GDS := $(foreach vt,L SL,$(TOP_KIT)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+export TOP_SPACING_LEFS = $(TOP_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(TOP_LEFS)
+export TOP_SPACING_GDS = $(TOP_GDS)
+$(TOP_BUILD)/spacing.sha: $(TOP_BUILD)/8_eco.odb flow/top/spacing.tcl flow/top/measure_spacing.sh scripts/metal_spacing.py scripts/spacing_nets.py $(TOP_TILE_GDS) $(TILE_VIEWS)/dwln_tile.lef $(TOP_BACK_END) top-force
+	$(top_hash)
+
+$(TOP_BUILD)/9_spacing.odb: $(TOP_BUILD)/spacing.sha
+	$(call top_stage,spacing)
+
+top-spacing: $(TOP_BUILD)/9_spacing.odb
+
 # Final database and parasitics, timed on the extracted routes. TOP_FINISH_FROM names the database
-# that the final stage reads: the ECO stage's by default; 7_route takes the route stage's.
-TOP_FINISH_FROM ?= 8_eco
+# that the final stage reads: the spacing ECO's by default; 8_eco takes the ECO stage's and 7_route
+# the route stage's.
+TOP_FINISH_FROM ?= 9_spacing
 export TOP_FINISH_FROM
 $(TOP_BUILD)/finish.sha: $(TOP_BUILD)/$(TOP_FINISH_FROM).odb flow/top/finish.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
@@ -134,10 +150,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
 
 # GDS: the cells' and the tile's layouts merged by the platform's script. The fakerams have no
 # layout in the platform and stay empty cells, which sign-off reads as black boxes.
-TOP_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)
-TOP_TILE_GDS ?= build/tile/final.gds
 TOP_GDS_LEFS = $(TOP_KIT)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(subst $(TOP_COMMA), ,$(TOP_LEFS))
-TOP_GDS := $(foreach vt,L SL,$(TOP_KIT)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
 $(TOP_BUILD)/gds.sha: $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TILE_VIEWS)/dwln_tile.lef top-force
 	$(top_hash)
