@@ -400,7 +400,10 @@ Power grid
      - straps, 1.6 um, 0.4 um apart, pair pitch 4.0 um
      - the whole die
 
-The rails join M5 through stacked vias at every crossing, and M5 joins M6.
+The rails join M5 through stacked vias at every crossing, and M5 joins M6;
+the spacing ECO stage (``flow/top/spacing.tcl``) takes out the rail stacks
+whose M3 landing stands under 18 nm from a signal wire that the router left
+there (13 on the top rebuilt on 2026-12-27, ``runs/top-route-spacing.rst``).
 Since M6 and M8 both run east to west, M5 joins the mesh directly, through
 stacked vias across M6 and M7. Each stack has two rows of cuts: a stack as
 tall as the 1.6 um M8 strap left a 1.5 um pad on M6 at every M5 strap, which

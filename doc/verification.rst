@@ -548,3 +548,45 @@ after its ECO stage (commit 0923047) the check failed on both edges of
 ``clk``'s ``max_clock_tree_path``: 237.6 ps rising against 419.8 ps at tile
 1's registers; the SS model of that run passed
 (``runs/handoff-model-clock.rst``).
+
+Metal spacing
+~~~~~~~~~~~~~
+
+The sign-off command's layout deck reads a sample of windows of a die this
+large, and misses some gaps at short edges. ``scripts/metal_spacing.py``
+(``make spacing-top``, part of ``make own-checks``) therefore measures M3
+over the whole top GDS, the tiles' layouts included, against the kit's
+18 nm. It reads the layout hierarchically, merges each layer's shapes, and
+measures every gap between edges with the Euclidean metric, so a line end,
+a jog, a via landing's side or a corner counts as much as a long parallel
+run, and a notch inside one polygon is a gap too. Each marker is written to
+``build/own/spacing_top/M3.txt`` with its gap and box, and to a KLayout
+marker database; a corner gap, which comes as two edge pairs, is one
+marker. The check fails on any gap under 18 nm, and fails to run (status 2)
+on a missing file, top cell or layer, or a layer without shapes. Where it
+finds gaps, ``scripts/spacing_nets.py`` names the nets at each one from the
+final DEF (a via's metal takes the nets of the wires it touches) and the
+detailed router's markers on M3 beside it.
+
+``make spacing-selftest`` (part of ``make ci``) writes three small layouts.
+On the first the check must find four gaps and no more: two line ends'
+corners 10 nm apart on both axes (14.1 nm), a line end 15 nm from the side of
+a crossing wire, a 12 nm notch inside one polygon, and two placements of one
+cell 12 nm apart, beside gaps of exactly 18 nm and a 10 nm gap on M4. The
+second is the first without the four gaps and must pass, and the third has
+no M3 and must end the check with status 2. With the projection metric in
+place of the Euclidean one the self-test failed, since the corner gap was
+not found.
+
+On the top rebuilt on 2026-12-27 with 21 detailed-route rounds
+(``runs/top-route-spacing.rst``) the check found 14 gaps in a GDS streamed
+from the route stage's database (12 of 15 nm and two of 3 nm, smallest
+3.0 nm), each between a signal wire and a supply stack's M3 landing, and each
+on one of the router's own Metal Spacing markers. The spacing ECO stage
+(``flow/top/spacing.tcl``) runs the same measurement on the ECO stage's
+database, takes out the 13 stacks at those gaps, and measures again; on the
+final GDS ``make spacing-top`` passed, with no gap under 18 nm in
+7,201,659 shapes. The check measures gaps
+only: where shapes of two nets overlap they merge, so a short is not a
+marker, and the router's last report still holds four shorts on M3, which
+sign-off's lvs check counts. Layers other than M3 are not measured.

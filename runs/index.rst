@@ -123,6 +123,12 @@ pass fixed the cause that the one before it showed.
      - 562
      - 22,693 after round 2, stopped
      - not routed
+   * - 21 rounds and the spacing ECO (``top-route-spacing.rst``)
+     - the mended handshake's top with 21 detailed-route rounds in place of twelve, then the
+       supply stacks taken out at the M3 gaps that the router left beside them
+     - 226 (350 after the repair)
+     - 69 after 21 rounds; M3 gaps under 18 nm 14, none after the spacing ECO
+     - -54.5, +8.0 ps (FF -14.7 ps), the final stage's own timing; sign-off not run
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,

@@ -133,3 +133,5 @@ top-eco-handshake,wide distributor gaps trial: global route,,,,562,,
 top-eco-handshake,wide distributor gaps trial: detailed route round 2 (stopped),,,,,22693,
 top-eco-handshake,eco: hold pass with clock cells on the capturing branches (commit 0923047),-53.2,-233.3,6.5,,,
 top-eco-handshake,final after the eco of commit 0923047 (extracted; SS setup and hold; FF hold -14.7),-53.2,-233.3,6.5,,361,
+top-route-spacing,route: 21 detailed-route rounds (flow of commit 28df6ca; 361 after round 11),,,,,69,
+top-route-spacing,final after the ECO stage and the spacing ECO (extracted; SS setup and hold; FF hold -14.7),-54.5,-235.1,8.0,,69,

@@ -30,6 +30,20 @@ rebuilt from an empty build folder with the flow of commit 43cc72b and passed
 again on 2026-12-26, with every recorded figure within 0.4% (setup and hold
 slack to the picosecond).
 
+On 2026-12-27 both levels were rebuilt from an empty build folder with the
+flow of commit 28df6ca, whose detailed route runs 21 rounds in place of twelve,
+and the top's new spacing ECO stage (`flow/top/spacing.tcl`) was run on that
+build (`runs/top-route-spacing.rst`). Every figure up to the twelfth round
+repeated the earlier top; the router then went on from 361 to 69 violations.
+The M3 gaps under the kit's 18 nm that the earlier top's GDS had at the two
+places where its violations stood were the router's own markers there, and
+sign-off's drc deck, which samples windows of this die, did not report them.
+The own check `make spacing-top` now measures M3 over the whole GDS: it found
+14 gaps after 21 rounds, each between a signal wire and a supply stack's M3
+landing, and none after the spacing ECO took out those 13 stacks.
+The sign-off command has not run on the rebuilt top, so the sign-off figures
+below are still those of the earlier top after its ECO stage.
+
 The top with the mended handshake came out of its global route with 226 tracks
 of overflow, and its detailed route converged in twelve rounds to 361
 violations (the eighth routed top: 390). Its ECO stage swaps threshold
@@ -82,7 +96,8 @@ the mended apply handshake after its ECO stage (RTL and flow of commit
 | top placed WNS at SS | within 5% (-47 ps) | -30.7 ps | runs/top-route-handshake.rst |
 | top WNS after its clock tree | none set | -44.4 ps, hold -0.7 ps | runs/top-route-handshake.rst |
 | top global routing | no overflow | 226 tracks (350 after the route stage's repair) | runs/top-route-handshake.rst |
-| top detailed routing | no violation | 361 after twelve rounds, unchanged by the ECO stage; sign-off: 353 router markers, 52 shorts | runs/top-route-handshake.rst, runs/top-eco-handshake.rst |
+| top detailed routing | no violation | 69 after 21 rounds (rebuilt top, 2026-12-27); 361 after twelve rounds on the earlier top, whose sign-off run counted 353 router markers and 52 shorts | runs/top-route-spacing.rst, runs/top-eco-handshake.rst |
+| top M3 spacing over the whole GDS | no gap under 18 nm (kit rule M3.S.1) | 14 gaps after 21 rounds, none after the spacing ECO (7,201,659 shapes; rebuilt top, 2026-12-27) | `make spacing-top`, runs/top-route-spacing.rst |
 | top WNS at SS, routed | 0 | -53.2 ps after the ECO stage, -128.1 ps before it (hold met at SS and TT, -14.7 ps at FF with 4 endpoints, the same in shift) | sign-off run, runs/top-eco-handshake.rst |
 | top flat timing, SS / FF | 0 | setup -53.2 / +49.0 ps, hold -16.9 / -14.7 ps | `make flat-timing` |
 | top scan shift, routed | every chain flushes | 8 chains, 67,554 flops, no mismatch | `make scan-shift-top` |
@@ -110,7 +125,8 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's routing: 361 detailed-route violations on the top with the
   mended handshake, 92% of them beside the feeder's stream pins at the north
-  end of `centre_west` and in `centre_east`. The causes mended on the way
+  end of `centre_west` and in `centre_east`; 69 on the top rebuilt with 21
+  rounds (6 shorts, 4 of them on M3), which sign-off has not read yet. The causes mended on the way
   there, each in turn: supply stacks over M6, SRAMs that left M6 alone for
   the east-west buses, stream pins far from the feeder, the feeder packed
   under those pins, the Nesterov step's uneven gaps, the SRAM grid's stack
@@ -119,7 +135,11 @@ Open, each with its figure in `signoff/pending`:
   buffers' round trip to the centre, and the route stage's incremental global
   routes. The track budget of the spine is in `doc/floorplan.rst`.
 - DRC and LVS: 7 of 10 drc rule items fail with 24 markers in the sampled
-  windows, and lvs finds 33 shorts, from those violations.
+  windows, and lvs finds 33 shorts, from those violations. The sampled
+  windows missed the earlier top's M3 gaps; `make spacing-top` measures M3
+  over the whole die, and no other layer is measured so. The spacing ECO's
+  edit of the supply grid (13 stacks out) has not been through sign-off's ir,
+  grid, drc or lvs checks.
 - The top's timing after routing and its ECO stage: setup -53.2 ps at SS,
   all on distributor 1's records, hold -14.7 ps at FF (4 endpoints), 98 pins
   over the slew limit at SS, and port skew 67.4 ps against 46.9 ps.
@@ -167,11 +187,13 @@ The project needs these installed tools and nothing else:
 | `make bench` | lock, design and bench at the top |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and timing views |
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
-| `make top-eco` | the top's ECO stage on its routed database: setup and hold repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them, of the registers that capture them and of the clock cells that capture the hold misses, which keep every cell's layout and every wire; `make top-final` reads its database (`TOP_FINISH_FROM=7_route` reads the route stage's) |
+| `make top-eco` | the top's ECO stage on its routed database: setup and hold repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them, of the registers that capture them and of the clock cells that capture the hold misses, which keep every cell's layout and every wire; the spacing ECO reads its database (`TOP_FINISH_FROM=8_eco` or `7_route` makes `make top-final` read the ECO or the route stage's instead) |
 | `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
 | `make xcheck` | the four-state reset simulation, in both reset orders |
-| `make scan-shift`, `make scan-shift-top`, `make flat-timing`, `make own-tile`, `make own-top` | the own checks of the routed levels |
+| `make top-spacing` | the top's spacing ECO: the supply stacks at M3 gaps under 18 nm beside a signal wire taken out, measured on a GDS streamed from the ECO stage's database; `make top-final` reads its database |
+| `make scan-shift`, `make scan-shift-top`, `make flat-timing`, `make own-tile`, `make own-top`, `make spacing-top` | the own checks of the routed levels |
+| `make spacing-selftest` | the M3 spacing check's self-test on small layouts with and without gaps (part of `make ci`) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants |
 | `make views` | the hand-off views of both levels |
 
