@@ -147,9 +147,10 @@ same wires as the ECO stage's), the stage took out 13 stacks (52 shapes; two
 gaps at x 201.233 um lay at one stack) and measured no M3 gap under 18 nm
 afterwards (7,201,659 shapes).
 
-Not run on the edited grid: sign-off's ir, grid, drc and lvs checks. The
-static IR drop of the last whole run was 1.317% against 1.7% with every stack
-in place.
+On the final database after the edit, ``signoff run signoff/dwln_top.toml
+--only ir,grid -j 6`` passed both checks (grid 7 of 7 items; static drop
+VDD 1.21%, 8.45 mV, and VSS 1.14%, against 1.7%). Not run on the edited grid:
+sign-off's drc and lvs checks.
 
 ECO stage, spacing ECO and final stage
 --------------------------------------
@@ -181,7 +182,8 @@ sign-off's):
 
    metal_spacing: M3: pass, no gap under 18 nm (7201659 shapes measured)
 
-Not run on this top: the whole sign-off run, its drc check with
+Not run on this top: the whole sign-off run (only its ir and grid checks,
+above), its drc check with
 ``--seed 1`` (whose windows cover the first of the nine places above), the
 hand-off views and the own checks other than ``make spacing-top``.
 ``signoff/pending`` and ``runs/signoff.csv`` still hold the figures of the

@@ -138,8 +138,9 @@ Open, each with its figure in `signoff/pending`:
   windows, and lvs finds 33 shorts, from those violations. The sampled
   windows missed the earlier top's M3 gaps; `make spacing-top` measures M3
   over the whole die, and no other layer is measured so. The spacing ECO's
-  edit of the supply grid (13 stacks out) has not been through sign-off's ir,
-  grid, drc or lvs checks.
+  edit of the supply grid (13 stacks out) passed sign-off's ir and grid checks
+  (`--only ir,grid`: VDD drop 1.21%, VSS 1.14%); its drc and lvs checks have
+  not run on it.
 - The top's timing after routing and its ECO stage: setup -53.2 ps at SS,
   all on distributor 1's records, hold -14.7 ps at FF (4 endpoints), 98 pins
   over the slew limit at SS, and port skew 67.4 ps against 46.9 ps.
