@@ -41,8 +41,9 @@ sign-off's drc deck, which samples windows of this die, did not report them.
 The own check `make spacing-top` now measures M3 over the whole GDS: it found
 14 gaps after 21 rounds, each between a signal wire and a supply stack's M3
 landing, and none after the spacing ECO took out those 13 stacks.
-The sign-off command has not run on the rebuilt top, so the sign-off figures
-below are still those of the earlier top after its ECO stage.
+Of the sign-off command's checks only ir and grid have run on the rebuilt
+top (both pass, VDD drop 1.21%), so the sign-off figures below are still those
+of the earlier top after its ECO stage.
 
 The top with the mended handshake came out of its global route with 226 tracks
 of overflow, and its detailed route converged in twelve rounds to 361
