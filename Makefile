@@ -11,7 +11,7 @@ SIGNOFF_OUT := build/signoff
 all: help
 
 help:
-	@echo "make ci        the test command of CI: function checks, tile flow through placement, early checks"
+	@echo "make ci        the test command of CI: function checks, M3 spacing self-test, tile flow through placement, early checks"
 	@echo "make bench     signoff lock, design and bench at the top"
 	@echo "make signoff   every level from synthesis to GDS, then the sign-off command and the own checks"
 	@echo "make views     the hand-off views of both levels"

@@ -75,7 +75,8 @@ rebuilt from an empty folder, with every recorded figure within 0.4% (setup and 
 the mended apply handshake after its ECO stage (RTL and flow of commit
 43cc72b, ECO stage of commit 0923047, whole sign-off run and own checks of
 2026-12-26), except where a row names the eighth routed top (RTL of commit
-0049855, flow of commit dfc9bcc).
+0049855, flow of commit dfc9bcc) or the rebuilt top of 2026-12-27 (flow of
+commit 28df6ca with the spacing ECO of commit cf648c4).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -164,10 +165,10 @@ Open, each with its figure in `signoff/pending`:
 The history of the routed tops and every run record are in `runs/index.rst`.
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
-function checks, the tile's flow through placement with its checks, and the
+function checks, the M3 spacing self-test, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit e754c5d from a fresh clone with an empty
-HOME in 20 min 38 s (JOBS=4).
+placed tile. It passed on commit cf648c4 from a fresh clone with an empty
+HOME in 18 min 56 s (JOBS=4), the M3 spacing self-test among its steps.
 
 ## Tools
 
@@ -185,7 +186,7 @@ The project needs these installed tools and nothing else:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of CI: model self-test, lock, design, bench, mutants and coverage, the tile's flow through placement with its checks, and the early sign-off checks |
+| `make ci` | the test command of CI: model self-test, lock, design, bench, mutants and coverage, the M3 spacing self-test, the tile's flow through placement with its checks, and the early sign-off checks |
 | `make bench` | lock, design and bench at the top |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and timing views |
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
