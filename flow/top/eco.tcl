@@ -10,7 +10,8 @@
 # place stays as routed, and the timing on the extracted wires stays true. It swaps cells on the
 # failing paths (sizing rounds), clock buffers on the branches that launch them (useful skew), and
 # the registers that capture them; then, for hold, clock cells on the branches that capture the
-# hold misses.
+# hold misses; then setup again in finer steps, with hold kept where it stands, the drivers of
+# pins over the slew limit, and hold once more.
 #
 # It writes the new masters as a command file; flow/top/eco_route.tcl puts them into the route
 # stage's database as written, since the extraction here takes the router's patches off this
@@ -295,16 +296,78 @@ proc hold_totals {} {
     return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene fast] min] \
         + [sta::total_negative_slack_scene_cmd [sta::find_scene slow] min]}]
 }
+# Runs the hold passes; label names them in the log
+proc hold_passes {label} {
+    global hold_swaps small tolerance
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max -1.0 -scenes fast] {
+            set end [instance_of_pin [get_full_name [get_property $path_end endpoint]]]
+            if {$end eq "NULL" || [[$end getMaster] isBlock]} {
+                continue
+            }
+            foreach cell [clock_branch $end] {
+                if {$cell ni $candidates && [fast_twin [$cell getMaster]] ne ""} {
+                    lappend candidates $cell
+                }
+            }
+        }
+        set stood 0
+        foreach cell $candidates {
+            set master [$cell getMaster]
+            lassign [scene_figures] setup - fast_setup slow_hold fast_hold
+            set totals [hold_totals]
+            $cell swapMaster [fast_twin $master]
+            lassign [scene_figures] new_setup - new_fast_setup new_slow_hold new_fast_hold
+            set new_totals [hold_totals]
+            if {$new_totals >= $totals + 2 * $tolerance && $new_setup >= $setup - $small \
+                    && $new_slow_hold >= $slow_hold - $small && $new_fast_hold >= $fast_hold - $small \
+                    && ($new_fast_setup >= 0 || $new_fast_setup >= $fast_setup - $small)} {
+                lappend hold_swaps [$cell getName]
+                incr stood
+                puts [format "eco: clock cell %s takes %s: hold %.1f ps at FF, total %.1f ps (%.1f before)" [$cell getName] \
+                    [[$cell getMaster] getName] [sta::format_time $new_fast_hold 3] [sta::format_time $new_totals 3] [sta::format_time $totals 3]]
+            } else {
+                $cell swapMaster $master
+            }
+        }
+        eco_figures "$label pass $pass, $stood clock cells swapped"
+        if {$stood == 0} {
+            break
+        }
+    }
+}
 set hold_swaps {}
 set small [sta::time_ui_sta 0.05]
-for {set pass 1} {$pass <= 6} {incr pass} {
+hold_passes "hold"
+puts "eco: [llength $hold_swaps] clock cells swapped to the faster threshold voltage for hold"
+
+# Setup again, in finer steps, once hold is settled. The passes above draw their candidates from
+# each failing endpoint's worst path only and keep a swap for 0.5 ps or more, so a branch that
+# launches an endpoint's second or third path never comes up, and a swap that gains 0.45 ps is
+# undone. On the top after 21 route rounds, south_record[0] of distributor 1 missed by 54.5 ps
+# from cfg_groups[0], and by 54.1 ps from pending[0] once cfg_groups[0]'s branch was faster; that
+# branch's 0.45 ps was undone and pending[0]'s branch was never tried. Here the candidates are the
+# clock cells on the launching branches of up to five paths to each of the 200 worst failing
+# endpoints at SS. A swap stands if the worst setup slack at SS rises by 0.1 ps or more, or holds
+# within 0.02 ps while the total rises by 1 ps or more, and if neither corner's worst hold slack nor
+# the worst setup slack at FF falls below its value when these passes began (or below zero, where
+# it was positive). Passes repeat while one stands.
+set fine_step [sta::time_ui_sta 0.1]
+set fine_total_step [sta::time_ui_sta 1.0]
+set fine_even [sta::time_ui_sta 0.02]
+lassign [scene_figures] - - fine_fast_setup fine_slow_hold fine_fast_hold
+set fine_floors [list [expr {min(0.0, $fine_fast_setup)}] [expr {min(0.0, $fine_slow_hold)}] [expr {min(0.0, $fine_fast_hold)}]]
+set fine_swaps {}
+for {set pass 1} {$pass <= 8} {incr pass} {
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max -1.0 -scenes fast] {
-        set end [instance_of_pin [get_full_name [get_property $path_end endpoint]]]
-        if {$end eq "NULL" || [[$end getMaster] isBlock]} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 5 -unique_paths_to_endpoint \
+            -slack_max -1.0 -scenes slow] {
+        set start [instance_of_pin [get_full_name [get_property $path_end startpoint]]]
+        if {$start eq "NULL" || [[$start getMaster] isBlock]} {
             continue
         }
-        foreach cell [clock_branch $end] {
+        foreach cell [clock_branch $start] {
             if {$cell ni $candidates && [fast_twin [$cell getMaster]] ne ""} {
                 lappend candidates $cell
             }
@@ -313,28 +376,103 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set stood 0
     foreach cell $candidates {
         set master [$cell getMaster]
-        lassign [scene_figures] setup - fast_setup slow_hold fast_hold
-        set totals [hold_totals]
+        lassign [scene_figures] setup total
         $cell swapMaster [fast_twin $master]
-        lassign [scene_figures] new_setup - new_fast_setup new_slow_hold new_fast_hold
-        set new_totals [hold_totals]
-        if {$new_totals >= $totals + 2 * $tolerance && $new_setup >= $setup - $small \
-                && $new_slow_hold >= $slow_hold - $small && $new_fast_hold >= $fast_hold - $small \
-                && ($new_fast_setup >= 0 || $new_fast_setup >= $fast_setup - $small)} {
-            lappend hold_swaps [$cell getName]
+        lassign [scene_figures] new_setup new_total new_fast_setup new_slow_hold new_fast_hold
+        set gain [expr {$new_setup >= $setup + $fine_step || ($new_setup >= $setup - $fine_even && $new_total >= $total + $fine_total_step)}]
+        lassign $fine_floors floor_fast_setup floor_slow_hold floor_fast_hold
+        set kept [expr {$new_fast_setup >= $floor_fast_setup && $new_slow_hold >= $floor_slow_hold && $new_fast_hold >= $floor_fast_hold}]
+        if {$gain && $kept} {
+            lappend fine_swaps [$cell getName]
             incr stood
-            puts [format "eco: clock cell %s takes %s: hold %.1f ps at FF, total %.1f ps (%.1f before)" [$cell getName] \
-                [[$cell getMaster] getName] [sta::format_time $new_fast_hold 3] [sta::format_time $new_totals 3] [sta::format_time $totals 3]]
+            puts [format "eco: clock cell %s takes %s: setup %.1f ps at SS (%.1f before)" [$cell getName] \
+                [[$cell getMaster] getName] [sta::format_time $new_setup 3] [sta::format_time $setup 3]]
         } else {
             $cell swapMaster $master
         }
     }
-    eco_figures "hold pass $pass, $stood clock cells swapped"
+    eco_figures "fine pass $pass, [llength $candidates] candidates, $stood clock cells swapped"
     if {$stood == 0} {
         break
     }
 }
-puts "eco: [llength $hold_swaps] clock cells swapped to the faster threshold voltage for hold"
+puts "eco: [llength $fine_swaps] clock cells swapped to the faster threshold voltage in the fine passes"
+
+# Slew by the same means. The detailed route's detours leave pins over Liberty's 320 ps transition
+# limit that no repair on the global routes saw: on the top after 21 route rounds, 99 at SS. The
+# driver of each such pin at SS takes its faster twin, whose stronger output makes the edge
+# sharper, if the count of pins over the limit at SS falls, the worst setup slack at SS holds
+# within 0.02 ps, neither corner's worst hold slack falls below its value when this pass began (or
+# below zero, where it was positive), and neither corner's total hold slack falls by more than
+# 0.02 ps. One pass, in the order of the report.
+proc slew_misses {scene} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scene $scene
+    set text [utl::redirectStringEnd]
+    set pins {}
+    set lines 0
+    foreach line [split $text "\n"] {
+        if {[string match "*VIOLATED*" $line]} {
+            incr lines
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {$lines != [llength $pins]} {
+        utl::error FLW 74 "ECO: [expr {$lines - [llength $pins]}] lines of the slew report not read"
+    }
+    return $pins
+}
+proc hold_totals_by_corner {} {
+    return [list [sta::total_negative_slack_scene_cmd [sta::find_scene slow] min] \
+        [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]
+}
+set slew_before [llength [slew_misses slow]]
+set drivers {}
+foreach pin [slew_misses slow] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction==output"] {
+        set inst [instance_of_pin [get_full_name $driver]]
+        if {$inst ne "NULL" && $inst ni $drivers} {
+            lappend drivers $inst
+        }
+    }
+}
+set slew_floors [list [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene slow] min])}] \
+    [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene fast] min])}]]
+set slew_swaps {}
+foreach inst $drivers {
+    set master [$inst getMaster]
+    set twin [fast_twin $master]
+    if {$twin eq "" || [$master isBlock]} {
+        continue
+    }
+    set misses [llength [slew_misses slow]]
+    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    lassign [hold_totals_by_corner] slow_total fast_total
+    $inst swapMaster $twin
+    set new_misses [llength [slew_misses slow]]
+    lassign [hold_totals_by_corner] new_slow_total new_fast_total
+    if {$new_misses < $misses && [sta::worst_slack_scene [sta::find_scene slow] max] >= $setup - $fine_even \
+            && [sta::worst_slack_scene [sta::find_scene slow] min] >= [lindex $slew_floors 0] \
+            && [sta::worst_slack_scene [sta::find_scene fast] min] >= [lindex $slew_floors 1] \
+            && $new_slow_total >= $slow_total - $fine_even && $new_fast_total >= $fast_total - $fine_even} {
+        lappend slew_swaps [$inst getName]
+        puts [format "eco: %s takes %s: %d pins over the slew limit at SS (%d before)" [$inst getName] [$twin getName] $new_misses $misses]
+    } else {
+        $inst swapMaster $master
+    }
+}
+puts [format "eco: %d drivers swapped to the faster threshold voltage for slew: %d pins over the limit at SS (%d before), %d at FF" \
+    [llength $slew_swaps] [llength [slew_misses slow]] $slew_before [llength [slew_misses fast]]]
+eco_figures "slew pass"
+
+# The fine passes hold the worst hold slack of each corner, not the others: on the top after 21
+# route rounds they took the endpoints missing hold at FF from 7 to 8 at the same worst slack. The
+# hold passes run again on the branches that capture the misses, after the slew pass.
+set fine_hold_start [llength $hold_swaps]
+hold_passes "second hold"
+puts "eco: [expr {[llength $hold_swaps] - $fine_hold_start}] clock cells swapped to the faster threshold voltage for hold after the fine passes"
 report_checks -path_delay min -group_path_count 20 -format end -scenes fast > $reports/eco_hold_fast.rpt
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow > $reports/eco_setup_final.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes slow > $reports/eco_setup_paths.rpt

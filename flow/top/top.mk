@@ -109,8 +109,10 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/route.sha
 
 top-route: $(TOP_BUILD)/7_route.odb
 
-# ECO on the routed database: setup repair on the extracted wires by threshold-voltage swaps of
-# the failing paths' cells, the clock buffers that launch them and the registers that capture them
+# ECO on the routed database: setup, hold and slew repair on the extracted wires by
+# threshold-voltage swaps of the failing paths' cells, the clock buffers that launch them, the
+# registers that capture them, the clock cells that capture hold misses and the drivers of pins
+# over the slew limit
 $(TOP_BUILD)/eco.sha: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/legalize.tcl flow/common/extract.tcl $(TOP_BACK_END) top-force
 	$(top_hash)
 

@@ -190,7 +190,7 @@ The project needs these installed tools and nothing else:
 | `make bench` | lock, design and bench at the top |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and timing views |
 | `make top-groute`, `make top-route`, `make top-final` | the top through global routing, detailed routing and GDS |
-| `make top-eco` | the top's ECO stage on its routed database: setup and hold repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them, of the registers that capture them and of the clock cells that capture the hold misses, which keep every cell's layout and every wire; the spacing ECO reads its database (`TOP_FINISH_FROM=8_eco` or `7_route` makes `make top-final` read the ECO or the route stage's instead) |
+| `make top-eco` | the top's ECO stage on its routed database: setup, hold and slew repair on the extracted wires by threshold-voltage swaps of the failing paths' cells, of the clock buffers that launch them, of the registers that capture them, of the clock cells that capture the hold misses and of the drivers of pins over the slew limit, which keep every cell's layout and every wire; the spacing ECO reads its database (`TOP_FINISH_FROM=8_eco` or `7_route` makes `make top-final` read the ECO or the route stage's instead) |
 | `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level |
 | `make signoff` | every level from synthesis to GDS, then the sign-off command at both levels and the own checks (`make own-checks`) |
 | `make xcheck` | the four-state reset simulation, in both reset orders |
