@@ -398,31 +398,39 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 puts "eco: [llength $fine_swaps] clock cells swapped to the faster threshold voltage in the fine passes"
 
-# Slew by the same means. The detailed route's detours leave pins over Liberty's 320 ps transition
-# limit that no repair on the global routes saw: on the top after 21 route rounds, 99 at SS. The
-# driver of each such pin at SS takes its faster twin, whose stronger output makes the edge
-# sharper, if the count of pins over the limit at SS falls, the worst setup slack at SS holds
-# within 0.02 ps, neither corner's worst hold slack falls below its value when this pass began (or
-# below zero, where it was positive), and neither corner's total hold slack falls by more than
-# 0.02 ps. One pass, in the order of the report.
-proc slew_misses {scene} {
+# Slew by the same means. The detailed route's detours leave pins over the transition limits
+# (Liberty's 320 ps, and 80 ps at a tile's data inputs) that no repair on the global routes saw: on
+# the top after 21 route rounds, 99 at SS and 20 at TT. The driver of each such pin at SS takes its
+# faster twin, whose stronger output makes the edge sharper, if the count of pins over the limit
+# at SS does not rise and either falls or the pins' total excess over their limits at SS falls by
+# 0.5 ps or more (a pin still over at SS may so come under at TT, which this session does not
+# time), while the worst setup slack at SS holds within 0.02 ps, neither corner's worst hold slack
+# falls below its value when this pass began (or below zero, where it was positive), and neither
+# corner's total hold slack falls by more than 0.02 ps. One pass, in the order of the report.
+# The pins over their slew limit at a scene, and their total excess in ps
+proc slew_report {scene} {
     utl::redirectStringBegin
     report_check_types -max_slew -violators -scene $scene
     set text [utl::redirectStringEnd]
     set pins {}
+    set excess 0.0
     set lines 0
     foreach line [split $text "\n"] {
         if {[string match "*VIOLATED*" $line]} {
             incr lines
-            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
                 lappend pins $pin
+                set excess [expr {$excess - $slack}]
             }
         }
     }
     if {$lines != [llength $pins]} {
         utl::error FLW 74 "ECO: [expr {$lines - [llength $pins]}] lines of the slew report not read"
     }
-    return $pins
+    return [list $pins $excess]
+}
+proc slew_misses {scene} {
+    return [lindex [slew_report $scene] 0]
 }
 proc hold_totals_by_corner {} {
     return [list [sta::total_negative_slack_scene_cmd [sta::find_scene slow] min] \
@@ -447,18 +455,22 @@ foreach inst $drivers {
     if {$twin eq "" || [$master isBlock]} {
         continue
     }
-    set misses [llength [slew_misses slow]]
+    lassign [slew_report slow] pins excess
+    set misses [llength $pins]
     set setup [sta::worst_slack_scene [sta::find_scene slow] max]
     lassign [hold_totals_by_corner] slow_total fast_total
     $inst swapMaster $twin
-    set new_misses [llength [slew_misses slow]]
+    lassign [slew_report slow] pins new_excess
+    set new_misses [llength $pins]
     lassign [hold_totals_by_corner] new_slow_total new_fast_total
-    if {$new_misses < $misses && [sta::worst_slack_scene [sta::find_scene slow] max] >= $setup - $fine_even \
+    if {$new_misses <= $misses && ($new_misses < $misses || $new_excess <= $excess - 0.5) \
+            && [sta::worst_slack_scene [sta::find_scene slow] max] >= $setup - $fine_even \
             && [sta::worst_slack_scene [sta::find_scene slow] min] >= [lindex $slew_floors 0] \
             && [sta::worst_slack_scene [sta::find_scene fast] min] >= [lindex $slew_floors 1] \
             && $new_slow_total >= $slow_total - $fine_even && $new_fast_total >= $fast_total - $fine_even} {
         lappend slew_swaps [$inst getName]
-        puts [format "eco: %s takes %s: %d pins over the slew limit at SS (%d before)" [$inst getName] [$twin getName] $new_misses $misses]
+        puts [format "eco: %s takes %s: %d pins over the slew limit at SS, %.1f ps over in all (%d, %.1f ps before)" \
+            [$inst getName] [$twin getName] $new_misses $new_excess $misses $excess]
     } else {
         $inst swapMaster $master
     }
