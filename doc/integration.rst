@@ -9,9 +9,9 @@ transfer rules are given in the interface specification
 (``doc/interface.rst``) and the function in the specification
 (``doc/plan.rst``).
 
-The tile is signed off. The top is not. Its views come from the top with the
-mended apply handshake (RTL of commit 4981df5), laid out from synthesis with
-the flow of commit 43cc72b and mended by the ECO stage of commit 0923047, whose
+The tile is signed off. The top is not. Its views come from the top of RTL
+commit 4981df5 laid out with the flow of commit ffedbf1: 21 detailed-route
+rounds, the ECO stage's threshold-voltage swaps and the spacing ECO. Its
 whole sign-off run ended SIGNOFF OPEN (`Known limitations`_).
 
 Views
@@ -22,9 +22,9 @@ into ``build/handoff/dwln_tile`` and ``build/handoff/dwln_top``. It reads the
 tile from the folder that ``HANDOFF_TILE_DB`` names (``build/tile`` by
 default) and the top from ``HANDOFF_TOP_DIR`` (``build/top``). It never runs a
 stage of the flow, and it fails when a view is missing, is empty or fails its
-check. The views described here were built on 2026-12-26 with ``make views``
+check. The views described here were built on 2026-12-27 with ``make views``
 from the build folder: the tile of the tile's passing sign-off run of
-2026-12-26 and the top's final database after its ECO stage. The scripts are
+2026-12-27 and the top's final database. The scripts are
 in ``flow/handoff``, and each session's log is kept in
 ``build/handoff/log``.
 
@@ -117,9 +117,9 @@ model's clock-tree paths are the network delays to its registers as
 ``write_timing_model`` writes them.
 
 The tile's models are copied from the tile's own view stage, which wrote
-them on 2026-12-25 from the signed-off database (rebuilt from an empty build
-folder with the flow of commit 43cc72b) with the view scripts that commit
-87a6a67 holds and that have not changed since. Their setup constraints are characterized at an 80 ps
+them on 2026-12-27 from the signed-off database (rebuilt from an empty build
+folder that day) with the view scripts that commit 87a6a67 holds and that
+have not changed since. Their setup constraints are characterized at an 80 ps
 input edge and their hold constraints at a sharp edge, and every data input
 carries ``max_transition : 80.0`` (specification, section "Tile boundary").
 Both levels' models list VDD and VSS as input pins without arcs.
@@ -266,12 +266,12 @@ check. With other feed points the figures below do not hold.
      - 0.21% (1.48 mV), the tile's sign-off run
    * - top, from the pads to the tile and SRAM pins
      - 1.7%
-     - 1.317% (9.2 mV) on VDD and 1.251% (8.8 mV) on VSS, the top's sign-off
-       run after its ECO stage
+     - 1.323% (9.26 mV) on VDD and 1.25% (8.75 mV) on VSS, the top's whole
+       sign-off run
 
 The SRAMs count 8 mW per 256 x 256 and 5 mW per 256 x 128 macro, both
 estimates. The grid has six supply stack rows a net over each SRAM. Sign-off's
-power figure for the top is 247.5 mW at TT on the sustained workload, an
+power figure for the top is 247.6 mW at TT on the sustained workload, an
 estimate for the same reason.
 
 Clocks
@@ -288,7 +288,7 @@ Balance your clock tree to the macro's ``clk`` pin with the model's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The port budgets count
 from the mean arrival at the macro's own registers, so with the pin balanced
 in this way they hold against your registers. The table gives the insertion
-delay of the top with the mended handshake after its ECO stage, measured by
+delay of the handed-over top, measured by
 ``make views`` in OpenSTA, one session per corner, as the earliest and latest
 arrival after the rising edge and the mean of the two at each sink. The
 columns "as the model" come from the model's own session on the final
@@ -313,10 +313,10 @@ purpose, and the earliest of them sets ``min_clock_tree_path``.
      - FF, constraints
    * - ``clk``
      - top registers (8,262)
-     - 481.6 to 621.7 ps, mean 540.9 ps
-     - 479.7 to 677.7 ps, mean 565.0 ps
-     - 301.9 to 408.8 ps, mean 344.7 ps
-     - 295.7 to 439.3 ps, mean 354.5 ps
+     - 482.8 to 622.8 ps, mean 539.3 ps
+     - 480.7 to 678.9 ps, mean 563.4 ps
+     - 301.9 to 409.5 ps, mean 344.4 ps
+     - 295.7 to 440.1 ps, mean 354.3 ps
    * - ``clk``
      - tile registers (8 tiles)
      - 395.6 to 580.9 ps, mean 490.4 ps
@@ -325,33 +325,33 @@ purpose, and the earliest of them sets ``min_clock_tree_path``.
      - 258.5 to 441.6 ps, mean 351.4 ps
    * - ``clk``
      - SRAM clock pins (14)
-     - 344.1 to 533.2 ps, mean 437.7 ps
-     - 348.7 to 584.8 ps, mean 461.3 ps
-     - 206.7 to 337.6 ps, mean 276.2 ps
-     - 205.2 to 364.5 ps, mean 285.8 ps
+     - 344.1 to 534.3 ps, mean 437.3 ps
+     - 348.7 to 586.0 ps, mean 460.9 ps
+     - 206.7 to 338.2 ps, mean 276.2 ps
+     - 205.2 to 365.2 ps, mean 285.7 ps
    * - ``clk``
      - model's clock-tree paths, rise
-     - 344.1 to 621.7 ps
+     - 344.1 to 622.8 ps
      -
      - 206.7 to 419.8 ps
      -
    * - ``clk``
      - model's clock-tree paths, fall
-     - 362.2 to 663.1 ps
+     - 362.3 to 664.2 ps
      -
      - 214.9 to 450.7 ps
      -
    * - ``cfg_clk``
      - registers (93)
-     - 65.6 to 75.4 ps, mean 70.5 ps
-     - 71.4 to 90.5 ps, mean 80.8 ps
-     - 40.3 to 48.7 ps, mean 44.3 ps
-     - 42.7 to 56.5 ps, mean 49.3 ps
+     - 65.8 to 75.4 ps, mean 70.6 ps
+     - 71.5 to 90.3 ps, mean 80.8 ps
+     - 40.5 to 48.6 ps, mean 44.4 ps
+     - 42.8 to 56.4 ps, mean 49.3 ps
    * - ``cfg_clk``
      - model's clock-tree paths, rise
-     - 65.6 to 75.4 ps
+     - 65.8 to 75.4 ps
      -
-     - 40.3 to 48.7 ps
+     - 40.5 to 48.6 ps
      -
 
 The latest sink is a top register at SS
@@ -359,8 +359,8 @@ The latest sink is a top register at SS
 FF (237.6 ps to the tile's clock pin and 182.2 ps inside it); the earliest is
 tile 2's staging bank SRAM at both corners.
 
-Sign-off reads a mean arrival at the port registers of 565.3 ps at SS and
-354.6 ps at FF for ``clk`` and 80.9 ps and 49.3 ps for ``cfg_clk`` on the same
+Sign-off reads a mean arrival at the port registers of 563.7 ps at SS and
+354.4 ps at FF for ``clk`` and 80.8 ps and 49.3 ps for ``cfg_clk`` on the same
 database, from its own extraction.
 
 Resets
@@ -444,7 +444,7 @@ a chain leaves the configuration flops and at the scan input of every tile,
 so that the receiving flop takes the bit half a period after it was launched,
 whatever the skew between the two trees.
 
-.. list-table:: Chains of the top with the mended handshake
+.. list-table:: Chains of the top
    :header-rows: 1
 
    * - chain
@@ -465,8 +465,8 @@ whatever the skew between the two trees.
      - inverted
 
 ``make scan-shift-top`` shifted 16,906 cycles at 10 ns through all eight
-chains of this top's routed netlist after its ECO stage (67,554 flops) with no
-mismatch (``runs/top-eco-handshake.rst``).
+chains of the handed-over top's routed netlist (67,554 flops) with no
+mismatch (``runs/top-eco-signoff.rst``).
 The functional constraints drop the setup check through the tiles'
 ``scan_in`` pins and keep the hold check there, because the tile's model
 keeps the scan input's setup arc whatever ``scan_en`` is. The scan paths are
@@ -479,12 +479,12 @@ Every data input of a tile has a transition budget of 80 ps at every corner,
 which the tile's models carry as ``max_transition``. This concerns you only
 if you time the top with the tile's views or flat, or rebuild the top. The
 top was built against these views and holds every net into a tile pin to the
-budget, but its routed wires miss it at a few pins: 31 of the 2,576 tile data
+budget, but its routed wires miss it at a few pins: 16 of the 2,576 tile data
 inputs see a slower edge at SS and 1 at FF, the worst 115.8 ps at SS at tile
 3's ``feed_data[44]`` (``make views``, functional checks). The top's models,
 which time the tiles through the tile's models, are optimistic on those paths.
-Flat timing of the same top (``make flat-timing``) reads setup -53.2 ps and
-hold -16.9 ps at SS, and hold -14.7 ps at FF.
+Flat timing of the same top (``make flat-timing``) reads setup -47.3 ps and
+hold -18.1 ps at SS, and hold -14.7 ps at FF.
 
 Bit slices
 ----------
@@ -500,32 +500,33 @@ records the run.
 Known limitations
 -----------------
 
-The design is not signed off. The tile passes sign-off. The top with the
-mended handshake after its ECO stage fails, and each miss stands in
-``signoff/pending`` with its figure:
+The design is not signed off. The tile passes sign-off. The top fails, and
+each miss stands in ``signoff/pending`` with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - top with the mended handshake after its ECO stage
+     - handed-over top
    * - detailed routing
-     - 361 router violations after twelve rounds (sign-off: 353 markers, 52
-       shorts), most beside the feeder's stream pins at the north end of
-       ``centre_west`` and in ``centre_east``
+     - 69 router violations after 21 rounds (sign-off: 55 markers, 6
+       shorts), most at the edge of the reorder unit's odd-bank SRAM in
+       ``centre_east`` and beside the feeder's stream pins at the north end
+       of ``centre_west``
    * - DRC and LVS
-     - 24 markers in the drc deck's sampled windows; 33 shorts
+     - 2 markers of one rule (M4.AUX.3) in the drc deck's sampled windows,
+       the same with another draw; 3 shorts
    * - timing
-     - setup -53.2 ps at SS on six records of distributor 1; hold met at SS
-       and TT, -14.7 ps at FF (4 endpoints)
+     - setup -47.3 ps at SS on seven records of distributor 1; hold met at SS
+       and TT, -14.7 ps at FF (3 endpoints)
    * - slew
-     - 98 pins over the 320 ps limit at SS, 19 at TT and 17 at FF
+     - 53 pins over the limit at SS, 17 at TT and 17 at FF
    * - clocks
-     - port skew 67.4 ps at SS against 46.9 ps (one port register over)
+     - port skew 70.2 ps at SS against 46.9 ps (one port register over)
    * - flat timing
-     - setup -53.2 ps and hold -16.9 ps at SS, hold -14.7 ps at FF
+     - setup -47.3 ps and hold -18.1 ps at SS, hold -14.7 ps at FF
 
-The static IR drop passes (1.317%). The views have these limits as well:
+The static IR drop passes (1.323%). The views have these limits as well:
 
 - The SRAMs are the platform's fakerams: a typical-only Liberty and an
   abstract without layout. Every figure that passes through an SRAM is an

@@ -588,5 +588,6 @@ database, takes out the 13 stacks at those gaps, and measures again; on the
 final GDS ``make spacing-top`` passed, with no gap under 18 nm in
 7,201,659 shapes. The check measures gaps
 only: where shapes of two nets overlap they merge, so a short is not a
-marker, and the router's last report still holds four shorts on M3, which
-sign-off's lvs check counts. Layers other than M3 are not measured.
+marker; the router's last report holds four shorts on M3, and sign-off's
+routing check counts 6 shorts on the final top and its lvs check 3
+(``runs/top-eco-signoff.rst``). Layers other than M3 are not measured.

@@ -129,6 +129,13 @@ pass fixed the cause that the one before it showed.
      - 226 (350 after the repair)
      - 69 after 21 rounds; M3 gaps under 18 nm 14, none after the spacing ECO
      - -54.5, +8.0 ps (FF -14.7 ps), the final stage's own timing; sign-off not run
+   * - finer ECO passes and sign-off (``top-eco-signoff.rst``)
+     - the same routes; the ECO stage's fine setup passes, slew pass and second hold passes
+       (127 threshold-voltage swaps in all), then the spacing ECO; whole sign-off run, views and
+       own checks
+     - 226 (350 after the repair)
+     - 69 after 21 rounds (sign-off: 55 markers, 6 shorts)
+     - -47.3, +2.6 ps (FF -14.7 ps), sign-off
 
 Studies that decided the floorplan and the grid: ``top-route-congestion.rst``,
 ``top-place-units.rst``, ``top-place-gaps.rst``, ``top-place-spread.rst``,

@@ -135,3 +135,5 @@ top-eco-handshake,eco: hold pass with clock cells on the capturing branches (com
 top-eco-handshake,final after the eco of commit 0923047 (extracted; SS setup and hold; FF hold -14.7),-53.2,-233.3,6.5,,361,
 top-route-spacing,route: 21 detailed-route rounds (flow of commit 28df6ca; 361 after round 11),,,,,69,
 top-route-spacing,final after the ECO stage and the spacing ECO (extracted; SS setup and hold; FF hold -14.7),-54.5,-235.1,8.0,,69,
+top-eco-signoff,final after the ECO stage of commit ffedbf1 and the spacing ECO (extracted; SS setup and hold; FF hold -14.7),-47.3,-213.1,2.6,,69,
+top-eco-signoff,whole sign-off run (SS setup and hold; FF hold -14.7 at 3 endpoints; router markers),-47.3,-213.1,2.6,,55,

@@ -33,10 +33,10 @@ dwln_top,exceptions,15
 dwln_top,hold_slack_ns,-0.014661
 dwln_top,max_delays_ns,0.9
 dwln_top,period_ns,0.9375
-dwln_top,power_mw,247.574
+dwln_top,power_mw,247.581
 dwln_top,run_interval_c384_share,0.933333
 dwln_top,run_interval_c96_share,0.933333
-dwln_top,setup_slack_ns,-0.053237
+dwln_top,setup_slack_ns,-0.047341
 dwln_top,synth_cells,41495
 dwln_top,timed_endpoints,44667
-dwln_top,wire_length_um,1.38428e+06
+dwln_top,wire_length_um,1.38466e+06

@@ -185,6 +185,6 @@ sign-off's):
 Not run on this top: the whole sign-off run (only its ir and grid checks,
 above), its drc check with
 ``--seed 1`` (whose windows cover the first of the nine places above), the
-hand-off views and the own checks other than ``make spacing-top``.
-``signoff/pending`` and ``runs/signoff.csv`` still hold the figures of the
-top with the mended apply handshake after its ECO stage.
+hand-off views and the own checks other than ``make spacing-top``. They ran
+on the same routes after the ECO stage's later passes
+(``runs/top-eco-signoff.rst``).

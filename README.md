@@ -18,65 +18,41 @@ stages in the channels between tiles (red). The two wide gaps are
 `centre_west`, between the reorder SRAMs, and `centre_east`.
 
 **Status: the tile is signed off; the top is not.** The RTL and its
-testbench pass the sign-off command's function checks. The RTL of commit
-4981df5 mends the apply handshake after power-up and after a core reset
-(`runs/apply-handshake.rst`). That change is in the top only. A top with the
-mended RTL was laid out from scratch by the flow of commit 43cc72b
-(`runs/top-route-handshake.rst`) and mended by the ECO stage of commit
-0923047 (`runs/top-eco-handshake.rst`); its routed figures below are those of
-this top after its ECO stage. The tile, routed to GDS and mended by its ECO
-stage, passes a whole sign-off run (SIGNOFF PASS, 28 checks). It was last
-rebuilt from an empty build folder with the flow of commit 43cc72b and passed
-again on 2026-12-26, with every recorded figure within 0.4% (setup and hold
-slack to the picosecond).
+testbench pass the sign-off command's function checks. The tile, routed to GDS
+and mended by its ECO stage, passes a whole sign-off run (SIGNOFF PASS, 28
+checks; last run on 2026-12-27 on a tile rebuilt from an empty build folder).
 
-On 2026-12-27 both levels were rebuilt from an empty build folder with the
-flow of commit 28df6ca, whose detailed route runs 21 rounds in place of twelve,
-and the top's new spacing ECO stage (`flow/top/spacing.tcl`) was run on that
-build (`runs/top-route-spacing.rst`). Every figure up to the twelfth round
-repeated the earlier top; the router then went on from 361 to 69 violations.
-The M3 gaps under the kit's 18 nm that the earlier top's GDS had at the two
-places where its violations stood were the router's own markers there, and
-sign-off's drc deck, which samples windows of this die, did not report them.
-The own check `make spacing-top` now measures M3 over the whole GDS: it found
-14 gaps after 21 rounds, each between a signal wire and a supply stack's M3
-landing, and none after the spacing ECO took out those 13 stacks.
-Of the sign-off command's checks only ir and grid have run on the rebuilt
-top (both pass, VDD drop 1.21%), so the sign-off figures below are still those
-of the earlier top after its ECO stage.
-
-The top with the mended handshake came out of its global route with 226 tracks
-of overflow, and its detailed route converged in twelve rounds to 361
-violations (the eighth routed top: 390). Its ECO stage swaps threshold
-voltages only, so no cell or wire moves: the failing paths' cells, eight clock
-buffers on the branches that launch them and five capturing records for setup
-(useful skew), and 21 clock cells on the branches that capture the hold
-misses. Setup at SS went from -128.1 to -53.2 ps (the eighth routed top: -53.9
-ps), all on distributor 1's records; hold now passes at SS and TT and reads
--14.7 ps at FF, where 4 endpoints miss. Distributor 1's gap is full between
-its tap cells, so no cell there can grow; a layout with wider distributor gaps
-was stopped in its detailed route at twice the violations. The whole sign-off
-run of this top (2026-12-26) ends SIGNOFF OPEN with 24 checks passed; routing
-(353 router markers, 52 shorts, most beside the feeder's stream pins), drc (24
-markers in its sampled windows), lvs (33 shorts), slack, clocks (port skew
-67.4 ps, one port register over) and electrical (98 slew pins at SS) are open;
-the record check passed, and `scripts/record_figures.py` then wrote the
-changed hold and power figures into `runs/signoff.csv`. The static IR drop
-passes at 1.317% against 1.7%, with six supply stack rows a net over each
-SRAM.
+The top (RTL of commit 4981df5, which mends the apply handshake after power-up
+and after a core reset) is built by the flow of commit ffedbf1. Its detailed
+route runs 21 rounds and ends at 69 router violations. Its ECO stage swaps
+threshold voltages only, so no cell or wire moves: 127 cells, on the failing
+paths, on the clock branches that launch them and that capture the hold
+misses, at the capturing records, and at the drivers of pins over the slew
+limit. Its spacing ECO takes out the 13 supply stacks at the M3 gaps that the
+router left beside them. The whole sign-off run of this top (2026-12-27,
+`runs/top-eco-signoff.rst`) ends SIGNOFF OPEN with 24 checks passed; routing
+(55 router markers, 6 shorts), drc (2 markers of one rule in the sampled
+windows, the same with `--seed 1`), lvs (3 shorts), slack (setup -47.3 ps at
+SS, hold -14.7 ps at FF), clocks (port skew 70.2 ps) and electrical (53 pins
+over the slew limit at SS) are open. The static IR drop passes at 1.323%
+against 1.7%. `make spacing-top` finds no M3 gap under 18 nm over the whole
+GDS. Two figures are worse than on the top before the rebuild with 21 route
+rounds: port skew (67.4 ps then) and flat hold at SS (-16.9 ps then, -18.1 ps
+now). The hand-off views of both levels (`make views`) come from these
+databases.
 
 ## Targets and results
 
 The bench, mutant and coverage figures come from sign-off runs on commit
 366691a (top: RTL with the mended apply handshake and its testbench) and on
 the frozen tile RTL of commit 3365371. The tile's layout figures come from its fourth whole sign-off run
-(`runs/tile-signoff-fourth.rst`), passed again on 2026-12-26 on a tile
-rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the top with
-the mended apply handshake after its ECO stage (RTL and flow of commit
-43cc72b, ECO stage of commit 0923047, whole sign-off run and own checks of
-2026-12-26), except where a row names the eighth routed top (RTL of commit
-0049855, flow of commit dfc9bcc) or the rebuilt top of 2026-12-27 (flow of
-commit 28df6ca with the spacing ECO of commit cf648c4).
+(`runs/tile-signoff-fourth.rst`), passed again on 2026-12-27 on a tile
+rebuilt from an empty folder, with every recorded figure within 0.4% (setup and hold slack to the picosecond). The top's routed figures come from the top of
+RTL commit 4981df5 built by the flow of commit ffedbf1 (whole sign-off run,
+hand-off views and own checks of 2026-12-27, `runs/top-eco-signoff.rst`);
+its stages up to global routing repeat those of `runs/top-route-handshake.rst`
+exactly. A row that names the eighth routed top means RTL of commit 0049855
+and flow of commit dfc9bcc.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -98,18 +74,18 @@ commit 28df6ca with the spacing ECO of commit cf648c4).
 | top placed WNS at SS | within 5% (-47 ps) | -30.7 ps | runs/top-route-handshake.rst |
 | top WNS after its clock tree | none set | -44.4 ps, hold -0.7 ps | runs/top-route-handshake.rst |
 | top global routing | no overflow | 226 tracks (350 after the route stage's repair) | runs/top-route-handshake.rst |
-| top detailed routing | no violation | 69 after 21 rounds (rebuilt top, 2026-12-27); 361 after twelve rounds on the earlier top, whose sign-off run counted 353 router markers and 52 shorts | runs/top-route-spacing.rst, runs/top-eco-handshake.rst |
-| top M3 spacing over the whole GDS | no gap under 18 nm (kit rule M3.S.1) | 14 gaps after 21 rounds, none after the spacing ECO (7,201,659 shapes; rebuilt top, 2026-12-27) | `make spacing-top`, runs/top-route-spacing.rst |
-| top WNS at SS, routed | 0 | -53.2 ps after the ECO stage, -128.1 ps before it (hold met at SS and TT, -14.7 ps at FF with 4 endpoints, the same in shift) | sign-off run, runs/top-eco-handshake.rst |
-| top flat timing, SS / FF | 0 | setup -53.2 / +49.0 ps, hold -16.9 / -14.7 ps | `make flat-timing` |
+| top detailed routing | no violation | 69 after 21 rounds; sign-off counts 55 router markers and 6 shorts | runs/top-route-spacing.rst, runs/top-eco-signoff.rst |
+| top M3 spacing over the whole GDS | no gap under 18 nm (kit rule M3.S.1) | 14 gaps after 21 rounds, none after the spacing ECO (7,201,659 shapes) | `make spacing-top`, runs/top-route-spacing.rst, runs/top-eco-signoff.rst |
+| top WNS at SS, routed | 0 | -47.3 ps after the ECO stage (7 endpoints), -128.1 ps before it (hold +2.6 ps at SS, +4.5 ps at TT, -14.7 ps at FF with 3 endpoints, the same in shift) | sign-off run, runs/top-eco-signoff.rst |
+| top flat timing, SS / FF | 0 | setup -47.3 / +49.8 ps, hold -18.1 / -14.7 ps | `make flat-timing`, runs/top-eco-signoff.rst |
 | top scan shift, routed | every chain flushes | 8 chains, 67,554 flops, no mismatch | `make scan-shift-top` |
 | tile utilization | 60% | 61% placed, 66% routed | `place:` and `finish:` logs |
 | die area, tile / top | 9,270 / 122,700 um2 at most (outline at RTL freeze) | 9,268.3 / 122,674.3 um2 | whole sign-off runs |
 | tile slices | every scripted flop within 1 um of its slice | 3,108 flops, worst 0.000 um | runs/tile-slices.rst |
 | top utilization of the free area | 52% | 52.7% of 11,986 um2 (eighth), 53.0% of 11,893.6 um2 (flow of commit 43cc72b) | `floorplan:` log of the top |
-| top static IR drop | 1.7% from the pads | 1.317% (VDD), 9.2 mV | sign-off run, runs/top-eco-handshake.rst |
-| SLVT share | at most 35% of cells | tile 14.0%, top 15.0% | `make own-tile`, `make own-top` |
-| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN, 24 checks pass, routing, drc, lvs, slack, clocks and electrical open | runs/top-eco-handshake.rst, `signoff/pending` |
+| top static IR drop | 1.7% from the pads | 1.323% (VDD), 9.26 mV; VSS 1.25% | sign-off run, runs/top-eco-signoff.rst |
+| SLVT share | at most 35% of cells | tile 14.0%, top 15.1% | `make own-tile`, `make own-top` |
+| sign-off at every level | SIGNOFF PASS | tile PASS; top OPEN, 24 checks pass, routing, drc, lvs, slack, clocks and electrical open | runs/top-eco-signoff.rst, `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -125,33 +101,33 @@ the top with clock-tree paths checked against its registers' arrivals.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing: 361 detailed-route violations on the top with the
-  mended handshake, 92% of them beside the feeder's stream pins at the north
-  end of `centre_west` and in `centre_east`; 69 on the top rebuilt with 21
-  rounds (6 shorts, 4 of them on M3), which sign-off has not read yet. The causes mended on the way
-  there, each in turn: supply stacks over M6, SRAMs that left M6 alone for
-  the east-west buses, stream pins far from the feeder, the feeder packed
-  under those pins, the Nesterov step's uneven gaps, the SRAM grid's stack
-  pads on M6, the reorder unit's write data crossing the reorder SRAMs, the
-  router's layer model at the staging banks' pin strips, the parameter copy
-  buffers' round trip to the centre, and the route stage's incremental global
-  routes. The track budget of the spine is in `doc/floorplan.rst`.
-- DRC and LVS: 7 of 10 drc rule items fail with 24 markers in the sampled
-  windows, and lvs finds 33 shorts, from those violations. The sampled
-  windows missed the earlier top's M3 gaps; `make spacing-top` measures M3
-  over the whole die, and no other layer is measured so. The spacing ECO's
-  edit of the supply grid (13 stacks out) passed sign-off's ir and grid checks
-  (`--only ir,grid`: VDD drop 1.21%, VSS 1.14%); its drc and lvs checks have
-  not run on it.
-- The top's timing after routing and its ECO stage: setup -53.2 ps at SS,
-  all on distributor 1's records, hold -14.7 ps at FF (4 endpoints), 98 pins
-  over the slew limit at SS, and port skew 67.4 ps against 46.9 ps.
+- The top's routing: 69 detailed-route violations after 21 rounds; sign-off
+  counts 55 router markers (6 shorts, 4 of them on M3), 36 of them at the
+  edge of the reorder unit's odd-bank SRAM in `centre_east` and 14 beside the
+  feeder's stream pins at the north end of `centre_west`. The causes mended
+  on the way there, each in turn: supply stacks over M6, SRAMs that left M6
+  alone for the east-west buses, stream pins far from the feeder, the feeder
+  packed under those pins, the Nesterov step's uneven gaps, the SRAM grid's
+  stack pads on M6, the reorder unit's write data crossing the reorder SRAMs,
+  the router's layer model at the staging banks' pin strips, the parameter
+  copy buffers' round trip to the centre, and the route stage's incremental
+  global routes. The track budget of the spine is in `doc/floorplan.rst`.
+- DRC and LVS: one drc rule item fails (M4.AUX.3, 2 markers beside the
+  feeder's stream pins) in the sampled windows, with the same 2 markers under
+  `--seed 1`, and lvs finds 3 shorts, from the router's shorts. The drc deck
+  samples windows of this die; `make spacing-top` measures M3 over the whole
+  die (no gap under 18 nm), and no other layer is measured so.
+- The top's timing after routing and its ECO stage: setup -47.3 ps at SS,
+  all on distributor 1's records (7 endpoints), hold -14.7 ps at FF (3
+  endpoints), 53 pins over the slew limit at SS (17 at TT and at FF), and port
+  skew 70.2 ps against 46.9 ps (67.4 ps on the top before the rebuild).
   Distributor 1's gap is full, so the ECO stage can only swap threshold
   voltages there; a wider cell on its paths needs room that only a new
   placement of the gap gives, and the one layout tried with wider gaps
   (`flow/top/unused/wide_distributor_gaps.patch`) overflowed M6 over the
-  north tiles.
-- The top's clock tree: the own clock report reads 238.3 ps of skew at SS
+  north tiles. Flat timing reads hold -18.1 ps at SS on the pass-through
+  inputs (-16.9 ps on the top before the rebuild).
+- The top's clock tree: the own clock report reads 239.5 ps of skew at SS
   and 163.5 ps at FF. A
   trunk along the spine (`flow/top/trunk.tcl`) cut the spread of the top's
   registers at the tree stage from 100.6 to 35.6 ps, but it is not part of
