@@ -36,9 +36,9 @@ windows, the same with `--seed 1`), lvs (3 shorts), slack (setup -47.3 ps at
 SS, hold -14.7 ps at FF), clocks (port skew 70.2 ps) and electrical (53 pins
 over the slew limit at SS) are open. The static IR drop passes at 1.323%
 against 1.7%. `make spacing-top` finds no M3 gap under 18 nm over the whole
-GDS. Two figures are worse than on the top before the rebuild with 21 route
-rounds: port skew (67.4 ps then) and flat hold at SS (-16.9 ps then, -18.1 ps
-now). The hand-off views of both levels (`make views`) come from these
+GDS. Three figures are worse than on the top before the rebuild with 21
+route rounds: port skew (67.4 ps then), flat hold at SS (-16.9 ps then,
+-18.1 ps now) and the static drop (1.317% then, still passing). The hand-off views of both levels (`make views`) come from these
 databases.
 
 ## Targets and results
@@ -143,8 +143,8 @@ The history of the routed tops and every run record are in `runs/index.rst`.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`: the
 function checks, the M3 spacing self-test, the tile's flow through placement with its checks, and the
 early sign-off checks on the top's synthesized netlist against views of the
-placed tile. It passed on commit cf648c4 from a fresh clone with an empty
-HOME in 18 min 56 s (JOBS=4), the M3 spacing self-test among its steps.
+placed tile. It passed on commit 5e40692 from a fresh clone with an empty
+HOME in 18 min 18 s (JOBS=4).
 
 ## Tools
 
